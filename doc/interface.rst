@@ -138,8 +138,8 @@ Each channel sends its commands to the media in the order of their requests, and
      - sees the write's effect (the engine holds later requests until the write has taken effect)
    * - configuration read after requests to the same channel
      - sees every earlier request's effect on that channel's table and counters
-   * - write to ``region_shift``
-     - waits until every earlier request has completed at the media, then takes effect or is refused
+   * - write to a global register
+     - waits until every earlier request has completed at the media, then takes effect (``region_shift`` can be refused)
    * - read data of different channels
      - returned in request order
    * - host write beats and write bus reads on one staging macro, returns and host drain on one return macro
@@ -205,7 +205,7 @@ Global registers (space 0)
      - 16
      - entries in each channel's media request queue
 
-A write to ``region_shift`` first waits until every earlier request has completed at the media. It then takes effect only if ``swap_enable`` is 0, no channel has a swap active, no swap has completed and no table entry has been written since reset, and the value is between 4 and 19. Otherwise the register keeps its value and ``status.shift_refused`` is set. The rule exists because a new split moves every line of a remapped region.
+A write to any global register waits until every earlier request has completed at the media, so a ``swap_enable`` write never overtakes the table writes of a restore, and the requests after it wait until the new value has reached every channel. A write to ``region_shift`` then takes effect only if ``swap_enable`` is 0, no channel has a swap active, no swap has completed and no table entry has been written since reset, and the value is between 4 and 19. Otherwise the register keeps its value and ``status.shift_refused`` is set. The rule exists because a new split moves every line of a remapped region.
 
 Clearing ``swap_enable`` stops new swaps only. A swap that is already active runs to its end, including its table update.
 
@@ -247,7 +247,9 @@ These accesses travel through the channel's own request path, so they are ordere
 
 A table entry (space 2) holds the physical region of a logical region in bits 10:0. A wear counter (space 3) holds the 32-bit count of media writes to a physical region. Table and counter accesses are refused while ``swap_enable`` is 1 or a swap is active in that channel: a refused read returns zero with the refused bit, a refused write changes nothing, and either sets ``flags.access_refused``. To save the wear-leveling state before power-down, clear ``swap_enable``, read ``swap_state`` until no swap is active, and then read the table and counters. Restore them after reset the same way, before setting ``swap_enable``.
 
-Firmware must keep the table a permutation. A table or counter write clears both trackers and invalidates the cold result, so no swap can start from a choice made before the write.
+A swap counts as active from the cycle in which its start conditions hold, through the table sweep that finds its partner (or its abandonment), until its overlay has been removed after the table update. ``swap_state`` bit 0 and ``cfg_locked`` follow the same definition.
+
+Firmware must keep the table a permutation. A table or counter write clears both trackers, invalidates the cold result and cancels a pending renormalization, so no swap or renormalization can act on a choice made before the write.
 
 Wear leveling
 -------------

@@ -1,0 +1,99 @@
+{
+  "top": "remap_channel",
+  "files": [
+    "rtl/remap_pkg.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_divider.sv",
+    "rtl/channel_clocks.sv",
+    "rtl/request_input.sv",
+    "rtl/entry_store.sv",
+    "rtl/request_fifo.sv",
+    "rtl/region_lookup.sv",
+    "rtl/swap_sequencer.sv",
+    "rtl/counter_bank.sv",
+    "rtl/wear_counters.sv",
+    "rtl/hot_tracker.sv",
+    "rtl/cold_sweep.sv",
+    "rtl/channel_config.sv",
+    "rtl/channel_control.sv",
+    "rtl/swap_copy.sv",
+    "rtl/media_queue.sv",
+    "rtl/media_port.sv",
+    "rtl/read_return.sv",
+    "rtl/remap_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "remap_engine_tb",
+    "files": [
+      "rtl/reset_pipeline.sv",
+      "rtl/host_port.sv",
+      "rtl/config_decoder.sv",
+      "rtl/dispatch.sv",
+      "rtl/write_staging.sv",
+      "rtl/return_buffer.sv",
+      "rtl/remap_engine.sv",
+      "tb/remap_bench_pkg.sv",
+      "tb/media_model.sv",
+      "tb/clock_monitor.sv",
+      "tb/reset_monitor.sv",
+      "tb/host_driver.sv",
+      "tb/read_checker.sv",
+      "tb/reference.sv",
+      "tb/remap_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +latency_ns=100",
+      "+test=read_stream +latency_ns=90",
+      "+test=write_stream +latency_ns=100",
+      "+test=latency",
+      "+test=swap",
+      "+test=config",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=reset"
+    ],
+    "instance": "dut.u_channel0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/remap_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/remap_channel/config.mk",
+    "sdc": [
+      "constraints/remap_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_host_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Thermal and Performance-Aware Address Mapping for Multi-Channel 3D DRAM"
+    ]
+  }
+}

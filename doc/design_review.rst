@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, the change that fixed it, and the test or run that covers it. Rows R1 to R9 come from the review of the first plan, and rows S1 to S5 from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A host write to the active chunk took its queue place at allocation and waited ahead of the chunk's reads in the same queue, so the chunk never finished. A write placed between the chunk's reads and its crossed writes was overwritten by the crossed write.
+     - high
+     - The sequencer has its own command path and takes no queue entry. A host request takes its issue place when its overlay result is registered, and a hit on the active chunk waits at the overlay stage until the chunk's last crossed write has issued. A chunk's reads wait for every host request placed before the chunk became active.
+     - Murphi models ``swap_messages`` and ``lookup_pipeline`` (``make model``); bench run ``test=swap``
+   * - R2
+     - Swap writes fed the hot tracker, so after a swap the most worn region was still the hottest and swaps repeated forever without host traffic. A stale cold result could swap a pair straight back, or a region with itself.
+     - high
+     - The hot tracker counts host writes since the last swap ended. The cold result comes from a sweep started after that. A swap needs ``swap_threshold`` host writes, two different physical regions and a cold count below the hot count. Both trackers clear when a swap ends.
+     - bench run ``test=swap`` (swap count and pair against the rules, idle period after a swap, threshold of zero); model tests
+   * - R3
+     - With synchronous resets the dividers were held in reset too, so no ``clk_dfi`` or ``clk_ca`` register saw an edge in reset. The media valid outputs came out unknown, and a command in flight at a reset reached the media after it.
+     - high
+     - Each divider stops 8 core cycles after its partition enters reset and restarts 8 core cycles before it leaves, identically in all four partitions.
+     - four-state simulation after reset; bench run ``test=reset`` with the divider phase check in all four channels
+   * - R4
+     - At the full write rate a 32-bit counter wraps within about 16 hours, and a wrapped counter makes the most worn region look coldest.
+     - high
+     - Counters saturate, and a sweep whose minimum reaches 2^31 is followed by one that subtracts 2^31 from every counter.
+     - bench run ``test=config`` (counters written near 2^31, renormalization and the next swap choice); model tests
+   * - R5
+     - A read holds its return slot for the media latency plus about 20 cycles, so 64 slots cover only about 90 ns of all-read traffic at full rate, whatever the queue depth.
+     - medium
+     - The covered latency is stated as the smaller of the queue and return-slot bounds, and the benches run at it. The all-read shortfall against 100 ns is a consequence of the 64-line buffer.
+     - bench runs ``test=workload``, ``test=read_stream``, ``test=write_stream``, each printing its rate and latency
+   * - R6
+     - After a swap, a write to ``region_shift`` changed the split of every address, and lines of swapped regions were read from the wrong media lines.
+     - medium
+     - A ``region_shift`` write takes effect only with swapping disabled, no swap active, every queue empty, and no swap completed and no table entry written since reset. Otherwise it is refused and a status bit is set.
+     - bench run ``test=config``
+   * - R7
+     - In a 100 x 200 um partition the copy buffer in the south-east corner overlapped the lowest east counter bank.
+     - high
+     - The copy buffer moves between the two columns at the south end, above the media registers, with its pins toward the queue. Macro fit with halos is checked before pins are planned.
+     - floorplan check script in CI
+   * - R8
+     - The divider stage costs 130 to 170 ps at SS, so divided-clock registers landed that far after the ``clk_core`` registers that feed them, against the 80 ps crossing-skew limit.
+     - medium
+     - The ``clk_dfi`` and ``clk_ca`` trees are shallow spines, and the last ``clk_core`` stage for the outgoing data and command sits beside the media registers.
+     - skew script on crossing registers at both corners, from the first clock tree
+   * - R9
+     - The partition's cell area was set at 4,700 um2, but the queue's 8,192 scan flip-flops alone take about 3,000 um2, which gave 58% utilization in the first outline.
+     - medium
+     - The first partition outline is about 102 x 204 um and the top about 454 x 284 um, with hold and port buffers counted. The outline is fixed from the trial's placed area at RTL freeze.
+     - trial placement utilization from the floorplan check script
+   * - S1
+     - Firmware cleared ``swap_enable`` and saved the table while a swap was half done. The swap then finished, or power failed, and the restored table no longer matched the media.
+     - high
+     - An active swap always runs to its end. Table and counter accesses are refused, with a status flag, while ``swap_enable`` is 1 or a swap is active.
+     - bench run ``test=config`` (save and restore around a swap); model tests
+   * - S2
+     - Firmware exchanged two regions by host writes and rewrote their table entries with swapping disabled. The hot tracker still held the old physical region, so the next swap exchanged the wrong physical region and two logical regions shared one.
+     - high
+     - Every table or counter write clears both trackers and invalidates the cold result, so a swap needs a complete sweep after the last such write.
+     - bench run ``test=config``; model tests
+   * - S3
+     - A read that followed a ``region_shift`` write was split with the old value, and a read that followed a table write looked up the old entry before the value arrived.
+     - high
+     - The decoder holds later requests until a global write has reached the partitions' registers, and a partition holds later lookups behind a table or counter write until it has taken effect.
+     - bench run ``test=config``; Murphi model ``lookup_pipeline``
+   * - S4
+     - Reads issued one ``clk_ca`` cycle apart need their data 4 ``clk_dfi`` cycles apart, but a read occupies the data bus for 4 ``clk_dfi`` cycles, so back-to-back reads collide or exceed 100 ns.
+     - medium
+     - Two reads are at least two ``clk_ca`` cycles apart, and two writes likewise, counting host and swap commands together. The full line rate still fits.
+     - media model spacing check in every bench run
+   * - S5
+     - A reset in the middle of a media write burst left the media waiting for the missing beats, so the first beats of the next write completed the old line.
+     - medium
+     - A write whose four beats are not all valid is cancelled by the media, and each write command starts a new beat count.
+     - bench run ``test=reset`` (reset at each beat, media model not reset)

@@ -1,0 +1,265 @@
+Remap engine specification
+==========================
+
+The remap engine is the wear-leveling stage of a DDR5-attached storage-class memory DIMM controller. It sits between the controller's host-side DDR5 data path and four media channels. Each channel remaps its 2,048 regions through an indirection table, counts the writes that each physical region receives, and exchanges its most written region with its least written one while traffic continues. The engine is built in ASAP7 and signed off at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), with hold also checked at the fast corner.
+
+What you see at the ports and in the registers is specified in :doc:`interface`. This document gives the structure, clocking, floorplan and budgets behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Own cells (estimate)
+     - Macros
+   * - top
+     - ``remap_engine``
+     - once
+     - 14,000
+     - 4 x ``fakeram7_64x256``
+   * - partition
+     - ``remap_channel``
+     - 4 times, ``u_channel0`` to ``u_channel3``, all R0
+     - 22,000
+     - 6 x ``fakeram_256x64``, 1 x ``fakeram7_64x256``
+
+The partition is hardened once and placed four times. The queue depth ``QUEUE_DEPTH`` (in ``rtl/remap_pkg.sv``) sets most of its size. It is 16, within the accepted range of 12 to 24, and the top reads it from the same package, so the partition is never instantiated with an override.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - both
+     - port ``clk_core``
+     - 833.3 ps
+     - 25 / 8 ps
+   * - ``clk_dfi``
+     - partition
+     - divide-by-2 register, defined on the clock mux after it
+     - 1,666.7 ps
+     - 50 / 8 ps
+   * - ``clk_ca``
+     - partition
+     - divide-by-4 register, defined on the clock mux after it
+     - 3,333.3 ps
+     - 100 / 8 ps
+   * - ``clk_dfi_out``, ``clk_ca_out``
+     - partition
+     - ports ``media_dfi_clk``, ``media_ca_clk``
+     - as above
+     - as above
+   * - ``clk_dfi_0`` to ``clk_dfi_3``, ``clk_ca_0`` to ``clk_ca_3``
+     - top
+     - ports ``mN_dfi_clk``, ``mN_ca_clk``
+     - as above
+     - as above
+   * - ``scan_clk``
+     - both
+     - top port ``scan_clk``; partition port ``clk_core`` in shift mode
+     - 10 ns
+     - 300 / 8 ps
+
+The divided clocks are synchronous to ``clk_core``, and every path between them is timed. No false path or clock group separates them. Each multicycle path carries a written reason in the SDC and an assertion in the RTL.
+
+Modes
+~~~~~
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both are 1: the top's clock mux passes ``scan_clk`` to every register and to the partitions' ``clk_core`` ports, and each partition's clock muxes pass ``clk_core`` in place of the divided clocks. Clock gates are ASAP7 integrated clock gates behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Reset
+~~~~~
+
+``rst_n`` arrives synchronous to ``clk_core`` and is registered at the west edge. It reaches the four partitions through the same number of pipeline registers, so every divider leaves reset on the same ``clk_core`` edge. All flip-flops have synchronous resets, because no ASAP7 scan flip-flop has an asynchronous one.
+
+A synchronous reset needs clock edges. Each partition therefore stops its dividers 8 core cycles after it enters reset and restarts them 8 core cycles before it leaves. The ``clk_dfi`` and ``clk_ca`` registers see at least two ``clk_ca`` edges in reset at both ends, and the media valid outputs are low before the forwarded clocks stop. The divided domains share the core reset, so no domain is reset alone.
+
+Data flow
+---------
+
+.. list-table:: Request pipeline without contention
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Where
+   * - 0
+     - request registered at the host pins (capture)
+     - top, north edge
+   * - 1
+     - decode, channel select, region and offset split, return or staging slot
+     - top, centre
+   * - 2
+     - per-channel header FIFO (4 entries, bypassed when empty) and its output register
+     - top, above the partition
+   * - 3
+     - ``req_*`` input register, queue entry allocated
+     - partition, north edge
+   * - 4
+     - table read, addressed straight from the input register
+     - partition
+   * - 5
+     - table entry selected, overlay applied, media address registered, issue place taken
+     - partition
+   * - 6
+     - entry ready to issue
+     - partition queue
+
+The latency limit of 8 core cycles from capture to the channel queue therefore has two cycles of margin. Flow control into a partition uses credits, one per queue entry, so no ready signal crosses a partition boundary combinationally, and every signal that crosses the boundary is registered on both sides.
+
+Write data lands in the write staging buffer in write-request order, two beats a line. Once a write's header has reached its partition and both beats are staged, the top sends the line over the shared 256-bit write bus into that write's queue entry. Read data leaves the media at 128 bits per ``clk_dfi`` cycle, is paired into 256-bit beats on ``clk_core`` and returns on the partition's own read bus with its return slot. The top writes it into the read return buffer and drains the buffer to the host in request order.
+
+Each channel issues its commands in the order of their issue places, one per ``clk_ca`` cycle at most, with two reads at least two ``clk_ca`` cycles apart and two writes likewise, so read data never overlaps on the media bus. A read holds its entry until its last data beat has been captured, and a write until its last data beat has left.
+
+Covered latency
+~~~~~~~~~~~~~~~
+
+At full rate a channel carries one line every 8 core cycles. A read holds its queue entry for the media latency plus about 18 core cycles, and its return slot for the media latency plus about 20. The latency that the queue covers at full rate is about ``QUEUE_DEPTH`` x 8 - 18 core cycles, which is 110 cycles (92 ns) at a depth of 16. The 64 return slots cover about 64 x 2 - 20 = 108 cycles (90 ns) of all-read traffic at any depth, and about twice that for half reads. For mixed traffic the queue holds reads and writes alike, but a write leaves its entry within about 20 cycles, so half reads cover the full 100 ns. The all-read shortfall against 100 ns follows from the 64-line return buffer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Organisation
+     - Use
+   * - staging A, B (top)
+     - ``fakeram7_64x256`` x 2
+     - A holds beat 0 and B beat 1 of each of 64 line slots
+     - host writes beats and the write bus reads them; a host write has priority and a bus read takes the other macro in the same cycle
+   * - return A, B (top)
+     - ``fakeram7_64x256`` x 2
+     - the same split, for 64 return slots
+     - returns write beats and the host drain reads them; the drain has priority
+   * - table 0, 1 (partition)
+     - ``fakeram_256x64`` x 2
+     - 2,048 entries of 16 bits, 1,024 in each macro, 4 to a word
+     - logical to physical region; identity after initialization
+   * - counters 0 to 3 (partition)
+     - ``fakeram_256x64`` x 4
+     - 2,048 counters of 32 bits, 512 to a bank, 2 to a word
+     - media writes received by each physical region
+   * - copy buffer (partition)
+     - ``fakeram7_64x256``
+     - 32 lines as 64 words
+     - one swap chunk, 16 lines from each region
+
+Every macro is single-port with a registered read and sits behind a wrapper (``sram_256x64``, ``sram_64x256``). The shipped Liberty views are typical only, so timing adds a 10% derate to the macros. ``fakeram7_64x256`` ships no simulation model and ``fakeram_256x64``'s model ORs writes, so the project has its own model of each in ``rtl/models``.
+
+Wear leveling
+-------------
+
+Every media write increments the counter of its physical region. An increment reads the counter word into the bank's read-data register, adds one in the next cycle with forwarding from any update to the same word still in flight, and writes the write-data register back. Counters saturate. When a complete sweep finds a minimum of 2^31 or more, the next sweep subtracts 2^31 from every counter, which keeps the differences between regions. At the full write rate a channel makes 150 million media writes a second, so without this a 32-bit counter would wrap within about 16 hours and make the most worn region look coldest.
+
+The hot tracker counts host writes only, and only since the last swap ended. Counting swap writes would make the region that has just received cold data the hottest at once. The cold sweep reads the counters in idle bank cycles and keeps the lowest, from a complete sweep that started after the last swap ended. The exact rules, and the conditions for a swap to start, are in :doc:`interface`.
+
+A swap of logical regions A and B proceeds in chunks of 16 line offsets. The sequencer takes no queue entry. A chunk marker takes an issue place in the channel's issue order like a host request, and when it reaches the head the chunk's 32 reads, and then its 32 crossed writes, go to the media through the same command slots as host commands, with their data in the copy buffer. A host request on A or B resolves against the progress pointer in the cycle in which it takes its issue place. An offset inside the active chunk is held at the overlay stage until the chunk's last crossed write has issued, and the lookup pipeline stalls behind it. This cannot deadlock, because the sequencer needs nothing that the held request owns. After the last chunk the two table entries are rewritten, and the overlay is removed only once no lookup that read the old entries is still in the pipeline.
+
+The issue order, the overlay and the table update carry the channel's data-ordering rules. They are model-checked with Murphi (``make model``) in two models: one of the messages between host requests, the issue order and the swap sequencer, and one of the lookup pipeline cycle by cycle.
+
+Configuration
+-------------
+
+A configuration access is a request with opcode 10. The global registers ``region_shift``, ``swap_threshold`` and ``swap_enable`` live in the top and reach the partitions as registered static ports. After a configuration write the decoder holds every later request until the write has reached the partitions' registers. Status, table and counter accesses go through the channel's request path, and a partition holds its later lookups behind a table or counter write until it has taken effect. A ``region_shift`` write moves every line of a remapped region, so it takes effect only in the conditions that :doc:`interface` gives.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a tall 1:2 rectangle routed on M1 to M6. Its first outline is about 102 x 204 um.
+
+.. list-table:: Partition area estimate
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 6 x ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 4,213 um2
+   * - 1 x ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 1,556 um2
+   * - standard cells after scan, hold and port buffers, clock tree and repair
+     - about 5,400 um2
+   * - total at 54% utilization
+     - about 20,700 um2 of core
+
+Utilization here is the area of standard cells, taps and macros over the core area, with fill and decap left out. The queue alone holds ``QUEUE_DEPTH`` x 512 data flip-flops, about 3,000 um2 at 16 entries in scan flip-flops. The outline is fixed from the trial's placed area at RTL freeze.
+
+Requests enter at the north edge and media leave at the south. The two table macros sit at the north end of the west column, mirrored so that their pins face east, with two counter banks below them. The other two counter banks face them from the east column at the same height, so the increment logic sits between the four banks. The copy buffer sits between the two columns at the south end, above the media registers, with its pins toward the queue. The queue's flip-flops fill the centre, between the lookup logic in the north and the ``clk_dfi`` and ``clk_ca`` registers along the south edge. The queue's last ``clk_core`` stage for the outgoing quarter-line and command sits beside those registers, so only that small cluster is on crossing paths.
+
+Top
+~~~
+
+The top is a rectangle routed on M1 to M7, first about 454 x 284 um. The four partitions stand in a row along the south edge, in channel order from west to east, about 10 um apart (at most 12 um) and 8 um above the south edge, which leaves room for the media port buffers. This takes 4 x 102 + 3 x 10 + 2 x 8 = 454 um of width. A strip of about 72 um along the north holds the top's logic and its four macros, so the height is 8 + 204 + 72 = 284 um. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
+
+Power
+~~~~~
+
+The partition has M1 and M2 rails under M5 and M6 straps, and its supply pins are its M6 straps. The macros' M4 supply pins are met by M5 straps. The top adds M7 straps over the whole die, joined to the partitions' M6 straps, and its supply pins are its M7 straps. The IR-drop limit of 3% per rail is shared as 1% in the partition and 2% at the top, since the drops of the two levels add. The sign-off power assumes 6 mW for each 256x64 macro and 8 mW for each 64x256 macro.
+
+Clock tree
+~~~~~~~~~~
+
+The top's clock enters at the centre of the north edge, passes the test clock mux and drives a balanced trunk to the four partition clock pins, each at the centre of its partition's north edge, and to the top's own leaf clusters. Their latency is matched to the partitions' internal latency from the partitions' timing views. In each partition the dividers sit where ``clk_core`` enters, and the ``clk_dfi`` and ``clk_ca`` trees run from them to the media registers in the south.
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - top trunk, ``clk_core``
+     - about 250 ps
+   * - partition tree, ``clk_core``
+     - about 300 ps
+   * - total ``clk_core`` insertion
+     - 550 ps (limit 595 ps)
+   * - divider stage (clock-to-output, the mux on which the clock is defined)
+     - 130 to 170 ps
+   * - ``clk_dfi`` and ``clk_ca`` spines
+     - about 150 ps
+   * - total divided-clock insertion
+     - 530 to 570 ps (limit 714 ps)
+
+Skew is at most 100 ps for each clock over the whole block, and at most 80 ps between ``clk_core``, ``clk_dfi`` and ``clk_ca`` flip-flops on crossing paths within a partition. The divided clocks carry a divider stage that ``clk_core`` lacks, so the divided spines are kept shallow and the crossing registers are kept in one small cluster.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - host input to its register
+     - 833 - 540 - 25 = 268 ps, less setup
+   * - host register to output
+     - 268 ps, including clock-to-output
+   * - media data, either way
+     - 1,667 - 750 - 50 = 867 ps from the forwarded clock's pin edge
+   * - media command out
+     - 3,333 - 1,330 - 100 = 1,903 ps
+   * - SRAM read to register
+     - 833 - 25 - 240 (218 ps typical, derated 10%) - setup - skew, about 500 ps of logic
+   * - counter increment
+     - one cycle, read-data register to write-data register
+   * - ``clk_core`` to ``clk_dfi`` or ``clk_ca`` register
+     - one ``clk_core`` period
+   * - reset and test ports
+     - 50% of the period of their clock in each mode
+
+The host budget leaves under 270 ps for about 600 pins, so every host pin goes straight into a register or comes straight from one, and the registers sit at the north edge.

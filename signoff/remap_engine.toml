@@ -1,0 +1,36 @@
+# Remap engine sign-off, top level
+include = "signoff/remap_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/remap_engine/synth.v"
+odb = "build/remap_engine/final.odb"
+gds = "build/remap_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/remap_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/remap_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "remap_channel"
+lef = "build/remap_channel/remap_channel.lef"
+gds = "build/remap_channel/final.gds"
+lib = { slow = "build/remap_channel/remap_channel_WC.lib", fast = "build/remap_channel/remap_channel_BC.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
