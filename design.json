@@ -60,6 +60,11 @@
       "tb/host_driver.sv",
       "tb/read_checker.sv",
       "tb/reference.sv",
+      "tb/stream_tests.sv",
+      "tb/swap_tests.sv",
+      "tb/config_tests.sv",
+      "tb/order_tests.sv",
+      "tb/reset_tests.sv",
       "tb/remap_engine_tb.sv"
     ],
     "inc": [],
@@ -69,12 +74,14 @@
       "+test=workload +latency_ns=100",
       "+test=read_stream +latency_ns=90",
       "+test=write_stream +latency_ns=100",
-      "+test=latency",
-      "+test=swap",
-      "+test=config",
-      "+test=ordering",
-      "+test=backpressure",
-      "+test=reset"
+      "+test=latency +latency_ns=20",
+      "+test=swap +latency_ns=60",
+      "+test=config +latency_ns=40",
+      "+test=ordering +latency_ns=50",
+      "+test=ordering +latency_ns=100 +seed=3",
+      "+test=backpressure +latency_ns=80 +seed=2",
+      "+test=backpressure +latency_ns=20 +seed=5",
+      "+test=reset +latency_ns=100"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,7 +23,7 @@ Every host-side port is synchronous to ``clk_core`` (1,200 MHz). Each media chan
      - low from the fourth edge after ``rst_n`` is sampled low
      - low
    * - ``mN_cmd_valid``, ``mN_wdata_valid``
-     - low on at least two ``mN_ca_clk`` rising edges before the media clocks stop
+     - low on at least one ``mN_ca_clk`` rising edge before the media clocks stop
      - low
    * - ``mN_dfi_clk``, ``mN_ca_clk``
      - run for 8 ``clk_core`` cycles after the partition enters reset, then stop low; start again 8 cycles before the partition leaves reset
@@ -351,7 +351,7 @@ The media returns the data of each read 20 ns to 100 ns after the command, as fo
 Latency and throughput
 ----------------------
 
-An engine with empty queues moves a request from its capture at the host pins (cycle 0) into its channel's media request queue at cycle 6, ready to issue, against the specification's limit of 8 cycles. The media then samples its command no later than cycle 15, because the command waits for the next ``clk_ca`` edge.
+An engine with empty queues moves a request from its capture at the host pins (cycle 0) into its channel's media request queue at cycle 3, and the request is ready to issue at cycle 6, against the specification's limit of 8 cycles. A write's data follows its request over the write bus, so a write whose data arrived first is ready at cycle 7. The media then samples the command no later than cycle 15 for a read and cycle 16 for a write, because the command waits for the next ``clk_ca`` edge.
 
 The host port sustains one 64-byte line every two ``clk_core`` cycles (32 bytes a cycle, 38.4 GB/s) of mixed reads and writes at random addresses, outside swaps, with media read latency up to the covered latency below. A read holds a queue entry until its last data beat has been captured and a return slot until its data has left the host port. The covered latency is the largest media read latency at which the stated rate is held.
 

@@ -1,0 +1,186 @@
+// Media clock phase monitor
+
+`timescale 1ns/1ps
+
+module clock_monitor (
+  input logic       core_clk,
+  input logic       armed,
+  input logic       rst_n,
+  input logic [3:0] dfi_clk,
+  input logic [3:0] ca_clk
+);
+
+  int      error_count;
+  realtime core_rise_time;
+  longint  cycle;
+  logic    rst_sampled;
+
+  // reset timing, in core cycles
+  longint  low_cycle;
+  longint  high_cycle;
+  bit      in_reset;
+  longint  last_rise_cycle;
+  longint  first_rise_cycle;
+  bit      seen_stop;
+  bit      seen_restart;
+  bit      armed_at_low;
+  bit      waiting_restart;
+  int      reset_count;
+  int      stop_delay;
+  int      restart_lead;
+
+  // steady-state spacing
+  longint  last_dfi_rise;
+  longint  last_ca_rise;
+  bit      dfi_level;
+  bit      ca_level;
+
+  task automatic report_error(input string text);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("%0t ps clocks ERROR %s", $time, text);
+    end
+  endtask
+
+  initial begin
+    error_count = 0;
+    core_rise_time = 0;
+    cycle = 0;
+    rst_sampled = 1'b1;
+    low_cycle = 0;
+    high_cycle = 0;
+    in_reset = 0;
+    last_rise_cycle = 0;
+    first_rise_cycle = 0;
+    seen_stop = 0;
+    seen_restart = 0;
+    armed_at_low = 0;
+    waiting_restart = 0;
+    reset_count = 0;
+    stop_delay = 0;
+    restart_lead = 0;
+    last_dfi_rise = -1;
+    last_ca_rise = -1;
+    dfi_level = 0;
+    ca_level = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+    cycle++;
+    rst_sampled = rst_n;
+  end
+
+  // check that divided clocks rise only on clk_core rising edges
+  for (genvar n = 0; n < 4; n++) begin : g_edge
+    always @(posedge dfi_clk[n]) begin
+      if (armed && $realtime != core_rise_time) begin
+        report_error($sformatf("m%0d_dfi_clk rose away from a clk_core rising edge", n));
+      end
+    end
+    always @(posedge ca_clk[n]) begin
+      if (armed && $realtime != core_rise_time) begin
+        report_error($sformatf("m%0d_ca_clk rose away from a clk_core rising edge", n));
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit dfi_rose;
+    bit ca_rose;
+
+    // compare the four channels
+    if (armed && (dfi_clk !== {4{dfi_clk[0]}} || ca_clk !== {4{ca_clk[0]}})) begin
+      report_error($sformatf("media clocks differ between channels (dfi %b, ca %b)", dfi_clk, ca_clk));
+    end
+
+    dfi_rose = dfi_clk[0] === 1'b1 && !dfi_level;
+    ca_rose = ca_clk[0] === 1'b1 && !ca_level;
+    dfi_level = dfi_clk[0] === 1'b1;
+    ca_level = ca_clk[0] === 1'b1;
+
+    if (armed && ca_rose && !dfi_rose) begin
+      report_error("mN_ca_clk rose on no mN_dfi_clk rising edge");
+    end
+
+    // check the running rates
+    if (dfi_rose) begin
+      if (armed && last_dfi_rise >= 0 && cycle - last_dfi_rise != 2 && !(seen_stop && !seen_restart)) begin
+        report_error($sformatf("mN_dfi_clk rose %0d clk_core cycles after its last rise", cycle - last_dfi_rise));
+      end
+      last_dfi_rise = cycle;
+    end
+    if (ca_rose) begin
+      if (armed && last_ca_rise >= 0 && cycle - last_ca_rise != 4 && !(seen_stop && !seen_restart)) begin
+        report_error($sformatf("mN_ca_clk rose %0d clk_core cycles after its last rise", cycle - last_ca_rise));
+      end
+      last_ca_rise = cycle;
+    end
+
+    // follow the stop and restart around each reset
+    if (rst_sampled === 1'b0 && !in_reset) begin
+      in_reset = 1;
+      armed_at_low = armed;
+      low_cycle = cycle;
+      seen_stop = 0;
+      seen_restart = 0;
+      last_rise_cycle = last_dfi_rise;
+    end
+    if (in_reset) begin
+      if (!seen_stop) begin
+        if (dfi_rose) begin
+          last_rise_cycle = cycle;
+        end else if (cycle - last_dfi_rise >= 4) begin
+          seen_stop = 1;
+          stop_delay = int'(last_rise_cycle - low_cycle);
+          if (armed && (dfi_clk !== 4'b0 || ca_clk !== 4'b0)) begin
+            report_error("media clocks stopped high");
+          end
+        end
+      end else if (!seen_restart && dfi_rose) begin
+        seen_restart = 1;
+        first_rise_cycle = cycle;
+        last_ca_rise = ca_rose ? cycle : -1;
+      end
+      if (seen_stop && !seen_restart && armed && (dfi_clk !== 4'b0 || ca_clk !== 4'b0)) begin
+        report_error("media clocks not low while stopped");
+      end
+    end
+    if (rst_sampled === 1'b1 && in_reset) begin
+      in_reset = 0;
+      high_cycle = cycle;
+      reset_count++;
+      waiting_restart = !seen_restart;
+      if (seen_restart) check_reset();
+    end else if (waiting_restart && dfi_rose) begin
+      waiting_restart = 0;
+      seen_restart = 1;
+      first_rise_cycle = cycle;
+      last_ca_rise = ca_rose ? cycle : -1;
+      check_reset();
+    end else if (waiting_restart && cycle - high_cycle > 400) begin
+      waiting_restart = 0;
+      check_reset();
+    end
+  end
+
+  // Judge one reset once the clocks have restarted. The reset pipeline is not visible at the
+  // ports, so the stop must come at least 7 cycles after rst_n is sampled low (one register
+  // stage, then 8 cycles of running clocks) and before rst_n rises, since a reset lasts at
+  // least 32 cycles. The restart is checked against the end of table initialization by the
+  // testbench.
+  task automatic check_reset();
+    restart_lead = seen_restart ? int'(high_cycle - first_rise_cycle) : 0;
+    if (!armed_at_low) return;
+    if (high_cycle - low_cycle < 32) return;
+    if (!seen_stop) begin
+      report_error("media clocks did not stop during reset");
+    end else if (stop_delay < 7) begin
+      report_error($sformatf("media clocks stopped %0d cycles after rst_n fell", stop_delay));
+    end
+    if (!seen_restart) begin
+      report_error("media clocks did not restart after reset");
+    end
+  endtask
+
+endmodule

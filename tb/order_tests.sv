@@ -1,0 +1,161 @@
+// Ordering, counter forwarding and back-pressure tests
+
+`timescale 1ns/1ps
+
+module order_tests;
+
+  import remap_bench_pkg::*;
+
+  // a small set of lines, two per channel, so that random traffic meets on one address often
+  function automatic logic [31:0] hot_address();
+    int pick;
+    pick = $urandom_range(7);
+    return line_address(pick % 4, 60 + pick / 4, pick, 4);
+  endfunction
+
+  function automatic void random_request(input int read_pct, input bit narrow);
+    logic [31:0] address;
+    address = narrow ? hot_address() : {15'b0, 15'($urandom), 2'($urandom)};
+    if ($urandom_range(99) < read_pct) begin
+      remap_engine_tb.read_line(address);
+    end else begin
+      remap_engine_tb.write_line(address, random_line());
+    end
+  endfunction
+
+  task automatic ordering();
+    logic [31:0] line;
+    line = line_address(1, 77, 3, 4);
+
+    $display("ordering: read after write, write after write, write after read on one line");
+    remap_engine_tb.write_line(line, random_line());
+    remap_engine_tb.read_line(line, "read after write");
+    remap_engine_tb.write_line(line, random_line());
+    remap_engine_tb.write_line(line, random_line());
+    remap_engine_tb.read_line(line, "read after write after write");
+    remap_engine_tb.read_line(line, "read before a write");
+    remap_engine_tb.write_line(line, random_line());
+    remap_engine_tb.read_line(line, "read after write after read");
+    remap_engine_tb.drain();
+
+    $display("ordering: the same pairs with the engine idle in between");
+    // Yield at the top of every loop that waits only inside nested loops or tasks.
+    // Otherwise Verilator 5.046 drops assignments made across such a loop.
+    for (int i = 0; i < 3; i++) begin
+      #0;
+      remap_engine_tb.write_line(line, random_line());
+      remap_engine_tb.wait_cycles(i * 7);
+      remap_engine_tb.read_line(line, "read after write, spaced");
+      remap_engine_tb.wait_cycles(i * 5);
+      remap_engine_tb.write_line(line, random_line());
+      remap_engine_tb.drain();
+    end
+
+    $display("ordering: back-to-back random requests on eight lines");
+    for (int i = 0; i < 1500; i++) begin
+      #0;
+      random_request(50, 1);
+      if (remap_engine_tb.host.requests.size() > 32) begin
+        while (remap_engine_tb.host.requests.size() > 8) @(negedge remap_engine_tb.clk_core);
+      end
+    end
+    remap_engine_tb.drain();
+
+    $display("ordering: back-to-back requests to one line on each channel");
+    for (int i = 0; i < 400; i++) begin
+      int ch;
+      ch = i % 4;
+      if ($urandom_range(1)) begin
+        remap_engine_tb.write_line(line_address(ch, 5, 5, 4), random_line());
+      end else begin
+        remap_engine_tb.read_line(line_address(ch, 5, 5, 4));
+      end
+    end
+    remap_engine_tb.drain();
+
+    counter_forwarding();
+  endtask
+
+  // Back-to-back host writes that update one counter word, regions p and p^1 share a word,
+  // followed at once by counter reads that must count every write.
+  task automatic counter_forwarding();
+    int ch;
+    ch = 2;
+    $display("counters: back-to-back writes to regions 40 and 41, one counter word");
+    for (int round = 0; round < 6; round++) begin
+      int length;
+      length = 4 + round * 6;
+      for (int i = 0; i < length; i++) begin
+        int region;
+        case (round % 3)
+          0: region = 40 + (i % 2);
+          1: region = 42;
+          default: region = 40 + $urandom_range(3);
+        endcase
+        remap_engine_tb.write_line(line_address(ch, region, $urandom_range(15), 4), random_line());
+      end
+      for (int p = 40; p < 44; p++) begin
+        void'(remap_engine_tb.config_expect(SPACE_COUNTER, p, ch));
+      end
+    end
+    remap_engine_tb.drain();
+
+    $display("counters: writes on all channels with counter reads between them");
+    for (int i = 0; i < 200; i++) begin
+      int region;
+      region = 40 + $urandom_range(3);
+      remap_engine_tb.write_line(line_address(i % 4, region, $urandom_range(15), 4), random_line());
+      if (i % 9 == 8) begin
+        void'(remap_engine_tb.config_expect(SPACE_COUNTER, region ^ 1, i % 4));
+        void'(remap_engine_tb.config_expect(SPACE_COUNTER, region, i % 4));
+      end
+    end
+    for (int ch2 = 0; ch2 < CHANNELS; ch2++) begin
+      for (int p = 40; p < 44; p++) void'(remap_engine_tb.config_expect(SPACE_COUNTER, p, ch2));
+    end
+    remap_engine_tb.drain();
+  endtask
+
+  task automatic backpressure();
+    $display("back-pressure: random host_rdata_ready and valid gaps");
+    remap_engine_tb.reads.ready_pct = 50;
+    remap_engine_tb.host.request_gap_pct = 30;
+    remap_engine_tb.host.wdata_gap_pct = 30;
+    traffic(1500, 50);
+
+    $display("back-pressure: requests slow, write data running ahead");
+    remap_engine_tb.reads.ready_pct = 80;
+    remap_engine_tb.host.request_gap_pct = 85;
+    remap_engine_tb.host.wdata_gap_pct = 0;
+    traffic(600, 30);
+
+    $display("back-pressure: write data late behind its requests");
+    remap_engine_tb.host.request_gap_pct = 0;
+    remap_engine_tb.host.wdata_gap_pct = 85;
+    traffic(600, 30);
+
+    $display("back-pressure: host_rdata_ready mostly low, return buffer full");
+    remap_engine_tb.reads.ready_pct = 4;
+    remap_engine_tb.host.request_gap_pct = 0;
+    remap_engine_tb.host.wdata_gap_pct = 0;
+    traffic(500, 90);
+
+    $display("back-pressure: ready released");
+    remap_engine_tb.reads.ready_pct = 100;
+    traffic(800, 50);
+  endtask
+
+  // random traffic, a fifth of it on a few shared lines, with status reads mixed in
+  task automatic traffic(input int count, input int read_pct);
+    for (int i = 0; i < count; i++) begin
+      #0;
+      random_request(read_pct, $urandom_range(4) == 0);
+      if (i % 97 == 0) void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, i % 4));
+      if (remap_engine_tb.host.requests.size() > 24) begin
+        while (remap_engine_tb.host.requests.size() > 8) @(negedge remap_engine_tb.clk_core);
+      end
+    end
+    remap_engine_tb.drain();
+  endtask
+
+endmodule

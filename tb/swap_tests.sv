@@ -1,0 +1,291 @@
+// Wear-leveling swap tests
+
+`timescale 1ns/1ps
+
+module swap_tests;
+
+  import remap_bench_pkg::*;
+
+  localparam int SWEEP_WAIT = 3000;
+  localparam int SWAP_LIMIT = 40000;
+
+  function automatic void write_region(input int ch, input int region, input int count);
+    int shift;
+    shift = remap_engine_tb.model.region_shift;
+    for (int i = 0; i < count; i++) begin
+      remap_engine_tb.write_line(line_address(ch, region, $urandom_range((1 << shift) - 1), shift), random_line());
+    end
+  endfunction
+
+  function automatic void read_region(input int ch, input int region);
+    int shift;
+    shift = remap_engine_tb.model.region_shift;
+    for (int offset = 0; offset < (1 << shift); offset++) begin
+      remap_engine_tb.read_line(line_address(ch, region, offset, shift),
+                                $sformatf("read of channel %0d region %0d offset %0d", ch, region, offset));
+    end
+  endfunction
+
+  // poll swap_count until it reaches the target
+  task automatic wait_swap_count(input int ch, input logic [31:0] target);
+    logic [31:0] value;
+    int start;
+    start = int'(remap_engine_tb.cycle);
+    // Yield at the top of every loop that waits only inside nested loops or tasks.
+    // Otherwise Verilator 5.046 drops assignments made across such a loop.
+    do begin
+      #0;
+      remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_COUNT, ch, value);
+      if (value != target) remap_engine_tb.wait_cycles(100);
+    end while (value != target && remap_engine_tb.cycle - start < SWAP_LIMIT);
+    if (value != target) begin
+      remap_engine_tb.fail($sformatf("channel %0d swap_count %0d, expected %0d", ch, value, target));
+    end
+  endtask
+
+  // check that the swap that the rules give now takes place, then check its result
+  task automatic expect_swap(input int ch, input string label);
+    int a;
+    int b;
+    if (!remap_engine_tb.model.predict_swap(ch, a, b)) begin
+      remap_engine_tb.fail($sformatf("%s: the reference expects no swap", label));
+      return;
+    end
+    $display("swap: %s, the rules give channel %0d a swap of regions %0d (physical %0d) and %0d (physical %0d)",
+             label, ch, a, remap_engine_tb.model.remap[ch][a], b, remap_engine_tb.model.remap[ch][b]);
+    remap_engine_tb.model.start_swap(ch, a, b);
+    wait_swap_count(ch, remap_engine_tb.model.swap_count[ch] + 1);
+    remap_engine_tb.model.finish_swap(ch, 0);
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_PAIR, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_STATE, ch));
+    read_region(ch, a);
+    read_region(ch, b);
+    remap_engine_tb.drain();
+  endtask
+
+  // wait through an idle period, then check that no swap started and the trackers are as expected
+  task automatic expect_idle(input int ch, input int cycles, input string label);
+    $display("swap: %s, %0d idle cycles", label, cycles);
+    remap_engine_tb.settle();
+    remap_engine_tb.wait_cycles(cycles);
+    remap_engine_tb.model.cold_known[ch] = 1;
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_STATE, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_HOT, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_HOT_COUNT, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_COLD, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_COLD_COUNT, ch));
+    remap_engine_tb.drain();
+  endtask
+
+  task automatic run();
+    tracker_and_choice();
+    pair_hits();
+  endtask
+
+  // Swaps of 16-line regions, one chunk each, on channel 1.
+  task automatic tracker_and_choice();
+    int ch;
+    int slot;
+    ch = 1;
+
+    // skew host writes over six regions, so that the four tracker slots fill, decay and refill
+    $display("swap: hot tracker over a skewed write pattern, swapping disabled");
+    for (int i = 0; i < 90; i++) begin
+      write_region(ch, $urandom_range(99) < 35 ? 20 : 21 + $urandom_range(4), 1);
+    end
+    slot = remap_engine_tb.model.hot_slot(ch);
+    while (slot < 0 || remap_engine_tb.model.slot_count[ch][slot] < 8) begin
+      write_region(ch, 20, 1);
+      slot = remap_engine_tb.model.hot_slot(ch);
+    end
+    $display("swap: reference hot region %0d with %0d writes", remap_engine_tb.model.slot_region[ch][slot],
+             remap_engine_tb.model.slot_count[ch][slot]);
+    expect_idle(ch, SWEEP_WAIT, "tracker before any swap");
+    expect_idle(0, 0, "untouched channel 0");
+
+    // enable swapping with the hot count already past the threshold
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 8);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
+    expect_swap(ch, "hot region past the threshold when swapping is enabled");
+
+    // table and counter accesses are refused while swapping is enabled
+    void'(remap_engine_tb.config_expect(SPACE_TABLE, 5, ch));
+    void'(remap_engine_tb.config_expect(SPACE_COUNTER, 5, ch));
+    remap_engine_tb.config_write(SPACE_COUNTER, 5, 32'd77, ch);
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_FLAGS, ch));
+    remap_engine_tb.config_write(SPACE_STATUS, STATUS_FLAGS, ACCESS_REFUSED, ch);
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_FLAGS, ch));
+
+    // after a swap the trackers restart empty, so an idle channel starts nothing
+    expect_idle(ch, 2 * SWEEP_WAIT, "after the first swap");
+
+    // a single hot region reaching the threshold pairs with the next coldest region
+    $display("swap: eight writes to region 30");
+    write_region(ch, 30, 8);
+    expect_swap(ch, "region 30 at the threshold");
+    expect_idle(ch, SWEEP_WAIT, "after the second swap");
+
+    // a threshold of zero needs one host write, and no more than one swap follows it
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 0);
+    expect_idle(ch, SWEEP_WAIT, "threshold zero with no host write");
+    write_region(ch, 40, 1);
+    expect_swap(ch, "threshold zero after one write to region 40");
+    expect_idle(ch, 2 * SWEEP_WAIT, "threshold zero after the swap");
+
+    // the region just swapped takes data at its new place
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 4096);
+    write_region(ch, 40, 3);
+    read_region(ch, 40);
+    expect_swap_free_counters(ch);
+  endtask
+
+  // With swapping disabled the counters must show every host and swap write.
+  task automatic expect_swap_free_counters(input int ch);
+    $display("swap: wear counters of channel %0d after three swaps", ch);
+    remap_engine_tb.settle();
+    for (int p = 0; p < 48; p++) begin
+      void'(remap_engine_tb.config_expect(SPACE_COUNTER, p, ch));
+    end
+    for (int r = 0; r < 48; r++) begin
+      void'(remap_engine_tb.config_expect(SPACE_TABLE, r, ch));
+    end
+    remap_engine_tb.drain();
+  endtask
+
+  // Swap 128-line regions, eight chunks each, on channel 2 while the host reads and writes
+  // both regions, aiming below, inside and above the active chunk.
+  task automatic pair_hits();
+    int ch;
+    int a;
+    int b;
+    int pa;
+    int pb;
+    logic [31:0] value;
+    logic [31:0] count_a;
+    logic [31:0] count_b;
+    bit refused;
+    bit seen_active;
+    bit checked_refusal;
+    bit [7:0] chunks_seen;
+    int active_chunk;
+    int aimed_batches;
+    int start;
+    ch = 2;
+    a = 50;
+
+    $display("swap: reset, region_shift 7, region 50 of channel 2 written whole");
+    remap_engine_tb.reset_engine();
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_REGION_SHIFT, 7);
+    for (int offset = 0; offset < 128; offset++) begin
+      remap_engine_tb.write_line(line_address(ch, a, offset, 7), random_line());
+    end
+    remap_engine_tb.settle();
+    remap_engine_tb.wait_cycles(SWEEP_WAIT);
+
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 16);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
+    if (!remap_engine_tb.model.predict_swap(ch, a, b)) begin
+      remap_engine_tb.fail("the reference expects no swap on channel 2");
+      return;
+    end
+    pa = remap_engine_tb.model.remap[ch][a];
+    pb = remap_engine_tb.model.remap[ch][b];
+    $display("swap: regions %0d and %0d to be exchanged under host traffic", a, b);
+    remap_engine_tb.model.start_swap(ch, a, b);
+
+    seen_active = 0;
+    checked_refusal = 0;
+    chunks_seen = 0;
+    active_chunk = 0;
+    aimed_batches = 0;
+    value = '0;
+    start = int'(remap_engine_tb.cycle);
+    do begin
+      #0;
+      // aim at the chunk last seen active, the chunks either side of it, and anywhere
+      for (int i = 0; i < 10; i++) begin
+        int chunk;
+        int region;
+        logic [31:0] address;
+        case (i % 5)
+          0, 1: chunk = active_chunk;
+          2: chunk = active_chunk == 0 ? 0 : active_chunk - 1;
+          3: chunk = active_chunk == 7 ? 7 : active_chunk + 1;
+          default: chunk = $urandom_range(7);
+        endcase
+        region = i < 5 ? a : b;
+        address = line_address(ch, region, chunk * CHUNK_LINES + $urandom_range(CHUNK_LINES - 1), 7);
+        if (i == 4 || i == 9) begin
+          address = line_address(3 * $urandom_range(1), 100 + $urandom_range(20), $urandom_range(127), 7);
+        end
+        if ($urandom_range(1)) begin
+          remap_engine_tb.write_line(address, random_line());
+        end else begin
+          remap_engine_tb.read_line(address);
+        end
+      end
+      if (value[0]) aimed_batches++;
+
+      remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_STATE, ch, value);
+      if (value[0]) begin
+        active_chunk = int'(value[30:16]);
+        if (!chunks_seen[active_chunk]) begin
+          $display("swap: chunk %0d active at cycle %0d", active_chunk, remap_engine_tb.cycle);
+        end
+        chunks_seen[active_chunk] = 1;
+        seen_active = 1;
+
+        // Clear swap_enable early in the swap; the swap must still finish, and table and
+        // counter accesses stay refused until it has.
+        if (!checked_refusal && value[30:16] <= 1) begin
+          remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+          void'(remap_engine_tb.config_expect(SPACE_TABLE, a, ch));
+          void'(remap_engine_tb.config_expect(SPACE_COUNTER, pa, ch));
+          remap_engine_tb.config_write(SPACE_TABLE, b, 32'(b), ch);
+          void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_FLAGS, ch));
+          void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_PAIR, ch));
+          checked_refusal = 1;
+        end
+      end
+    end while ((value[0] || !seen_active) && remap_engine_tb.cycle - start < SWAP_LIMIT);
+
+    if (!checked_refusal) remap_engine_tb.fail("the swap was not seen early enough to check refusals");
+    $display("swap: %0d batches aimed at the active chunk, chunks %b seen active", aimed_batches, chunks_seen);
+    if (aimed_batches < 2) remap_engine_tb.fail("too few requests were aimed at the swap while it ran");
+    wait_swap_count(ch, 1);
+    remap_engine_tb.model.finish_swap(ch, 1);
+    remap_engine_tb.model.tracker_known[ch] = 0;
+    $display("swap: finished at cycle %0d, reading both regions back", remap_engine_tb.cycle);
+
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_PAIR, ch));
+    void'(remap_engine_tb.config_expect(SPACE_TABLE, a, ch));
+    void'(remap_engine_tb.config_expect(SPACE_TABLE, b, ch));
+    read_region(ch, a);
+    read_region(ch, b);
+    remap_engine_tb.drain();
+
+    // the split of host writes between the two regions depends on timing, their sum does not
+    remap_engine_tb.config_read(SPACE_COUNTER, pa, ch, count_a, refused);
+    remap_engine_tb.config_read(SPACE_COUNTER, pb, ch, count_b, refused);
+    if (longint'(count_a) + longint'(count_b) !=
+        remap_engine_tb.model.counters[ch][pa] + remap_engine_tb.model.counters[ch][pb]) begin
+      remap_engine_tb.fail($sformatf("counters of the swapped pair hold %0d and %0d, expected %0d together",
+                                     count_a, count_b,
+                                     remap_engine_tb.model.counters[ch][pa] + remap_engine_tb.model.counters[ch][pb]));
+    end
+    remap_engine_tb.model.counters[ch][pa] = longint'(count_a);
+    remap_engine_tb.model.counters[ch][pb] = longint'(count_b);
+    remap_engine_tb.model.counter_known[ch][pa] = 1;
+    remap_engine_tb.model.counter_known[ch][pb] = 1;
+
+    // no new swap starts with swapping disabled
+    remap_engine_tb.wait_cycles(SWEEP_WAIT);
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+    remap_engine_tb.drain();
+  endtask
+
+endmodule
