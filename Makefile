@@ -18,14 +18,17 @@ bench:
 	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench_remap_engine
 
 # Constraints and taps of both levels before routing
-early: channel-global-place engine-synth
-	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --early $(BUILD)/remap_channel/global_place.odb
-	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --early $(BUILD)/remap_engine/synth.v
+# CI places only the partition, so the engine is judged on its netlist, with the channel's
+# views from the partition's global placement.
+ENGINE_EARLY ?= $(BUILD)/remap_engine/synth.v
+early: channel-global-place channel-views engine-synth
+	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --early $(BUILD)/remap_channel/global_place.odb \
+	  --out $(BUILD)/signoff/remap_channel.early
+	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --early $(ENGINE_EARLY) \
+	  --out $(BUILD)/signoff/remap_engine.early
 
-# Floorplan and scan targets of the placed partition
-checks: channel-global-place
-	cd $(CURDIR) && openroad -exit -no_init -no_splash -threads $(THREADS) \
-	  scripts/check_floorplan.tcl remap_channel $(BUILD)/remap_channel/global_place.odb
+# Floorplan and scan targets of the placed partition, and the bad cases that the check must fail
+checks: channel-check check-cases
 
 test: bench early checks
 

@@ -66,8 +66,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +latency_ns=100",
-      "+test=read_stream +latency_ns=90",
+      "+test=workload +latency_ns=60",
+      "+test=read_stream +latency_ns=60",
       "+test=write_stream +latency_ns=100",
       "+test=latency +latency_ns=20",
       "+test=swap +latency_ns=60",

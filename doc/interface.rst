@@ -202,7 +202,7 @@ Global registers (space 0)
    * - 4
      - ``queue_depth``
      - RO
-     - 16
+     - 12
      - entries in each channel's media request queue
 
 A write to any global register waits until every earlier request has completed at the media, so a ``swap_enable`` write never overtakes the table writes of a restore, and the requests after it wait until the new value has reached every channel. A write to ``region_shift`` then takes effect only if ``swap_enable`` is 0, no channel has a swap active, no swap has completed and no table entry has been written since reset, and the value is between 4 and 19. Otherwise the register keeps its value and ``status.shift_refused`` is set. The rule exists because a new split moves every line of a remapped region.
@@ -355,21 +355,23 @@ An engine with empty queues moves a request from its capture at the host pins (c
 
 The host port sustains one 64-byte line every two ``clk_core`` cycles (32 bytes a cycle, 38.4 GB/s) of mixed reads and writes at random addresses, outside swaps, with media read latency up to the covered latency below. A read holds a queue entry until its last data beat has been captured and a return slot until its data has left the host port. The covered latency is the largest media read latency at which the stated rate is held.
 
-.. list-table:: Covered media read latency at ``QUEUE_DEPTH`` = 16
+.. list-table:: Covered media read latency at ``QUEUE_DEPTH`` = 12
    :header-rows: 1
 
    * - Traffic
      - Covered latency
      - Bound
    * - half reads, half writes
-     - 100 ns
-     - queue entries and return slots both have room
+     - 60 ns
+     - queue entries, held by reads for the latency plus about 18 cycles and by writes until their data has left
    * - reads only
-     - 90 ns
-     - 64 return slots held for the latency plus about 20 cycles
+     - 60 ns
+     - queue entries; the 64 return slots alone would cover about 90 ns
    * - writes only
      - 100 ns
      - no read latency is involved
+
+Above the covered latency the engine still works, at a lower rate.
 
 Partition interface
 -------------------

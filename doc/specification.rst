@@ -27,7 +27,7 @@ Levels
      - 22,000
      - 6 x ``fakeram_256x64``, 1 x ``fakeram7_64x256``
 
-The partition is hardened once and placed four times. The queue depth ``QUEUE_DEPTH`` (in ``rtl/remap_pkg.sv``) sets most of its size. It is 16, within the accepted range of 12 to 24, and the top reads it from the same package, so the partition is never instantiated with an override.
+The partition is hardened once and placed four times. The queue depth ``QUEUE_DEPTH`` (in ``rtl/remap_pkg.sv``) sets most of its size. It is 12, the accepted depth (12 to 24) nearest the planned 22,000 cells: the trial synthesis at 16 gave about 43,000 cells a partition. The top reads it from the same package, so the partition is never instantiated with an override.
 
 Clocks
 ------
@@ -125,7 +125,7 @@ Each channel issues its commands in the order of their issue places, one per ``c
 Covered latency
 ~~~~~~~~~~~~~~~
 
-At full rate a channel carries one line every 8 core cycles. A read holds its queue entry for the media latency plus about 18 core cycles, and its return slot for the media latency plus about 20. The latency that the queue covers at full rate is about ``QUEUE_DEPTH`` x 8 - 18 core cycles, which is 110 cycles (92 ns) at a depth of 16. The 64 return slots cover about 64 x 2 - 20 = 108 cycles (90 ns) of all-read traffic at any depth, and about twice that for half reads. For mixed traffic the queue holds reads and writes alike, but a write leaves its entry within about 20 cycles, so half reads cover the full 100 ns. The all-read shortfall against 100 ns follows from the 64-line return buffer.
+At full rate a channel carries one line every 8 core cycles. A read holds its queue entry for the media latency plus about 18 core cycles, and its return slot for the media latency plus about 20. The latency that the queue covers at full rate is therefore about ``QUEUE_DEPTH`` x 8 - 18 core cycles, which is 78 cycles (65 ns) at a depth of 12. The 64 return slots cover about 64 x 2 - 20 = 108 cycles (90 ns) of all-read traffic at any depth, and about twice that for half reads. Random addresses load the four channels unevenly, so the measured covered latency is a little lower: 60 ns for half reads and for reads only, from the bench's workload and read-stream runs at 55 to 100 ns. Writes leave their entry once their data has gone, so write-only traffic holds the full rate at 100 ns.
 
 Memories
 --------

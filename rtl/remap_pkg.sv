@@ -3,7 +3,7 @@
 package remap_pkg;
 
   // queue entries per channel, chosen from trial synthesis
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 12;
   localparam int ENTRY_BITS = $clog2(QUEUE_DEPTH);
 
   // host opcodes

@@ -28,3 +28,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# North ports, registered on both sides: the engine keeps 65% of the period outside
+[[timing.port]]
+name = ["req_*", "wr_*", "rd_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+
+# Media data on the forwarded clk_dfi
+[[timing.port]]
+name = ["media_wdata*", "media_rdata*"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+against = "pin"
+
+# Media command on the forwarded clk_ca
+[[timing.port]]
+name = "media_cmd*"
+modes = ["func"]
+output_ns = [0.0, 1.330]
+against = "pin"
+
+# Forwarded clocks against each other, their shared edges within 100 ps
+[[timing.port]]
+name = ["media_dfi_clk", "media_ca_clk"]
+modes = ["func"]
+output_ns = [0.100, 1.5667]
+against = "pin"
+
+# Reset and test: half the period of their clock
+[[timing.port]]
+name = ["rst_n", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Every port in shift: half the scan_clk period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# The engine's drive and load on every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

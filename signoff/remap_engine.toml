@@ -34,3 +34,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Test clock in func: the test clock mux holds it off, and it gets half the period like the other test ports
+[[timing.port]]
+name = "scan_clk"
+modes = ["func"]
+input_pct = [0, 50]
+
+# Every port in shift: half the scan_clk period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]

@@ -8,7 +8,7 @@ package remap_bench_pkg;
   localparam int REGIONS = 2048;
   localparam int CHUNK_LINES = 16;
   localparam int HOT_SLOTS = 4;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 12;
   localparam int SHIFT_MIN = 4;
   localparam int SHIFT_MAX = 19;
   localparam longint COUNTER_MAX = 64'hFFFF_FFFF;

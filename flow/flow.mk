@@ -1,0 +1,133 @@
+# Implementation flow
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD ?= build
+FLOW_BUILD = $(abspath $(BUILD))
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
+THREADS := 4
+
+include $(PROJECT_ROOT)/flow/dont_use.mk
+
+# A stage that fails leaves no output behind
+.DELETE_ON_ERROR:
+
+STAGE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/scripts/geometry.tcl
+
+.PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-place \
+	channel-views channel-check engine-synth engine-floorplan engine-scan engine-pdn \
+	engine-global-place engine-place engine-check check-cases flow-clean FORCE
+
+define orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs RTL_FILE_LIST=$(RTL_FILE_LIST) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(2)
+endef
+
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  ORFS_VARS=$(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl NETLIST=$(FLOW_BUILD)/$(1)/synth.v $(4) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log \
+	  $(PROJECT_ROOT)/flow/scripts/$(2).tcl
+endef
+
+STAMP := $(PROJECT_ROOT)/flow/stamp.sh
+FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
+
+# Stage rules of one level
+define level_rules
+$(FLOW_BUILD)/$(1)/rtl.stamp: FORCE
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	$(PROJECT_ROOT)/flow/rtl_files.sh $(RTL_FILE_LIST) > $(FLOW_BUILD)/$(1)/rtl_files.txt
+	$(STAMP) $$@ $$$$(cat $(FLOW_BUILD)/$(1)/rtl_files.txt) $(RTL_FILE_LIST) $(FLOW_FILES) \
+	  $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/rtl_files.sh $(PROJECT_ROOT)/constraints/$(1).sdc
+
+$(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/rtl.stamp
+	rm -rf $(FLOW_BUILD)/$(1)/orfs
+	$$(call orfs,$(1),vars)
+	$$(call orfs,$(1),do-yosys-canonicalize do-yosys)
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
+
+$(FLOW_BUILD)/$(1)/%.stamp: FORCE
+	$(STAMP) $$@ $(FLOW_FILES) $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/$$*.tcl \
+	  $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.tcl) $(wildcard $(PROJECT_ROOT)/constraints/$(1).*)
+
+$(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/floorplan.stamp
+	$$(call run_stage,$(1),floorplan)
+$(FLOW_BUILD)/$(1)/scan.odb: $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_BUILD)/$(1)/scan.stamp
+	$$(call run_stage,$(1),scan)
+$(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/scan.odb $(FLOW_BUILD)/$(1)/pdn.stamp
+	$$(call run_stage,$(1),pdn)
+$(FLOW_BUILD)/$(1)/global_place.odb: $(FLOW_BUILD)/$(1)/pdn.odb $(FLOW_BUILD)/$(1)/global_place.stamp
+	$$(call run_stage,$(1),global_place)
+$(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/global_place.odb $(FLOW_BUILD)/$(1)/detail_place.stamp
+	$$(call run_stage,$(1),detail_place)
+endef
+
+$(eval $(call level_rules,remap_channel))
+$(eval $(call level_rules,remap_engine))
+
+# Channel views for the engine
+# Until the channel has a clock tree, its views come from global placement, which CI reaches.
+# Legalization and repair move its port timing by a few ps. A change of VIEW_STAGE rewrites them.
+VIEW_STAGE ?= global_place
+CHANNEL_VIEWS := $(FLOW_BUILD)/remap_channel/remap_channel.lef $(FLOW_BUILD)/remap_channel/remap_channel_WC.lib \
+	$(FLOW_BUILD)/remap_channel/remap_channel_TC.lib $(FLOW_BUILD)/remap_channel/remap_channel_BC.lib
+
+$(FLOW_BUILD)/remap_channel/view_stage.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(VIEW_STAGE) | cmp -s - $@ || echo $(VIEW_STAGE) > $@
+
+$(CHANNEL_VIEWS) &: $(FLOW_BUILD)/remap_channel/$(VIEW_STAGE).odb $(FLOW_BUILD)/remap_channel/views.stamp \
+	$(FLOW_BUILD)/remap_channel/view_stage.txt
+	$(call run_stage,remap_channel,views,_WC,VIEW_CORNER=WC VIEW_STAGE=$(VIEW_STAGE))
+	$(call run_stage,remap_channel,views,_TC,VIEW_CORNER=TC VIEW_STAGE=$(VIEW_STAGE))
+	$(call run_stage,remap_channel,views,_BC,VIEW_CORNER=BC VIEW_STAGE=$(VIEW_STAGE))
+
+$(FLOW_BUILD)/remap_engine/floorplan.odb: $(CHANNEL_VIEWS)
+
+# Targets
+channel-synth: $(FLOW_BUILD)/remap_channel/synth.v
+channel-floorplan: $(FLOW_BUILD)/remap_channel/floorplan.odb
+channel-scan: $(FLOW_BUILD)/remap_channel/scan.odb
+channel-pdn: $(FLOW_BUILD)/remap_channel/pdn.odb
+channel-global-place: $(FLOW_BUILD)/remap_channel/global_place.odb
+channel-place: $(FLOW_BUILD)/remap_channel/detail_place.odb
+channel-views: $(CHANNEL_VIEWS)
+engine-synth: $(FLOW_BUILD)/remap_engine/synth.v
+engine-floorplan: $(FLOW_BUILD)/remap_engine/floorplan.odb
+engine-scan: $(FLOW_BUILD)/remap_engine/scan.odb
+engine-pdn: $(FLOW_BUILD)/remap_engine/pdn.odb
+engine-global-place: $(FLOW_BUILD)/remap_engine/global_place.odb
+engine-place: $(FLOW_BUILD)/remap_engine/detail_place.odb
+
+# Floorplan and scan checks of the placed levels
+# CI places the partition up to global placement, so the check reads that stage by default.
+CHECK_STAGE ?= global_place
+CHECK := openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+channel-check: $(FLOW_BUILD)/remap_channel/$(CHECK_STAGE).odb
+	cd $(PROJECT_ROOT) && CHECK_LEVEL=remap_channel CHECK_ODB=$< $(CHECK)
+engine-check: $(FLOW_BUILD)/remap_engine/$(CHECK_STAGE).odb
+	cd $(PROJECT_ROOT) && CHECK_LEVEL=remap_engine CHECK_ODB=$< $(CHECK)
+
+# The check must fail on each bad case of tests/cases/
+check-cases: $(FLOW_BUILD)/remap_channel/$(CHECK_STAGE).odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	@echo "Case: channel settings routed on M7"
+	cd $(PROJECT_ROOT) && ! CHECK_LEVEL=remap_channel CHECK_ODB=$< \
+	  CHECK_SETTINGS=tests/cases/channel_routed_on_m7.settings.tcl $(CHECK)
+	@echo "Case: channel counter bank moved"
+	cd $(PROJECT_ROOT) && CHECK_SOURCE_ODB=$< CHECK_ODB=$(FLOW_BUILD)/cases/channel_counter_moved.odb \
+	  openroad -exit -no_init -no_splash tests/cases/channel_counter_moved.tcl
+	cd $(PROJECT_ROOT) && ! CHECK_LEVEL=remap_channel CHECK_ODB=$(FLOW_BUILD)/cases/channel_counter_moved.odb $(CHECK)
+	@echo "Case: channel constraint that matches nothing"
+	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=remap_channel BUILD_DIR=$(FLOW_BUILD)/remap_channel \
+	  ORFS_VARS=$(FLOW_BUILD)/remap_channel/orfs/objects/asap7/remap_channel/base/vars.tcl \
+	  openroad -exit -no_init -no_splash tests/cases/channel_unmatched_port.tcl
+	@echo "Every bad case failed, as it must"
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/remap_channel $(FLOW_BUILD)/remap_engine

@@ -1,0 +1,60 @@
+# Channel partition settings
+
+# Outline
+# The core is sized for 54% utilization from the synthesized netlist at a queue depth of 12:
+#   standard cells after synthesis     7,140 um2 (13,771 flops)
+#   scan swap, SDFHx1 for DFFHQNx1     +1,004 um2
+#   placement and repair, +2.2%          +178 um2 (as in the trial at depth 16)
+#   taps                                 about 100 um2
+#   macros, 6 x 702 + 1 x 1,556        5,770 um2
+#   total                             14,190 um2, over 0.54 gives 26,280 um2 of core
+# A 1:2 core of 114.48 x 228.96 um (26,211 um2) keeps the die on 0.432 um across, so the
+# engine's M5 tracks meet the pins, and on 2.16 um up, a whole number of rows and M4 tracks.
+set die_width 116.64
+set die_height 231.12
+set core_margin 1.08
+set target_utilization 54.0
+set utilization_tolerance 4.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set supply_pin_layer M6
+
+# Macros
+# A macro keeps a halo free of cells on its three plain edges. In front of its pin
+# edge it keeps a wider channel, because every SRAM input needs a few hold buffers.
+set macro_halo 1.08
+set pin_channel 8.64
+set media_strip 10.8
+set macro_groups {
+  table   {master fakeram_256x64  pattern *table*   count 2}
+  counter {master fakeram_256x64  pattern *counter* count 4}
+  copy    {master fakeram7_64x256 pattern *copy*    count 1}
+}
+
+# Pins
+set pin_edges {
+  north {req_valid req_op* req_region* req_offset* req_slot* req_credit
+         wr_valid wr_data* rd_valid rd_ready rd_slot* rd_beat rd_data*
+         cfg_region_shift* cfg_swap_threshold* cfg_swap_enable cfg_locked
+         clk_core rst_n test_mode scan_en scan_in* scan_out*}
+  south {media_dfi_clk media_ca_clk media_cmd_valid media_cmd* media_wdata_valid
+         media_wdata* media_rdata_valid media_rdata*}
+}
+
+# Taps
+set tap_distance 25
+
+# Placement
+set timing_driven_placement 1
+set place_density 0.64
+
+# Scan
+set scan_chains 4
+
+# Hardened blocks
+set block_lefs {}
+set block_libs {WC {} BC {}}

@@ -1,0 +1,63 @@
+# Engine top settings
+
+# Hardened blocks
+set channel_views [file join [file dirname $build_dir] remap_channel]
+set block_lefs [list $channel_views/remap_channel.lef]
+set block_libs [list WC $channel_views/remap_channel_WC.lib BC $channel_views/remap_channel_BC.lib]
+
+# Outline
+# Four channels stand in a row 8 um above the south edge with 10 um channels between
+# them, and a strip of about 72 um along the north holds the top's own logic. The die
+# follows the channel's abstract.
+set channel_gap 10.08
+set south_margin 8.064
+set north_strip 72.0
+set core_margin 1.08
+set max_channel_gap 12.0
+set target_utilization {}
+set lef [open [lindex $block_lefs 0]]
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef] -> channel_width channel_height]} {
+  error "no SIZE in [lindex $block_lefs 0]"
+}
+close $lef
+set die_width [expr {2 * $south_margin + 4 * $channel_width + 3 * $channel_gap}]
+set die_height [expr {round(($south_margin + $channel_height + $north_strip) / 2.16) * 2.16}]
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set supply_pin_layer M7
+
+# Macros
+set macro_halo 1.08
+set pin_channel 8.64
+set register_band 14.04
+set dispatch_width 40.0
+set macro_groups {
+  channel {master remap_channel   pattern *channel* count 4}
+  staging {master fakeram7_64x256 pattern *staging* count 2}
+  return  {master fakeram7_64x256 pattern *return*  count 2}
+}
+
+# Pins
+set pin_edges {
+  north {clk_core host_*}
+  south {m0_* m1_* m2_* m3_*}
+  west  {rst_n scan_clk scan_en test_mode scan_in* scan_out*}
+}
+
+# Taps
+set tap_distance 25
+
+# Placement
+# The timing-driven mode rebuffers the nets into the channels' scan and media pins, which have
+# no timing in the channel's view, and stops there (RSZ-2008). The engine places by wire length
+# and routability alone, and repair follows.
+set timing_driven_placement 0
+set place_density 0.55
+
+# Scan
+set scan_chains 4
+

@@ -1,0 +1,60 @@
+# Partition views for the top
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(VIEW_STAGE)
+set corner $::env(VIEW_CORNER)
+read_db $build_dir/$stage.odb
+puts "Writing the $corner views of $level from $stage"
+
+# Write the abstract once, from the slow session
+if {$corner eq "WC"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  puts "Wrote $build_dir/$level.lef"
+}
+
+# Time one corner alone
+# With several corners loaded, the fast view would get the slow clock-to-output.
+source $::env(PLATFORM_TCL)
+suppress_message STA 1140
+foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_sdc constraints/$level.view.sdc
+set_parasitics_model
+estimate_parasitics -placement
+
+# Write the model with ideal clocks
+set view $build_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+# Zero the clock tree paths
+# write_timing_model takes them from the clock nets as they stand, even with ideal clocks. Before
+# the tree, clk_core is one net of thousands of sinks, which gave about 3 ns, and the top's timer
+# subtracts that from every setup check at the partition's pins. The arcs above were found with
+# ideal clocks, so the consistent latency is zero until the views come from a database with its tree.
+set file [open $view]
+set lines [split [read $file] \n]
+close $file
+set in_tree_path 0
+set zeroed 0
+set text {}
+foreach line $lines {
+  if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+    set in_tree_path 1
+  } elseif {[regexp {^\s*(timing\(\)|pin\()} $line]} {
+    set in_tree_path 0
+  }
+  if {$in_tree_path && [regsub {values\("[^"]*"\)} $line {values("0.0")} line]} {
+    incr zeroed
+  }
+  lappend text $line
+}
+if {!$zeroed} {
+  error "$view has no clock tree path to zero"
+}
+set file [open $view w]
+puts -nonewline $file [join $text \n]
+close $file
+puts "Zeroed $zeroed clock tree path values in $view"
+puts "Wrote $view"

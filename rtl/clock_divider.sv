@@ -1,0 +1,42 @@
+// Divide-by-2 and divide-by-4 clock generator
+
+module clock_divider (
+  input  logic clk,
+  input  logic run,
+  input  logic test_mode,
+  output logic clk_dfi,
+  output logic clk_ca
+);
+
+  logic dfi_q;
+  logic ca_q;
+
+  // Divide while running, park both outputs low when stopped.
+  // clk_ca toggles with each rising edge of clk_dfi, so every rising edge
+  // of clk_ca is also a rising edge of clk_dfi.
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      dfi_q <= 1'b0;
+      ca_q <= 1'b0;
+    end else begin
+      dfi_q <= !dfi_q;
+      ca_q <= ca_q ^ !dfi_q;
+    end
+  end
+
+  // Generated clocks are defined on these mux outputs
+  clock_mux u_dfi_mux (
+    .clk0    (dfi_q),
+    .clk1    (clk),
+    .select  (test_mode),
+    .clk_out (clk_dfi)
+  );
+
+  clock_mux u_ca_mux (
+    .clk0    (ca_q),
+    .clk1    (clk),
+    .select  (test_mode),
+    .clk_out (clk_ca)
+  );
+
+endmodule
