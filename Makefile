@@ -5,7 +5,7 @@ BUILD := build
 THREADS := 4
 SIGNOFF := signoff
 
-.PHONY: all test bench mutants early checks signoff views clean
+.PHONY: all test bench mutants early checks signoff views clean four-state four-state-cases
 
 all: views
 
@@ -34,3 +34,10 @@ test: bench early checks
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Four-state simulation after reset, and its own fault case, which must fail
+four-state:
+	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh
+
+four-state-cases:
+	! FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(CURDIR)/tests/cases/four_state_unreset_skid_count.patch

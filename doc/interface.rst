@@ -26,7 +26,7 @@ Every host-side port is synchronous to ``clk_core`` (1,200 MHz). Each media chan
      - low on at least one ``mN_ca_clk`` rising edge before the media clocks stop
      - low
    * - ``mN_dfi_clk``, ``mN_ca_clk``
-     - run for 8 ``clk_core`` cycles after the partition enters reset, then stop low; start again 8 cycles before the partition leaves reset
+     - run for 8 ``clk_core`` cycles after the partition enters reset, then stop low; the dividers start again 8 cycles before the partition leaves reset, and each media clock gives its first rising edge one period of its own later
      - running
    * - ``mN_rdata_valid``, ``mN_rdata``
      - ignored
@@ -37,7 +37,7 @@ Every host-side port is synchronous to ``clk_core`` (1,200 MHz). Each media chan
 
 After reset each channel initializes its table to the identity (logical region ``r`` at physical region ``r``) and clears its wear counters. This takes 256 ``clk_core`` cycles. ``host_req_ready`` and ``host_wdata_ready`` rise no later than 300 cycles after ``rst_n`` is sampled high. A request that you present in the first cycle after reset simply waits for ``host_req_ready``.
 
-The media clocks of all four channels stop on the same ``clk_core`` edge and start again on the same edge, so all four channels have the same divider phase after every reset. A media device sees no clock edge while its channel is stopped, so it must not be reset by this block. A media write burst that is cut short by a reset is cancelled, as described under `Media channels`_.
+The media clocks of all four channels stop on the same ``clk_core`` edge and start again on the same edge, so all four channels have the same divider phase after every reset. The first divided edge after a restart is kept inside the block, because it is the edge on which the media registers take their reset value, and after power-up they hold an unknown value until then. A media device sees no clock edge while its channel is stopped, so it must not be reset by this block. A media write burst that is cut short by a reset is cancelled, as described under `Media channels`_.
 
 Host port
 ---------

@@ -120,16 +120,15 @@ module remap_channel
   channel_clocks u_clocks (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .core_reset (core_reset),
-    .phase      (phase),
-    .clk_dfi    (clk_dfi),
-    .clk_ca     (clk_ca)
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .core_reset    (core_reset),
+    .phase         (phase),
+    .clk_dfi       (clk_dfi),
+    .clk_ca        (clk_ca),
+    .media_dfi_clk (media_dfi_clk),
+    .media_ca_clk  (media_ca_clk)
   );
-
-  // Forward the media clocks
-  assign media_dfi_clk = clk_dfi;
-  assign media_ca_clk = clk_ca;
 
   // Chains are stitched in the layout
   assign scan_out = '0;

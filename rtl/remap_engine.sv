@@ -69,7 +69,6 @@ module remap_engine
   output logic [127:0] m3_wdata,
   input  logic         m3_rdata_valid,
   input  logic [127:0] m3_rdata
-
 );
 
   // Select the scan clock in test mode
@@ -439,7 +438,7 @@ module remap_engine
     .media_rdata        (m3_rdata)
   );
 
-  // Top chains stay open until scan is stitched in the layout
+  // Tie the top's own chains low until scan is stitched in the layout
   assign scan_out[19:16] = 4'd0;
 
   // Check the two-cycle path from capture to the partition request. These
