@@ -175,9 +175,16 @@ module region_lookup
   assign op_word = table_op_region[10] ? table_read_data[1] : table_read_data[0];
   assign table_op_data = op_word[{table_op_region[1:0], 4'd0} +: 11];
 
+  // Replace the lane with constant selects. A variable-base part-select write
+  // comes out of Yosys as a read at a negative base, which Verilator evaluates
+  // as base 0, so lanes 1 to 3 would be written as zero.
   always_comb begin
     op_modified = op_word;
-    op_modified[{table_op_region[1:0], 4'd0} +: 16] = {5'd0, table_op_value};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (table_op_region[1:0] == 2'(lane)) begin
+        op_modified[16 * lane +: 16] = {5'd0, table_op_value};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
