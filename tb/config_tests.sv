@@ -8,6 +8,7 @@ module config_tests;
 
   localparam int SWEEP_WAIT = 3000;
   localparam int SWAP_LIMIT = 40000;
+  localparam int SATURATED [8] = '{12, 13, 600, 601, 1100, 1101, 1700, 1701};
 
   function automatic void check(input int space, input int index, input int channel = 0);
     void'(remap_engine_tb.config_expect(space, index, channel));
@@ -369,17 +370,21 @@ module config_tests;
     int start;
     ch = 2;
 
-    $display("config: reset, counter saturation");
+    // Saturate one counter in each half word of every bank. A bank holds 512 regions,
+    // two to a word, so the regions below cover both halves of all four banks.
+    $display("config: reset, counter saturation in every bank");
     remap_engine_tb.reset_engine();
-    remap_engine_tb.config_write(SPACE_COUNTER, 12, 32'hFFFF_FFFE, ch);
-    write_region(ch, 12, 3);
-    check(SPACE_COUNTER, 12, ch);
+    foreach (SATURATED[i]) begin
+      remap_engine_tb.config_write(SPACE_COUNTER, SATURATED[i], 32'hFFFF_FFFE, ch);
+      write_region(ch, SATURATED[i], 3);
+      check(SPACE_COUNTER, SATURATED[i], ch);
+    end
 
     $display("config: every counter of channel 2 written above 2^31");
     for (int p = 0; p < REGIONS; p++) begin
       if (p == 7) begin
         remap_engine_tb.config_write(SPACE_COUNTER, p, 32'h8000_0005, ch);
-      end else if (p != 12) begin
+      end else if (!(p inside {SATURATED})) begin
         remap_engine_tb.config_write(SPACE_COUNTER, p, 32'h8000_03E8 + 32'(p % 7), ch);
       end
     end

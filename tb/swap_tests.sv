@@ -80,8 +80,55 @@ module swap_tests;
   endtask
 
   task automatic run();
+    tracker_slots();
     tracker_and_choice();
     pair_hits();
+  endtask
+
+  function automatic void check_hot(input int ch);
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_HOT, ch));
+    void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_HOT_COUNT, ch));
+  endfunction
+
+  // Fill the four tracker slots in order and raise each to its count, so that every slot
+  // leads once, slots 2 and 3 also above 32. The hot registers are read right behind the
+  // writes. A single write on an idle channel is the tightest case for such a read.
+  task automatic tracker_slots();
+    int ch;
+    int region;
+    int counts [5][HOT_SLOTS];
+    ch = 3;
+    counts = '{'{1, 6, 1, 1}, '{1, 1, 1, 9}, '{2, 3, 40, 36}, '{1, 2, 20, 45}, '{5, 5, 5, 5}};
+    foreach (counts[c]) begin
+      #0;
+      $display("swap: tracker slots of channel %0d filled with counts %0d %0d %0d %0d", ch,
+               counts[c][0], counts[c][1], counts[c][2], counts[c][3]);
+
+      // clear the trackers with a counter write that keeps the count
+      remap_engine_tb.config_write(SPACE_COUNTER, 2047, 32'(remap_engine_tb.model.counters[ch][2047]), ch);
+      check_hot(ch);
+
+      for (int slot = 0; slot < HOT_SLOTS; slot++) begin
+        write_region(ch, 200 + 512 * slot + 8 * c, 1);
+      end
+      check_hot(ch);
+      for (int slot = 0; slot < HOT_SLOTS; slot++) begin
+        write_region(ch, 200 + 512 * slot + 8 * c, counts[c][slot] - 1);
+        check_hot(ch);
+      end
+
+      // one write on an idle channel, read back at once
+      remap_engine_tb.drain();
+      region = 200 + 512 * remap_engine_tb.model.hot_slot(ch) + 8 * c;
+      write_region(ch, region, 1);
+      check_hot(ch);
+      remap_engine_tb.drain();
+
+      // a fifth region ages every slot and takes none
+      write_region(ch, 201 + 8 * c, 1);
+      check_hot(ch);
+      remap_engine_tb.drain();
+    end
   endtask
 
   // Swaps of 16-line regions, one chunk each, on channel 1.
@@ -89,6 +136,14 @@ module swap_tests;
     int ch;
     int slot;
     ch = 1;
+
+    // Map physical regions 0 and 1 from logical regions 1500 and 1600, so that the first
+    // two swaps find their partner in the upper half of the table.
+    $display("swap: table entries 0 and 1500, 1 and 1600 of channel %0d exchanged", ch);
+    remap_engine_tb.config_write(SPACE_TABLE, 0, 32'd1500, ch);
+    remap_engine_tb.config_write(SPACE_TABLE, 1500, 32'd0, ch);
+    remap_engine_tb.config_write(SPACE_TABLE, 1, 32'd1600, ch);
+    remap_engine_tb.config_write(SPACE_TABLE, 1600, 32'd1, ch);
 
     // skew host writes over six regions, so that the four tracker slots fill, decay and refill
     $display("swap: hot tracker over a skewed write pattern, swapping disabled");
@@ -122,23 +177,27 @@ module swap_tests;
     expect_idle(ch, 2 * SWEEP_WAIT, "after the first swap");
 
     // a single hot region reaching the threshold pairs with the next coldest region
-    $display("swap: eight writes to region 30");
+    // The old pair is no longer overlaid, so reads of region 1500 while the next swap
+    // starts and searches the table must still find it where the first swap put it.
+    $display("swap: eight writes to region 30, then reads of region 1500 during the next swap");
     write_region(ch, 30, 8);
+    for (int i = 0; i < 3; i++) read_region(ch, 1500);
     expect_swap(ch, "region 30 at the threshold");
     expect_idle(ch, SWEEP_WAIT, "after the second swap");
 
     // a threshold of zero needs one host write, and no more than one swap follows it
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 0);
     expect_idle(ch, SWEEP_WAIT, "threshold zero with no host write");
-    write_region(ch, 40, 1);
-    expect_swap(ch, "threshold zero after one write to region 40");
+    // Region 552 sits in the second counter bank, and its media lines have bit 13 set.
+    write_region(ch, 552, 1);
+    expect_swap(ch, "threshold zero after one write to region 552");
     expect_idle(ch, 2 * SWEEP_WAIT, "threshold zero after the swap");
 
     // the region just swapped takes data at its new place
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 4096);
-    write_region(ch, 40, 3);
-    read_region(ch, 40);
+    write_region(ch, 552, 3);
+    read_region(ch, 552);
     expect_swap_free_counters(ch);
   endtask
 
@@ -152,6 +211,10 @@ module swap_tests;
     for (int r = 0; r < 48; r++) begin
       void'(remap_engine_tb.config_expect(SPACE_TABLE, r, ch));
     end
+    void'(remap_engine_tb.config_expect(SPACE_COUNTER, 552, ch));
+    void'(remap_engine_tb.config_expect(SPACE_TABLE, 552, ch));
+    void'(remap_engine_tb.config_expect(SPACE_TABLE, 1500, ch));
+    void'(remap_engine_tb.config_expect(SPACE_TABLE, 1600, ch));
     remap_engine_tb.drain();
   endtask
 
@@ -169,6 +232,7 @@ module swap_tests;
     bit refused;
     bit seen_active;
     bit checked_refusal;
+    bit b_first;
     bit [7:0] chunks_seen;
     int active_chunk;
     int aimed_batches;
@@ -201,11 +265,20 @@ module swap_tests;
     chunks_seen = 0;
     active_chunk = 0;
     aimed_batches = 0;
+    b_first = 0;
     value = '0;
     start = int'(remap_engine_tb.cycle);
     do begin
       #0;
-      // aim at the chunk last seen active, the chunks either side of it, and anywhere
+      // Aim at the chunk last seen active, the chunks either side of it, and anywhere.
+      // A request held in the active chunk stops the ones behind it, so every other
+      // batch leads with region B, first with reads of the whole chunk from its top line
+      // down. The lower lines are then read late in the chunk, after their copy.
+      if (b_first && value[0]) begin
+        for (int offset = CHUNK_LINES - 1; offset >= 0; offset--) begin
+          remap_engine_tb.read_line(line_address(ch, b, active_chunk * CHUNK_LINES + offset, 7));
+        end
+      end
       for (int i = 0; i < 10; i++) begin
         int chunk;
         int region;
@@ -216,7 +289,7 @@ module swap_tests;
           3: chunk = active_chunk == 7 ? 7 : active_chunk + 1;
           default: chunk = $urandom_range(7);
         endcase
-        region = i < 5 ? a : b;
+        region = (i < 5) != b_first ? a : b;
         address = line_address(ch, region, chunk * CHUNK_LINES + $urandom_range(CHUNK_LINES - 1), 7);
         if (i == 4 || i == 9) begin
           address = line_address(3 * $urandom_range(1), 100 + $urandom_range(20), $urandom_range(127), 7);
@@ -228,6 +301,7 @@ module swap_tests;
         end
       end
       if (value[0]) aimed_batches++;
+      b_first = !b_first;
 
       remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_STATE, ch, value);
       if (value[0]) begin
