@@ -5,32 +5,43 @@ BUILD := build
 THREADS := 4
 SIGNOFF := signoff
 
-.PHONY: all test bench mutants early checks signoff views clean four-state four-state-cases
+.PHONY: all test function bench early early-channel early-engine checks signoff views clean four-state four-state-cases
 
 all: views
 
 include flow/flow.mk
 include model/model.mk
 
-# Function checks of both levels, as CI runs them
+# Function checks of both levels: CI adds the mutants
+SIGNOFF_JOBS := 4
+function:
+	$(SIGNOFF) run signoff/remap_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function_remap_channel
+	$(SIGNOFF) run signoff/remap_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function_remap_engine
+
 bench:
 	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench_remap_channel
 	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench_remap_engine
 
 # Constraints and taps of both levels before routing
 # CI places only the partition, so the engine is judged on its netlist, with the channel's
-# views from the partition's global placement.
+# views from the partition's global placement. The two levels run side by side.
 ENGINE_EARLY ?= $(BUILD)/remap_engine/synth.v
-early: channel-global-place channel-views engine-synth
+early:
+	$(MAKE) --no-print-directory -j2 --output-sync=target early-channel early-engine
+
+early-channel: channel-global-place
 	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --early $(BUILD)/remap_channel/global_place.odb \
 	  --out $(BUILD)/signoff/remap_channel.early
+
+early-engine: channel-views engine-synth
 	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --early $(ENGINE_EARLY) \
 	  --out $(BUILD)/signoff/remap_engine.early
 
 # Floorplan and scan targets of the placed partition, and the bad cases that the check must fail
 checks: channel-check check-cases
 
-test: bench early checks
+test:
+	bash .ci/run
 
 clean:
 	rm -rf $(BUILD)/*

@@ -72,6 +72,10 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Hold every pin to the library's 320 ps slew limit. The channel's view gives its pins no limit,
+# and the wires to the channels' north pins are the longest of the top.
+set_max_transition 320 [current_design]
+
 # Host port
 # The neighbour's DDR5 receive and ECC take 65% of the period on each side.
 set host_inputs [get_ports {host_req_valid host_req[*] host_req_tag* host_wdata_valid host_wdata[*]

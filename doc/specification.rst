@@ -182,7 +182,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a tall 1:2 rectangle routed on M1 to M6. Its first outline is about 102 x 204 um.
+The partition is a tall 1:2 rectangle routed on M1 to M6. The plan's first outline was about 102 x 204 um, from the cell estimate below. The trial synthesis gave about twice the planned cells, so the outline now follows the trial's placed area at 54% utilization: a die of 116.64 x 231.12 um with a core of 114.48 x 228.96 um at a queue depth of 12.
 
 .. list-table:: Partition area estimate
    :header-rows: 1
@@ -193,10 +193,12 @@ The partition is a tall 1:2 rectangle routed on M1 to M6. Its first outline is a
      - 4,213 um2
    * - 1 x ``fakeram7_64x256`` (33.25 x 46.8 um)
      - 1,556 um2
-   * - standard cells after scan, hold and port buffers, clock tree and repair
+   * - standard cells after scan, hold and port buffers, clock tree and repair (plan)
      - about 5,400 um2
-   * - total at 54% utilization
-     - about 20,700 um2 of core
+   * - standard cells and taps at the trial's placement, queue depth 12
+     - 8,469 um2
+   * - core at 54% utilization, from the trial
+     - 26,211 um2
 
 Utilization here is the area of standard cells, taps and macros over the core area, with fill and decap left out. The queue alone holds ``QUEUE_DEPTH`` x 512 data flip-flops, about 3,000 um2 at 16 entries in scan flip-flops. The outline is fixed from the trial's placed area at RTL freeze.
 
@@ -205,7 +207,7 @@ Requests enter at the north edge and media leave at the south. The two table mac
 Top
 ~~~
 
-The top is a rectangle routed on M1 to M7, first about 454 x 284 um. The four partitions stand in a row along the south edge, in channel order from west to east, about 10 um apart (at most 12 um) and 8 um above the south edge, which leaves room for the media port buffers. This takes 4 x 102 + 3 x 10 + 2 x 8 = 454 um of width. A strip of about 72 um along the north holds the top's logic and its four macros, so the height is 8 + 204 + 72 = 284 um. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
+The top is a rectangle routed on M1 to M7. The four partitions stand in a row along the south edge, in channel order from west to east, 10.08 um apart (at most 12 um) and 8.064 um above the south edge, which leaves room for the media port buffers. This takes 2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.93 um of width. A strip of 72 um along the north holds the top's logic and its four macros, so the height is 8.064 + 231.12 + 72 = 311.18 um, rounded to 311.04 um on the row grid. The plan's first outline, 454 x 284 um, followed from the planned partition. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
 
 Power
 ~~~~~

@@ -17,7 +17,7 @@ STAGE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/sc
 
 .PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-place \
 	channel-views channel-check engine-synth engine-floorplan engine-scan engine-pdn \
-	engine-global-place engine-place engine-check check-cases flow-clean FORCE
+	engine-global-place engine-place engine-check check-cases channel-picture engine-picture flow-clean FORCE
 
 define orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -128,6 +128,19 @@ check-cases: $(FLOW_BUILD)/remap_channel/$(CHECK_STAGE).odb
 	  ORFS_VARS=$(FLOW_BUILD)/remap_channel/orfs/objects/asap7/remap_channel/base/vars.tcl \
 	  openroad -exit -no_init -no_splash tests/cases/channel_unmatched_port.tcl
 	@echo "Every bad case failed, as it must"
+
+# Placement pictures for runs/
+PYTHON_EXE ?= python3
+define picture
+	cd $(PROJECT_ROOT) && PICTURE_ODB=$(FLOW_BUILD)/$(1)/detail_place.odb PICTURE_BOXES=$(FLOW_BUILD)/$(1)/picture.boxes \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/scripts/picture.tcl
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/scripts/picture.py $(FLOW_BUILD)/$(1)/picture.boxes $(PROJECT_ROOT)/runs/$(1)_place.png
+endef
+
+channel-picture: $(FLOW_BUILD)/remap_channel/detail_place.odb
+	$(call picture,remap_channel)
+engine-picture: $(FLOW_BUILD)/remap_engine/detail_place.odb
+	$(call picture,remap_engine)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/remap_channel $(FLOW_BUILD)/remap_engine

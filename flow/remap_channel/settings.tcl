@@ -8,8 +8,9 @@
 #   taps                                 about 100 um2
 #   macros, 6 x 702 + 1 x 1,556        5,770 um2
 #   total                             14,190 um2, over 0.54 gives 26,280 um2 of core
-# A 1:2 core of 114.48 x 228.96 um (26,211 um2) keeps the die on 0.432 um across, so the
-# engine's M5 tracks meet the pins, and on 2.16 um up, a whole number of rows and M4 tracks.
+# The core is 114.48 x 228.96 um (26,211 um2). The die width is a multiple of 0.432 um, which is
+# whole sites and whole M5 tracks of the engine, and its height a multiple of 2.16 um, which is
+# whole rows and M4 tracks.
 set die_width 116.64
 set die_height 231.12
 set core_margin 1.08
@@ -49,7 +50,10 @@ set pin_edges {
 set tap_distance 25
 
 # Placement
+# The routability mode added about 1,100 iterations and 4 minutes to global placement, and the
+# global route of its result had 1 overflowed edge against 2 without it.
 set timing_driven_placement 1
+set routability_driven_placement 0
 set place_density 0.64
 
 # Scan

@@ -7,8 +7,11 @@ set block_libs [list WC $channel_views/remap_channel_WC.lib BC $channel_views/re
 
 # Outline
 # Four channels stand in a row 8 um above the south edge with 10 um channels between
-# them, and a strip of about 72 um along the north holds the top's own logic. The die
-# follows the channel's abstract.
+# them, and a strip of about 72 um along the north holds the top's own logic and its four
+# SRAMs. The die follows the channel's abstract. With the 116.64 x 231.12 um channel:
+#   width   2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.928 um
+#   height  8.064 + 231.12 + 72 = 311.18, rounded to 2.16 um rows and tracks = 311.04 um
+# The gap and margin are multiples of 48 nm, so each channel's M5 pins fall on this level's tracks.
 set channel_gap 10.08
 set south_margin 8.064
 set north_strip 72.0
@@ -56,6 +59,7 @@ set tap_distance 25
 # no timing in the channel's view, and stops there (RSZ-2008). The engine places by wire length
 # and routability alone, and repair follows.
 set timing_driven_placement 0
+set routability_driven_placement 1
 set place_density 0.55
 
 # Scan

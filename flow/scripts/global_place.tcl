@@ -21,25 +21,29 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 # The clock port keeps its own driver, the tree's root.
 buffer_ports -inputs -outputs
 
-# Keep repair off the nets from port buffers to the channels' media and scan pins
-# Those pins have no timing in the channel's view, and rebuffering their nets stops the resizer
-# (RSZ-2008). Each is a short hop from a port buffer to the channel's edge.
-set pass_nets 0
+# Keep repair off the nets at the channels' media and scan_in pins
+# Those pins have no timing in the channel's view, and rebuffering the nets that drive them stops
+# the resizer (RSZ-2008). The media nets are short hops to the south edge. The scan_out nets stay
+# free, because they cross the die to the west edge and need repeaters.
+set kept_nets 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "remap_channel"} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {$net ne "NULL" && ([string match media_* $pin] || [string match scan_in* $pin] || [string match scan_out* $pin])} {
+    if {$net ne "NULL" && ([string match media_* $pin] || [string match scan_in* $pin])} {
       $net setDoNotTouch 1
-      incr pass_nets
+      incr kept_nets
     }
   }
 }
-puts "Kept repair off $pass_nets nets at the channels' media and scan pins"
+puts "Kept repair off $kept_nets nets at the channels' media and scan_in pins"
 
 # Place the cells
-set placement_modes {-routability_driven}
+set placement_modes {}
+if {$routability_driven_placement} {
+  lappend placement_modes -routability_driven
+}
 if {$timing_driven_placement} {
   lappend placement_modes -timing_driven
 }
