@@ -196,7 +196,7 @@ The partition is a tall 1:2 rectangle routed on M1 to M6. The plan's first outli
    * - standard cells after scan, hold and port buffers, clock tree and repair (plan)
      - about 5,400 um2
    * - standard cells and taps at the trial's placement, queue depth 12
-     - 8,469 um2
+     - 8,479 um2
    * - core at 54% utilization, from the trial
      - 26,211 um2
 

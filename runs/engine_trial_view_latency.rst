@@ -65,13 +65,15 @@ tree is built.
 
 Figures after the fix are in ``engine_qd12.rst``.
 
-=================================  ==============  =========================
-Figure                             Before          After (``engine_qd12``)
-=================================  ==============  =========================
-clock tree path in the view        3,085 ps        0 ps
-WNS at global placement            -3,142 ps       see the record
-stage reached                      global          detailed placement
-=================================  ==============  =========================
+=====================================  =========  =======================
+Figure                                 Before     After (``engine_qd12``)
+=====================================  =========  =======================
+clock tree path in the view            3,085 ps   0 ps
+worst channel pin, global placement    -3,142 ps  +208.8 ps
+failing endpoints when repair began    3,359      419
+failing endpoints after repair         stopped    12
+stage reached                          global     detailed placement
+=====================================  =========  =======================
 
 Not checked
 -----------

@@ -27,7 +27,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "remap_channel"
 lef = "build/remap_channel/remap_channel.lef"
 gds = "build/remap_channel/final.gds"
-lib = { slow = "build/remap_channel/remap_channel_WC.lib", fast = "build/remap_channel/remap_channel_BC.lib" }
+lib = { slow = "build/remap_channel/remap_channel_WC.lib", typical = "build/remap_channel/remap_channel_TC.lib", fast = "build/remap_channel/remap_channel_BC.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,52 @@
+Flow part of CI from an empty build folder
+==========================================
+
+CI runs ``make channel-global-place``, ``make checks`` and ``make early``
+after a fresh checkout. Both runs below were made in a copy of the working tree
+with an empty ``build/``, on a machine shared with other jobs (another
+OpenROAD run of 4 threads and simulator builds), so the times are upper bounds.
+The copy's ``signoff/remap_engine.toml`` had the channel's typical view added
+to its ``[[macro]]`` entry, without which the engine's early run stops (see
+below).
+
+=========================  ==========================  ==========================
+Target                     First run                   Second run
+=========================  ==========================  ==========================
+``channel-global-place``   1,187 s                     771 s
+``checks``                 59 s                        38 s
+``early``                  543 s                       201 s
+total                      1,789 s (29.8 min)          1,010 s (16.8 min)
+=========================  ==========================  ==========================
+
+The first run placed the channel with the routability mode and ran the two
+early sign-off runs one after the other. Two changes followed:
+
+- Global placement of the channel dropped the routability mode
+  (``channel_qd12.rst``), which cut it from 1,532 to 395 iterations.
+- ``make early`` runs the channel's and the engine's early sign-off side by
+  side (``make -j2``), so the engine's synthesis and the channel's views
+  overlap the channel's run.
+
+In the second run both levels gave SIGNOFF PARTIAL with every judged check
+passing::
+
+    PASS  sdc          20 of 20 items passed, 106 s
+    SIGNOFF PARTIAL remap_channel (not signed off): 5 passed; ...
+    PASS  sdc          21 of 21 items passed, 73 s
+    SIGNOFF PARTIAL remap_engine (not signed off): 4 passed; ...
+
+``make checks`` passed on the channel and saw each bad case of
+``tests/cases/`` fail.
+
+Engine views for sign-off
+-------------------------
+
+With ``signoff/remap_engine.toml`` as committed, the engine's early run
+stops before judging anything, because the channel's ``[[macro]]`` entry gives
+no typical view::
+
+    ERROR sdc          0 of 1 items passed, 0 s
+            error run: a macro's lib has no entry for TT, typical or typical
+
+The flow now writes ``build/remap_channel/remap_channel_TC.lib``, and the entry
+needs ``typical = "build/remap_channel/remap_channel_TC.lib"`` in its ``lib``.

@@ -1,0 +1,128 @@
+Runs
+====
+
+Every run so far stops at placement, so its slack is setup at SS with ideal
+clocks, placement parasitics and typical-only SRAM views (derated 10%). These
+figures are estimates. No run has a clock tree, a hold figure or a route. The
+utilization counts standard cells, taps and macros over the core. At the top
+it includes the four channels, and the top has no utilization target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Utilization
+   * - ``channel_trial_qd16.rst``
+     - 2026-12-20
+     - uncommitted
+     - ``remap_channel``, depth 16
+     - detailed placement
+     - 0 ps (worst +15.4 ps)
+     - 0 ps
+     - not run
+     - not routed
+     - not routed
+     - 52.8%, 9,523 um2 of cells
+   * - ``engine_trial_view_latency.rst``
+     - 2026-12-20
+     - uncommitted
+     - ``remap_engine``
+     - global placement, detailed placement stopped
+     - -3,142 ps
+     - -4,140 ns
+     - not run
+     - not routed
+     - not routed
+     - 76.6%
+   * - channel_qd12, first netlist
+     - 2026-12-20
+     - uncommitted
+     - ``remap_channel``, depth 12
+     - global placement
+     - 0 ps (worst +16.3 ps)
+     - 0 ps
+     - not run
+     - not routed
+     - not routed
+     - 54.2%, 8,349 um2 of cells
+   * - channel_qd12, routability mode
+     - 2026-12-20
+     - uncommitted (RTL 3be7a10)
+     - ``remap_channel``, depth 12
+     - detailed placement
+     - 0 ps (worst +50.8 ps)
+     - 0 ps
+     - not run
+     - 1 edge (global route only)
+     - not routed
+     - 54.3%, 8,372 um2 of cells
+   * - engine_qd12, scan_out nets held
+     - 2026-12-20
+     - uncommitted (RTL 3be7a10)
+     - ``remap_engine``
+     - detailed placement
+     - -717.8 ps
+     - -4.47 ns
+     - not run
+     - not routed
+     - not routed
+     - 76.2%
+   * - ``ci_from_empty.rst``, first
+     - 2026-12-20
+     - uncommitted
+     - ``remap_channel``
+     - global placement and early sign-off
+     - 0 ps
+     - 0 ps
+     - not run
+     - not routed
+     - not routed
+     - 54.3%
+   * - ``channel_qd12.rst``
+     - 2026-12-20
+     - uncommitted (RTL 3be7a10)
+     - ``remap_channel``, depth 12
+     - detailed placement
+     - 0 ps (worst +37.9 ps)
+     - 0 ps
+     - not run
+     - 2 edges (global route only)
+     - not routed
+     - 54.4%, 8,381 um2 of cells
+   * - ``engine_qd12.rst``
+     - 2026-12-20
+     - uncommitted (RTL 3be7a10)
+     - ``remap_engine``
+     - detailed placement
+     - -266.5 ps
+     - -1.81 ns
+     - not run
+     - not routed
+     - not routed
+     - 76.2%
+   * - ``ci_from_empty.rst``, second
+     - 2026-12-20
+     - uncommitted
+     - ``remap_channel``
+     - global placement and early sign-off
+     - 0 ps
+     - 0 ps
+     - not run
+     - not routed
+     - not routed
+     - 54.4%
+
+The runs without a record of their own are described in the record of the run
+that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
+show the detailed placements of ``channel_qd12`` and ``engine_qd12``: macros
+in red, flops in blue, other logic in grey, buffers in green and clock cells in
+orange.

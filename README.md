@@ -2,7 +2,7 @@
 
 The remap engine is the wear-leveling stage of a DDR5-attached storage-class memory DIMM controller. It takes 64-byte line reads and writes from the host side, spreads them over four media channels by a fixed address interleave, and remaps each channel's 2,048 regions through an indirection table. Each channel counts the writes that every physical region receives and exchanges its most written region with its least written one, line by line, while traffic continues. The design is in SystemVerilog for ASAP7 at 1.2 GHz: one top (`remap_engine`) and one channel partition (`remap_channel`) that is hardened once and placed four times, with 32 SRAM macros in all.
 
-![Placed partition](runs/remap_channel_place.png)
+![Placed top with its four partitions](runs/remap_engine_place.png)
 
 **Status: not signed off.** Both levels are placed at full size with scan flops swapped in; neither has a clock tree or routing yet, so no level has a whole sign-off run. The figures below come from commit `COMMIT`; the runs are recorded in `runs/`. Timing figures are estimates from placement (ideal clocks, SRAMs timed by their typical-only views with a 10% derate).
 
@@ -16,12 +16,12 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | divider phase after reset | identical in all four partitions | identical after every reset | bench run `test=reset` |
 | no unknown control output after reset | none | none (after the fix in commit 3fd819e) | `make four-state` |
-| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,218 synthesized | trial synthesis, `runs/` |
-| top cells, own | about 14,000 (ceiling 28,000) | 32,744 placed | trial placement, `runs/` |
-| partition utilization | 54% | 54.3% on a 116.64 x 231.12 um die | `scripts/check_floorplan.tcl` |
-| setup at SS, func, partition | WNS 0 | 0 ps at detailed placement (estimate) | flow report |
-| setup at SS, func, top | WNS 0 | -717.8 ps on 12 `scan_out` ports; +0.5 ps on every other endpoint (estimate) | flow report |
-| SLVT share | at most 35% of cells | 16.3% (partition, trial at depth 16), 9.6% (top) | synthesis |
+| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,218 synthesized | run `channel_qd12` |
+| top cells, own | about 14,000 (ceiling 28,000) | 29,093 synthesized (trial), 32,744 placed | runs `channel_trial_qd16`, `engine_qd12` |
+| partition utilization | 54% | 54.4% on a 116.64 x 231.12 um die | `scripts/check_floorplan.tcl`, run `channel_qd12` |
+| setup at SS, func, partition | WNS 0 | 0 ps (worst +37.9 ps) at detailed placement, estimate | run `channel_qd12` |
+| setup at SS, func, top | WNS 0 | -266.5 ps (TNS -1.81 ns) on 12 `scan_out` ports; every other endpoint meets, estimate | run `engine_qd12` |
+| SLVT share | at most 35% of cells | 9.3% (partition), 9.6% (top) | synthesis, runs `channel_qd12`, `channel_trial_qd16` |
 | mutants, partition | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | signoff `mutants` |
 | hold, clock insertion and skew, IR drop, DRC, LVS | specification's limits | not run yet | |
 
