@@ -26,7 +26,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - With synchronous resets the dividers were held in reset too, so no ``clk_dfi`` or ``clk_ca`` register saw an edge in reset. The media valid outputs came out unknown, and a command in flight at a reset reached the media after it.
      - high
      - Each divider stops 8 core cycles after its partition enters reset and restarts 8 core cycles before it leaves, identically in all four partitions.
-     - four-state simulation after reset; bench run ``test=reset`` with the divider phase check in all four channels
+     - four-state simulation after reset (``scripts/four_state.sh``); bench run ``test=reset`` with the divider phase check in all four channels
    * - R4
      - At the full write rate a 32-bit counter wraps within about 16 hours, and a wrapped counter makes the most worn region look coldest.
      - high
@@ -46,17 +46,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - In a 100 x 200 um partition the copy buffer in the south-east corner overlapped the lowest east counter bank.
      - high
      - The copy buffer moves between the two columns at the south end, above the media registers, with its pins toward the queue. Macro fit with halos is checked before pins are planned.
-     - floorplan check script in CI
+     - ``scripts/check_floorplan.tcl`` in CI (macro overlap, halos, pin sides, orientation), with its bad cases in ``tests/cases``
    * - R8
      - The divider stage costs 130 to 170 ps at SS, so divided-clock registers landed that far after the ``clk_core`` registers that feed them, against the 80 ps crossing-skew limit.
      - medium
      - The ``clk_dfi`` and ``clk_ca`` trees are shallow spines, and the last ``clk_core`` stage for the outgoing data and command sits beside the media registers.
-     - skew script on crossing registers at both corners, from the first clock tree
+     - skew script on crossing registers at both corners, from the first clock tree (not written yet: no level has a clock tree)
    * - R9
      - The partition's cell area was set at 4,700 um2, but the queue's 8,192 scan flip-flops alone take about 3,000 um2, which gave 58% utilization in the first outline.
      - medium
      - The first partition outline is about 102 x 204 um and the top about 454 x 284 um, with hold and port buffers counted. The outline is fixed from the trial's placed area at RTL freeze.
-     - trial placement utilization from the floorplan check script
+     - trial placement utilization from ``scripts/check_floorplan.tcl`` (run ``channel_qd12``: 54.4% on the outline that the trial fixed)
    * - S1
      - Firmware cleared ``swap_enable`` and saved the table while a swap was half done. The swap then finished, or power failed, and the restored table no longer matched the media.
      - high
@@ -82,3 +82,28 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - A write whose four beats are not all valid is cancelled by the media, and each write command starts a new beat count.
      - bench run ``test=reset`` (reset at each beat, media model not reset)
+   * - M1
+     - In the lookup pipeline model, a ``swap_enable`` write reached the partitions while a table write placed before it was still in the pipeline, so the table write of a restore was refused.
+     - high
+     - A write to any global register waits until every earlier request has completed at the media.
+     - Murphi model ``lookup_pipeline`` (variant ``global_write_order`` fails); bench run ``test=config``
+   * - M2
+     - A swap decided in the same cycle as a ``swap_enable`` clear, or finishing its table update while a table write arrived, let a table access through while the sequencer owned the table.
+     - high
+     - A swap is active from the cycle its conditions hold until its overlay is removed after the table update, for refusals, ``swap_state`` and ``cfg_locked``.
+     - Murphi model ``lookup_pipeline`` (variants ``active_from_decision`` and ``active_until_drained`` fail); bench run ``test=swap``
+   * - M3
+     - Two host writes placed two cycles apart made one counter bank read and write in the same cycle, which a single-port macro cannot do.
+     - high
+     - Each bank queues pending increments and starts a read only in a cycle in which it does not write.
+     - Murphi model ``lookup_pipeline`` (variant ``counter_queue`` fails); bench run ``test=ordering``
+   * - M4
+     - A counter written after a sweep had set a renormalization would wrap when the next sweep subtracted 2^31.
+     - medium
+     - A table or counter write cancels a pending renormalization.
+     - reference model tests
+   * - F1
+     - After power-up the media valid outputs hold an unknown value until the first divided edge after the dividers restart, and the media sampled them on that same edge.
+     - high
+     - Each forwarded clock passes a clock gate that holds back its first edge after a restart.
+     - ``scripts/four_state.sh``, which fails without the fix
