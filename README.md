@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Placed top with its four partitions](runs/remap_engine_place.png)
 
-**Status: not signed off.** Both levels are placed at full size with scan flops swapped in; neither has a clock tree or routing yet, so no level has a whole sign-off run. The figures below come from commit `COMMIT`; the runs are recorded in `runs/`. Timing figures are estimates from placement (ideal clocks, SRAMs timed by their typical-only views with a 10% derate).
+**Status: not signed off.** Both levels are placed at full size with scan flops swapped in; neither has a clock tree or routing yet, so no level has a whole sign-off run. The function figures below come from a CI run of `.ci/run` on a clean clone of commit 7e557ea, whose RTL and bench are those of this commit (about 21 minutes; the early run of the top was repeated on cd18ca2 after its typical view was named). The placement figures come from the runs in `runs/` on the same RTL. Timing figures are estimates from placement (ideal clocks, SRAMs timed by their typical-only views with a 10% derate).
 
 ## Targets and results
 
@@ -22,7 +22,8 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | setup at SS, func, partition | WNS 0 | 0 ps (worst +37.9 ps) at detailed placement, estimate | run `channel_qd12` |
 | setup at SS, func, top | WNS 0 | -266.5 ps (TNS -1.81 ns) on 12 `scan_out` ports; every other endpoint meets, estimate | run `engine_qd12` |
 | SLVT share | at most 35% of cells | 9.3% (partition), 9.6% (top) | synthesis, runs `channel_qd12`, `channel_trial_qd16` |
-| mutants, partition | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | signoff `mutants` |
+| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | signoff `mutants`, CI |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | signoff `mutants`, CI |
 | hold, clock insertion and skew, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 ## Closed and open
@@ -33,7 +34,7 @@ Open, each listed in `signoff/pending` with its cause:
 
 - The top's `scan_out` ports miss their 50% budget in func mode from the east partitions. The chains are not stitched yet; a top-level flop near the west edge at the end of each partition chain is planned with the stitching.
 - Scan stitching, clock trees, routing, GDS and hand-off views, and the whole sign-off run at both levels.
-- The top's mutant draw has not been run to its end.
+- The survivors of both mutant draws (listed by `signoff run --only mutants`) have no directed test yet; the bars are met.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops. The queue depth was lowered to 12, the accepted depth nearest the plan, which sets the covered latency at 60 ns. A read could leave its 512-bit queue entry when it issues, since only writes use the entry's data, which would decouple the covered latency from the queue depth; that is an architecture change for a later review.
 
 ## Tools
@@ -44,8 +45,9 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: model tests, sign-off function checks of both levels, the partition's flow through global placement, the floorplan check and the early sign-off of both levels |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels with mutants, the partition's flow through global placement, the floorplan check with its bad cases, and the early sign-off of both levels; about 21 minutes |
+| `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants |
+| `make four-state` | the four-state simulation after reset (Icarus) |
 | `make model` | reference model tests and the Murphi models (outside CI) |
 | `make channel-place`, `make engine-place` | each level through detailed placement |
 
