@@ -80,7 +80,10 @@ module swap_tests;
   endtask
 
   task automatic run();
-    tracker_slots();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      #0;
+      tracker_slots(ch);
+    end
     tracker_and_choice();
     pair_hits();
   endtask
@@ -93,19 +96,17 @@ module swap_tests;
   // Fill the four tracker slots in order and raise each to its count, so that every slot
   // leads once, slots 2 and 3 also above 32. The hot registers are read right behind the
   // writes. A single write on an idle channel is the tightest case for such a read.
-  task automatic tracker_slots();
-    int ch;
+  task automatic tracker_slots(input int ch);
     int region;
     int counts [5][HOT_SLOTS];
-    ch = 3;
     counts = '{'{1, 6, 1, 1}, '{1, 1, 1, 9}, '{2, 3, 40, 36}, '{1, 2, 20, 45}, '{5, 5, 5, 5}};
     foreach (counts[c]) begin
       #0;
       $display("swap: tracker slots of channel %0d filled with counts %0d %0d %0d %0d", ch,
                counts[c][0], counts[c][1], counts[c][2], counts[c][3]);
 
-      // clear the trackers with a counter write that keeps the count
-      remap_engine_tb.config_write(SPACE_COUNTER, 2047, 32'(remap_engine_tb.model.counters[ch][2047]), ch);
+      // start from empty slots
+      clear_trackers(ch);
       check_hot(ch);
 
       for (int slot = 0; slot < HOT_SLOTS; slot++) begin
@@ -129,7 +130,17 @@ module swap_tests;
       check_hot(ch);
       remap_engine_tb.drain();
     end
+
+    // Leave the trackers empty, so that the channel starts no swap once swapping is enabled.
+    clear_trackers(ch);
+    check_hot(ch);
+    remap_engine_tb.drain();
   endtask
+
+  // Clear both trackers with a counter write that keeps the count
+  function automatic void clear_trackers(input int ch);
+    remap_engine_tb.config_write(SPACE_COUNTER, 2047, 32'(remap_engine_tb.model.counters[ch][2047]), ch);
+  endfunction
 
   // Swaps of 16-line regions, one chunk each, on channel 1.
   task automatic tracker_and_choice();
@@ -158,7 +169,7 @@ module swap_tests;
     $display("swap: reference hot region %0d with %0d writes", remap_engine_tb.model.slot_region[ch][slot],
              remap_engine_tb.model.slot_count[ch][slot]);
     expect_idle(ch, SWEEP_WAIT, "tracker before any swap");
-    expect_idle(0, 0, "untouched channel 0");
+    expect_idle(0, 0, "channel 0 with no swap enabled");
 
     // enable swapping with the hot count already past the threshold
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 8);

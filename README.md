@@ -23,7 +23,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | setup at SS, func, top | WNS 0 | -266.5 ps (TNS -1.81 ns) on 12 `scan_out` ports; every other endpoint meets, estimate | run `engine_qd12` |
 | SLVT share | at most 35% of cells | 9.3% (partition), 9.6% (top) | synthesis, runs `channel_qd12`, `channel_trial_qd16` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | signoff `mutants`, CI |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | signoff `mutants`, CI |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 18 of 20 (26 of 30 sits exactly on the bar) | signoff `mutants` |
 | hold, clock insertion and skew, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 ## Closed and open
