@@ -24,16 +24,17 @@ bench:
 
 # Constraints and taps of both levels before routing
 # CI places only the partition, so the engine is judged on its netlist, with the channel's
-# views from the partition's global placement. The two levels run side by side.
+# views from the partition's global placement. Those views replace the routed ones. The two levels run side by side.
 ENGINE_EARLY ?= $(BUILD)/remap_engine/synth.v
 early:
 	$(MAKE) --no-print-directory -j2 --output-sync=target early-channel early-engine
 
-early-channel: channel-global-place
-	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --early $(BUILD)/remap_channel/global_place.odb \
+early-channel: channel-scan-stitch
+	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --early $(BUILD)/remap_channel/scan_stitch.odb \
 	  --out $(BUILD)/signoff/remap_channel.early
 
-early-engine: channel-views engine-synth
+early-engine: engine-synth
+	$(MAKE) --no-print-directory channel-views VIEW_STAGE=global_place
 	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --early $(ENGINE_EARLY) \
 	  --out $(BUILD)/signoff/remap_engine.early
 

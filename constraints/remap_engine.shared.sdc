@@ -146,13 +146,6 @@ foreach channel $channels {
   }
 }
 
-# Bound the channels' scan outputs the same way. They have no arcs in the view until the
-# chains are stitched.
-if {$sdc_mode ne "shift"} {
-  set_max_delay [expr {$core_period / 2 + 25 + $buffer_budget}] -from [get_pins u_channel*/scan_out*] \
-    -to [get_ports scan_out*]
-}
-
 # Reset and test ports, func
 # scan_clk is a plain input here, which the test clock mux holds off, and it gets the same budget.
 if {$sdc_mode ne "shift"} {

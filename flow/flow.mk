@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
 THREADS := 4
+ROUTE_THREADS := 8
 
 include $(PROJECT_ROOT)/flow/dont_use.mk
 
@@ -14,10 +15,12 @@ include $(PROJECT_ROOT)/flow/dont_use.mk
 .DELETE_ON_ERROR:
 
 STAGE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/scripts/geometry.tcl
+TIMING_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/corner.tcl $(PROJECT_ROOT)/flow/scripts/hold.tcl
 
-.PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-place \
+.PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-scan-stitch channel-place \
 	channel-views channel-check engine-synth engine-floorplan engine-scan engine-pdn \
-	engine-global-place engine-place engine-check check-cases channel-picture engine-picture flow-clean FORCE
+	engine-global-place engine-scan-stitch engine-place engine-check channel-cts channel-global-route channel-route channel-final \
+	engine-cts engine-global-route engine-route engine-final check-cases channel-picture engine-picture flow-clean FORCE
 
 define orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -28,7 +31,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  ORFS_VARS=$(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl NETLIST=$(FLOW_BUILD)/$(1)/synth.v $(4) \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log \
+	  openroad -exit -no_init -no_splash -threads $(or $(5),$(THREADS)) -log $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log \
 	  $(PROJECT_ROOT)/flow/scripts/$(2).tcl
 endef
 
@@ -52,6 +55,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/rtl.stamp
 
 $(FLOW_BUILD)/$(1)/%.stamp: FORCE
 	$(STAMP) $$@ $(FLOW_FILES) $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/$$*.tcl \
+	  $$(if $$(filter cts global_route,$$*),$(TIMING_SCRIPTS)) \
 	  $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.tcl) $(wildcard $(PROJECT_ROOT)/constraints/$(1).*)
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/floorplan.stamp
@@ -62,17 +66,31 @@ $(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/scan.odb $(FLOW_BUILD)/$(1)/pdn.s
 	$$(call run_stage,$(1),pdn)
 $(FLOW_BUILD)/$(1)/global_place.odb: $(FLOW_BUILD)/$(1)/pdn.odb $(FLOW_BUILD)/$(1)/global_place.stamp
 	$$(call run_stage,$(1),global_place)
-$(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/global_place.odb $(FLOW_BUILD)/$(1)/detail_place.stamp
+$(FLOW_BUILD)/$(1)/scan_stitch.odb: $(FLOW_BUILD)/$(1)/global_place.odb $(FLOW_BUILD)/$(1)/scan_stitch.stamp
+	$$(call run_stage,$(1),scan_stitch)
+$(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/scan_stitch.odb $(FLOW_BUILD)/$(1)/detail_place.stamp
 	$$(call run_stage,$(1),detail_place)
+$(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/cts.stamp
+	$$(call run_stage,$(1),cts)
+	$$(call run_stage,$(1),hold,_cts,HOLD_STAGE=cts)
+$(FLOW_BUILD)/$(1)/global_route.odb: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(1)/global_route.stamp
+	$$(call run_stage,$(1),global_route)
+	$$(call run_stage,$(1),hold,_global_route,HOLD_STAGE=global_route)
+$(FLOW_BUILD)/$(1)/detail_route.odb: $(FLOW_BUILD)/$(1)/global_route.odb $(FLOW_BUILD)/$(1)/detail_route.stamp
+	$$(call run_stage,$(1),detail_route,,,$(ROUTE_THREADS))
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(1)/final.stamp
+	$$(call run_stage,$(1),final)
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(PROJECT_ROOT)/flow/scripts/gds.sh
+	$(PROJECT_ROOT)/flow/scripts/gds.sh $(1) $(FLOW_BUILD)/$(1)
 endef
 
 $(eval $(call level_rules,remap_channel))
 $(eval $(call level_rules,remap_engine))
 
 # Channel views for the engine
-# Until the channel has a clock tree, its views come from global placement, which CI reaches.
-# Views from detailed placement differed by at most 13 ps an arc. A change of VIEW_STAGE rewrites them.
-VIEW_STAGE ?= global_place
+# The views come from the routed and extracted partition. CI's early check of the engine takes
+# them from global placement, which CI reaches. A change of VIEW_STAGE rewrites them.
+VIEW_STAGE ?= final
 CHANNEL_VIEWS := $(FLOW_BUILD)/remap_channel/remap_channel.lef $(FLOW_BUILD)/remap_channel/remap_channel_WC.lib \
 	$(FLOW_BUILD)/remap_channel/remap_channel_TC.lib $(FLOW_BUILD)/remap_channel/remap_channel_BC.lib
 
@@ -94,6 +112,7 @@ channel-floorplan: $(FLOW_BUILD)/remap_channel/floorplan.odb
 channel-scan: $(FLOW_BUILD)/remap_channel/scan.odb
 channel-pdn: $(FLOW_BUILD)/remap_channel/pdn.odb
 channel-global-place: $(FLOW_BUILD)/remap_channel/global_place.odb
+channel-scan-stitch: $(FLOW_BUILD)/remap_channel/scan_stitch.odb
 channel-place: $(FLOW_BUILD)/remap_channel/detail_place.odb
 channel-views: $(CHANNEL_VIEWS)
 engine-synth: $(FLOW_BUILD)/remap_engine/synth.v
@@ -101,11 +120,20 @@ engine-floorplan: $(FLOW_BUILD)/remap_engine/floorplan.odb
 engine-scan: $(FLOW_BUILD)/remap_engine/scan.odb
 engine-pdn: $(FLOW_BUILD)/remap_engine/pdn.odb
 engine-global-place: $(FLOW_BUILD)/remap_engine/global_place.odb
+engine-scan-stitch: $(FLOW_BUILD)/remap_engine/scan_stitch.odb
 engine-place: $(FLOW_BUILD)/remap_engine/detail_place.odb
+channel-cts: $(FLOW_BUILD)/remap_channel/cts.odb
+channel-global-route: $(FLOW_BUILD)/remap_channel/global_route.odb
+channel-route: $(FLOW_BUILD)/remap_channel/detail_route.odb
+channel-final: $(FLOW_BUILD)/remap_channel/final.gds
+engine-cts: $(FLOW_BUILD)/remap_engine/cts.odb
+engine-global-route: $(FLOW_BUILD)/remap_engine/global_route.odb
+engine-route: $(FLOW_BUILD)/remap_engine/detail_route.odb
+engine-final: $(FLOW_BUILD)/remap_engine/final.gds
 
 # Floorplan and scan checks of the placed levels
-# CI places the partition up to global placement, so the check reads that stage by default.
-CHECK_STAGE ?= global_place
+# CI places and stitches the partition, so the check reads that stage by default.
+CHECK_STAGE ?= scan_stitch
 CHECK := openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 channel-check: $(FLOW_BUILD)/remap_channel/$(CHECK_STAGE).odb
@@ -123,6 +151,10 @@ check-cases: $(FLOW_BUILD)/remap_channel/$(CHECK_STAGE).odb
 	cd $(PROJECT_ROOT) && CHECK_SOURCE_ODB=$< CHECK_ODB=$(FLOW_BUILD)/cases/channel_counter_moved.odb \
 	  openroad -exit -no_init -no_splash tests/cases/channel_counter_moved.tcl
 	cd $(PROJECT_ROOT) && ! CHECK_LEVEL=remap_channel CHECK_ODB=$(FLOW_BUILD)/cases/channel_counter_moved.odb $(CHECK)
+	@echo "Case: channel scan chain cut"
+	cd $(PROJECT_ROOT) && CHECK_SOURCE_ODB=$< CHECK_ODB=$(FLOW_BUILD)/cases/channel_chain_cut.odb \
+	  openroad -exit -no_init -no_splash tests/cases/channel_chain_cut.tcl
+	cd $(PROJECT_ROOT) && ! CHECK_LEVEL=remap_channel CHECK_ODB=$(FLOW_BUILD)/cases/channel_chain_cut.odb $(CHECK)
 	@echo "Case: channel constraint that matches nothing"
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=remap_channel BUILD_DIR=$(FLOW_BUILD)/remap_channel \
 	  ORFS_VARS=$(FLOW_BUILD)/remap_channel/orfs/objects/asap7/remap_channel/base/vars.tcl \

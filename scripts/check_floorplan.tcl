@@ -295,6 +295,7 @@ set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match DLL* $master] && [string match scan_lockup_* [$inst getName]]} continue
   if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
     lappend plain "[$inst getName] ($master)"
   } elseif {[string match SDF* $master]} {
@@ -314,36 +315,60 @@ if {![llength $scan_flops]} {
 }
 
 # Scan chains
-# The chains are walked from each scan_in port through scan inputs and outputs, buffers and
-# inverters, to a scan_out port. Before stitching no scan_in port reaches a scan input.
+# The chains are walked from each scan_in port, and from each hardened block's scan_out pins,
+# through scan flops, lockup latches, buffers and inverters, to a scan_out port or a block's
+# scan_in pin. Before stitching no scan_in port reaches a scan input.
 proc next_nets {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
       incr ::chained
       lappend found [[$inst findITerm QN] getNet]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [[$inst findITerm Q] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend found [$output getNet]
         }
       }
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      incr ::block_ends
     }
   }
   return $found
 }
-set ::chained 0
-set ends 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set start [$block findBTerm "scan_in\[$chain\]"]
-  if {$start eq "NULL"} {
-    fault "scan: no port scan_in\[$chain\]"
-    continue
+set starts {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    lappend starts [$bterm getNet]
   }
-  set nets [list [$start getNet]]
+}
+set block_chains 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend starts [$iterm getNet]
+      incr block_chains
+    }
+  }
+}
+set ::chained 0
+set ::block_ends 0
+set ends 0
+set scan_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    incr scan_outputs
+  }
+}
+foreach start $starts {
+  set nets [list $start]
   set seen {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -360,10 +385,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {!$::chained} {
   puts "note scan: chains are not stitched yet, so they are not checked"
-} elseif {$::chained < [llength $scan_flops] || $ends < $scan_chains} {
-  fault "scan: the chains pass $::chained of [llength $scan_flops] scan flops and reach $ends of $scan_chains scan_out ports"
+} elseif {$::chained != [llength $scan_flops] || $ends != $scan_outputs || $::block_ends != $block_chains} {
+  fault "scan: the chains pass $::chained of [llength $scan_flops] scan flops, reach $ends of $scan_outputs\
+    scan_out ports and $::block_ends of $block_chains block chains"
 } else {
-  pass "scan: $scan_chains chains pass every scan flop"
+  pass "scan: [expr {$scan_outputs}] chains reach their scan_out ports and pass every scan flop once"
 }
 
 # Verdict

@@ -58,6 +58,11 @@ set place_density 0.64
 
 # Scan
 set scan_chains 4
+# Chains run from the scan ports' edge and back, and never end on a reset input register.
+set scan_pin_edge north
+set scan_port_offset 0
+set scan_end_excludes {*u_clocks.reset_in_n*}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # Hardened blocks
 set block_lefs {}

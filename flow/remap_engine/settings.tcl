@@ -64,4 +64,10 @@ set place_density 0.55
 
 # Scan
 set scan_chains 4
+# The top's own chains use ports 16 to 19. Each partition chain ends on one of the top's flops
+# next to the west edge. No chain ends on a reset register.
+set scan_pin_edge west
+set scan_port_offset 16
+set scan_end_excludes {*u_reset_pipeline.*}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 

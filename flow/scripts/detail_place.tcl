@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/global_place.odb
+read_db $build_dir/scan_stitch.odb
 read_libraries
 read_constraints
 check_constraints detail_place

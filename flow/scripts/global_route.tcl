@@ -1,0 +1,40 @@
+# Global route stage
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corner.tcl]
+
+read_db $build_dir/cts.odb
+read_corner WC
+read_tree_constraints
+
+# Route the clock trees from M4 up
+# A quarter of each layer's capacity is kept back for the detailed router.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set congestion $build_dir/reports/global_route.congestion.rpt
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# Repair slew, setup and hold at the slow corner on the routed estimates
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+# Stop on any illegal cell
+set violations [check_placement -verbose -report_file_name $build_dir/reports/global_route.placement.rpt]
+if {$violations ne "" && $violations != 0} {
+  error "check_placement found $violations violations"
+}
+
+# Report overflow and timing on the routed estimates
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+  -format full_clock_expanded > $build_dir/reports/global_route.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $build_dir/reports/global_route.hold.rpt
+report_slack global_route_slow
+report_utilization $build_dir/reports/global_route.utilization.rpt
+write_stage global_route_slow
