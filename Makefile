@@ -38,6 +38,16 @@ early-engine: engine-synth
 	$(SIGNOFF) run signoff/remap_engine.toml -j $(THREADS) --early $(ENGINE_EARLY) \
 	  --out $(BUILD)/signoff/remap_engine.early
 
+# Whole sign-off of both levels and the project's own checks
+# Each level is built to GDS first. A failing level does not stop the rest, and the target fails
+# at the end if anything failed.
+signoff: channel-final channel-views engine-final
+	status=0; \
+	$(SIGNOFF) run signoff/remap_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/remap_channel || status=1; \
+	$(SIGNOFF) run signoff/remap_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/remap_engine || status=1; \
+	$(MAKE) --no-print-directory -k own-checks scan-shift four-state || status=1; \
+	exit $$status
+
 # Floorplan and scan targets of the placed partition, and the bad cases that the check must fail
 checks: channel-check check-cases
 

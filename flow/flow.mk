@@ -15,7 +15,8 @@ include $(PROJECT_ROOT)/flow/dont_use.mk
 .DELETE_ON_ERROR:
 
 STAGE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/common.tcl $(PROJECT_ROOT)/flow/scripts/geometry.tcl
-TIMING_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/corner.tcl $(PROJECT_ROOT)/flow/scripts/hold.tcl
+TIMING_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/corner.tcl $(PROJECT_ROOT)/flow/scripts/hold.tcl \
+	$(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
 
 .PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-scan-stitch channel-place \
 	channel-views channel-check engine-synth engine-floorplan engine-scan engine-pdn \
@@ -29,7 +30,7 @@ endef
 
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  ORFS_VARS=$(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl NETLIST=$(FLOW_BUILD)/$(1)/synth.v $(4) \
 	  openroad -exit -no_init -no_splash -threads $(or $(5),$(THREADS)) -log $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log \
 	  $(PROJECT_ROOT)/flow/scripts/$(2).tcl
@@ -72,6 +73,7 @@ $(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/scan_stitch.odb $(FLOW_B
 	$$(call run_stage,$(1),detail_place)
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_stage,$(1),cts)
+	$$(call run_stage,$(1),cts_repair)
 	$$(call run_stage,$(1),hold,_cts,HOLD_STAGE=cts)
 $(FLOW_BUILD)/$(1)/global_route.odb: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(1)/global_route.stamp
 	$$(call run_stage,$(1),global_route)
@@ -88,23 +90,35 @@ $(eval $(call level_rules,remap_channel))
 $(eval $(call level_rules,remap_engine))
 
 # Channel views for the engine
-# The views come from the routed and extracted partition. CI's early check of the engine takes
-# them from global placement, which CI reaches. A change of VIEW_STAGE rewrites them.
+# The engine places against views of the placed channel, and builds its clock tree and routes
+# against views of the routed and extracted channel. CI's early check of the engine takes the
+# second set from global placement, which CI reaches. A change of VIEW_STAGE rewrites them.
 VIEW_STAGE ?= final
-CHANNEL_VIEWS := $(FLOW_BUILD)/remap_channel/remap_channel.lef $(FLOW_BUILD)/remap_channel/remap_channel_WC.lib \
-	$(FLOW_BUILD)/remap_channel/remap_channel_TC.lib $(FLOW_BUILD)/remap_channel/remap_channel_BC.lib
+CHANNEL_DIR := $(FLOW_BUILD)/remap_channel
+CHANNEL_VIEWS := $(CHANNEL_DIR)/remap_channel.lef $(CHANNEL_DIR)/remap_channel_WC.lib \
+	$(CHANNEL_DIR)/remap_channel_TC.lib $(CHANNEL_DIR)/remap_channel_BC.lib
+PLACE_VIEWS := $(CHANNEL_DIR)/place/remap_channel.lef $(CHANNEL_DIR)/place/remap_channel_WC.lib \
+	$(CHANNEL_DIR)/place/remap_channel_TC.lib $(CHANNEL_DIR)/place/remap_channel_BC.lib
 
-$(FLOW_BUILD)/remap_channel/view_stage.txt: FORCE
+$(CHANNEL_DIR)/view_stage.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(VIEW_STAGE) | cmp -s - $@ || echo $(VIEW_STAGE) > $@
 
-$(CHANNEL_VIEWS) &: $(FLOW_BUILD)/remap_channel/$(VIEW_STAGE).odb $(FLOW_BUILD)/remap_channel/views.stamp \
-	$(FLOW_BUILD)/remap_channel/view_stage.txt
-	$(call run_stage,remap_channel,views,_WC,VIEW_CORNER=WC VIEW_STAGE=$(VIEW_STAGE))
-	$(call run_stage,remap_channel,views,_TC,VIEW_CORNER=TC VIEW_STAGE=$(VIEW_STAGE))
-	$(call run_stage,remap_channel,views,_BC,VIEW_CORNER=BC VIEW_STAGE=$(VIEW_STAGE))
+define channel_views
+	$(call run_stage,remap_channel,views,_$(2)_WC,VIEW_CORNER=WC VIEW_STAGE=$(1) VIEW_DIR=$(3))
+	$(call run_stage,remap_channel,views,_$(2)_TC,VIEW_CORNER=TC VIEW_STAGE=$(1) VIEW_DIR=$(3))
+	$(call run_stage,remap_channel,views,_$(2)_BC,VIEW_CORNER=BC VIEW_STAGE=$(1) VIEW_DIR=$(3))
+endef
 
-$(FLOW_BUILD)/remap_engine/floorplan.odb: $(CHANNEL_VIEWS)
+$(CHANNEL_VIEWS) &: $(CHANNEL_DIR)/$(VIEW_STAGE).odb $(CHANNEL_DIR)/views.stamp $(CHANNEL_DIR)/view_stage.txt
+	$(call channel_views,$(VIEW_STAGE),$(VIEW_STAGE),$(CHANNEL_DIR))
+
+$(PLACE_VIEWS) &: $(CHANNEL_DIR)/detail_place.odb $(CHANNEL_DIR)/views.stamp
+	$(call channel_views,detail_place,place,$(CHANNEL_DIR)/place)
+
+# The placed and the routed abstracts must agree, because the engine's database keeps the first
+$(FLOW_BUILD)/remap_engine/floorplan.odb: $(PLACE_VIEWS)
+$(FLOW_BUILD)/remap_engine/cts.odb: $(CHANNEL_VIEWS)
 
 # Targets
 channel-synth: $(FLOW_BUILD)/remap_channel/synth.v
@@ -115,6 +129,7 @@ channel-global-place: $(FLOW_BUILD)/remap_channel/global_place.odb
 channel-scan-stitch: $(FLOW_BUILD)/remap_channel/scan_stitch.odb
 channel-place: $(FLOW_BUILD)/remap_channel/detail_place.odb
 channel-views: $(CHANNEL_VIEWS)
+channel-place-views: $(PLACE_VIEWS)
 engine-synth: $(FLOW_BUILD)/remap_engine/synth.v
 engine-floorplan: $(FLOW_BUILD)/remap_engine/floorplan.odb
 engine-scan: $(FLOW_BUILD)/remap_engine/scan.odb

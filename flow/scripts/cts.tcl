@@ -234,21 +234,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Clock tree: $stretches chain stretches regrouped over $leaves leaf groups"
 
-# Legalize and save the tree before repair
+# Legalize and save the tree
+# Repair runs in a session of its own, because the constraints read before the tree would keep
+# their port delays beside the ones that the tree's budgets add.
 detailed_placement
 write_db $build_dir/cts_tree.odb
-
-# Repair setup and hold at the slow corner
-# Hold keeps 10 ps in hand, because flat timing of the hierarchy read hold inside a block a few
-# ps worse than the block alone.
-set setup_margin 0
-set hold_margin 10
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30 -verbose
-detailed_placement
-check_placement -verbose -report_file_name $build_dir/reports/cts.placement.rpt
-
-report_stage cts_slow
-report_slack cts_slow
-write_stage cts_slow
+puts "Wrote $build_dir/cts_tree.odb"

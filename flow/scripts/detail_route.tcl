@@ -8,8 +8,8 @@ if {![grt::have_routes]} {
 }
 
 # Route every signal and clock net
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/detail_route.drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
 # Stop on unrouted nets

@@ -7,9 +7,7 @@ set stage $::env(HOLD_STAGE)
 read_db $build_dir/${stage}_slow.odb
 read_corner BC
 read_tree_constraints
-if {$stage eq "cts"} {
-  set_wire_rc -clock -layer M5
-}
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_slack ${stage}_before_hold
 

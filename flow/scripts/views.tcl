@@ -4,13 +4,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(VIEW_STAGE)
 set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 read_db $build_dir/$stage.odb
 puts "Writing the $corner views of $level from $stage"
 
 # Write the abstract once, from the slow session
 if {$corner eq "WC"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-  puts "Wrote $build_dir/$level.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  puts "Wrote $view_dir/$level.lef"
 }
 
 # Time one corner alone
@@ -37,7 +39,7 @@ if {$routed} {
 }
 
 # Write the model
-set view $build_dir/${level}_$corner.lib
+set view $view_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
 if {$routed} {
   puts "Wrote $view"
