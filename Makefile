@@ -5,12 +5,13 @@ BUILD := build
 THREADS := 4
 SIGNOFF := signoff
 
-.PHONY: all test function bench early early-channel early-engine checks signoff views clean four-state four-state-cases
+.PHONY: all test function bench bench-cases early early-channel early-engine checks signoff views clean four-state four-state-cases
 
 all: views
 
 include flow/flow.mk
 include model/model.mk
+include scripts/scan_shift.mk
 
 # Function checks of both levels: CI adds the mutants
 SIGNOFF_JOBS := 4
@@ -48,6 +49,9 @@ signoff: channel-final channel-views engine-final
 	$(MAKE) --no-print-directory -k own-checks scan-shift four-state || status=1; \
 	exit $$status
 
+# Hand-off views of both levels in build/views
+views: channel-handoff engine-handoff
+
 # Floorplan and scan targets of the placed partition, and the bad cases that the check must fail
 checks: channel-check check-cases
 
@@ -63,3 +67,10 @@ four-state:
 
 four-state-cases:
 	! FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(CURDIR)/tests/cases/four_state_unreset_skid_count.patch
+
+# Bench runs on the fault cases under tests/cases, each of which must fail (exit 1)
+bench-cases:
+	@for case in tests/cases/bench_*.patch; do \
+	  status=0; scripts/bench_case.sh $$case || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "bench case $$case: not caught (exit $$status)"; exit 1; fi; \
+	done; echo "bench cases: every fault caught"

@@ -21,7 +21,7 @@ TIMING_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/corner.tcl $(PROJECT_ROOT)/flow/s
 .PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-scan-stitch channel-place \
 	channel-views channel-check engine-synth engine-floorplan engine-scan engine-pdn \
 	engine-global-place engine-scan-stitch engine-place engine-check channel-cts channel-global-route channel-route channel-final \
-	engine-cts engine-global-route engine-route engine-final check-cases channel-picture engine-picture flow-clean FORCE
+	engine-cts engine-global-route engine-route engine-final channel-handoff engine-handoff check-cases channel-picture engine-picture flow-clean FORCE
 
 define orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -38,6 +38,9 @@ endef
 
 STAMP := $(PROJECT_ROOT)/flow/stamp.sh
 FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
+
+# Stages that run after global placement at one level only
+remap_engine_PLACE_EXTRA := block_pins
 
 # Stage rules of one level
 define level_rules
@@ -57,6 +60,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/rtl.stamp
 $(FLOW_BUILD)/$(1)/%.stamp: FORCE
 	$(STAMP) $$@ $(FLOW_FILES) $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/$$*.tcl \
 	  $$(if $$(filter cts global_route,$$*),$(TIMING_SCRIPTS)) \
+	  $$(if $$(filter global_place,$$*),$$(foreach extra,$$($(1)_PLACE_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
 	  $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.tcl) $(wildcard $(PROJECT_ROOT)/constraints/$(1).*)
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/floorplan.stamp
@@ -67,6 +71,7 @@ $(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/scan.odb $(FLOW_BUILD)/$(1)/pdn.s
 	$$(call run_stage,$(1),pdn)
 $(FLOW_BUILD)/$(1)/global_place.odb: $(FLOW_BUILD)/$(1)/pdn.odb $(FLOW_BUILD)/$(1)/global_place.stamp
 	$$(call run_stage,$(1),global_place)
+	$$(if $$($(1)_PLACE_EXTRA),$$(call run_stage,$(1),$$($(1)_PLACE_EXTRA)))
 $(FLOW_BUILD)/$(1)/scan_stitch.odb: $(FLOW_BUILD)/$(1)/global_place.odb $(FLOW_BUILD)/$(1)/scan_stitch.stamp
 	$$(call run_stage,$(1),scan_stitch)
 $(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/scan_stitch.odb $(FLOW_BUILD)/$(1)/detail_place.stamp
@@ -145,6 +150,22 @@ engine-cts: $(FLOW_BUILD)/remap_engine/cts.odb
 engine-global-route: $(FLOW_BUILD)/remap_engine/global_route.odb
 engine-route: $(FLOW_BUILD)/remap_engine/detail_route.odb
 engine-final: $(FLOW_BUILD)/remap_engine/final.gds
+
+# Hand-off views of each level: GDS, abstract, netlist, SDC, and Liberty and SPEF at each corner
+HANDOFF_DIR := $(FLOW_BUILD)/views
+define handoff
+	rm -rf $(HANDOFF_DIR)/$(1)
+	$(call run_stage,$(1),handoff,_WC,VIEW_CORNER=WC VIEW_DIR=$(HANDOFF_DIR)/$(1))
+	$(call run_stage,$(1),handoff,_TC,VIEW_CORNER=TC VIEW_DIR=$(HANDOFF_DIR)/$(1))
+	$(call run_stage,$(1),handoff,_BC,VIEW_CORNER=BC VIEW_DIR=$(HANDOFF_DIR)/$(1))
+	cp $(PROJECT_ROOT)/constraints/$(1).*.sdc $(HANDOFF_DIR)/$(1)/
+	@echo "Hand-off views of $(1) in $(HANDOFF_DIR)/$(1)"
+endef
+
+channel-handoff: $(FLOW_BUILD)/remap_channel/final.gds
+	$(call handoff,remap_channel)
+engine-handoff: $(FLOW_BUILD)/remap_engine/final.gds $(CHANNEL_VIEWS)
+	$(call handoff,remap_engine)
 
 # Floorplan and scan checks of the placed levels
 # CI places and stitches the partition, so the check reads that stage by default.

@@ -18,7 +18,8 @@ if {$flow_stage in {floorplan scan pdn global_place scan_stitch detail_place}} {
   close $routed
 }
 set block_lefs [list $channel_views/remap_channel.lef]
-set block_libs [list WC $channel_views/remap_channel_WC.lib BC $channel_views/remap_channel_BC.lib]
+set block_libs [list WC $channel_views/remap_channel_WC.lib TC $channel_views/remap_channel_TC.lib \
+  BC $channel_views/remap_channel_BC.lib]
 
 # Outline
 # Four channels stand in a row 8 um above the south edge with 10 um channels between
