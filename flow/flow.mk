@@ -96,14 +96,18 @@ $(eval $(call level_rules,remap_engine))
 
 # Channel views for the engine
 # The engine places against views of the placed channel, and builds its clock tree and routes
-# against views of the routed and extracted channel. CI's early check of the engine takes the
-# second set from global placement, which CI reaches. A change of VIEW_STAGE rewrites them.
+# against views of the channel with its tree, so that both levels route side by side. Sign-off
+# and the hand-off read the views of the routed and extracted channel. CI's early check of the
+# engine takes that last set from global placement, which CI reaches. A change of VIEW_STAGE
+# rewrites them.
 VIEW_STAGE ?= final
 CHANNEL_DIR := $(FLOW_BUILD)/remap_channel
 CHANNEL_VIEWS := $(CHANNEL_DIR)/remap_channel.lef $(CHANNEL_DIR)/remap_channel_WC.lib \
 	$(CHANNEL_DIR)/remap_channel_TC.lib $(CHANNEL_DIR)/remap_channel_BC.lib
 PLACE_VIEWS := $(CHANNEL_DIR)/place/remap_channel.lef $(CHANNEL_DIR)/place/remap_channel_WC.lib \
 	$(CHANNEL_DIR)/place/remap_channel_TC.lib $(CHANNEL_DIR)/place/remap_channel_BC.lib
+TREE_VIEWS := $(CHANNEL_DIR)/tree/remap_channel.lef $(CHANNEL_DIR)/tree/remap_channel_WC.lib \
+	$(CHANNEL_DIR)/tree/remap_channel_TC.lib $(CHANNEL_DIR)/tree/remap_channel_BC.lib
 
 $(CHANNEL_DIR)/view_stage.txt: FORCE
 	@mkdir -p $(@D)
@@ -121,9 +125,11 @@ $(CHANNEL_VIEWS) &: $(CHANNEL_DIR)/$(VIEW_STAGE).odb $(CHANNEL_DIR)/views.stamp 
 $(PLACE_VIEWS) &: $(CHANNEL_DIR)/detail_place.odb $(CHANNEL_DIR)/views.stamp
 	$(call channel_views,detail_place,place,$(CHANNEL_DIR)/place)
 
-# The placed and the routed abstracts must agree, because the engine's database keeps the first
+$(TREE_VIEWS) &: $(CHANNEL_DIR)/cts.odb $(CHANNEL_DIR)/views.stamp
+	$(call channel_views,cts,tree,$(CHANNEL_DIR)/tree)
+
 $(FLOW_BUILD)/remap_engine/floorplan.odb: $(PLACE_VIEWS)
-$(FLOW_BUILD)/remap_engine/cts.odb: $(CHANNEL_VIEWS)
+$(FLOW_BUILD)/remap_engine/cts.odb: $(TREE_VIEWS)
 
 # Targets
 channel-synth: $(FLOW_BUILD)/remap_channel/synth.v

@@ -11,9 +11,10 @@ lassign [macro_size [lindex $tables 0]] bank_width bank_height
 lassign [macro_size $copy_buffer] copy_width copy_height
 
 # Stack the tables and two counter banks down the west column, pins east
-# The pitch leaves a halo on both sides of each gap, so no row survives between two banks.
-set row_height 0.27
-set bank_pitch [expr {ceil(($bank_height + 2 * $macro_halo) / $row_height) * $row_height}]
+# The pitch leaves a halo on both sides of each gap, so no row survives between two banks. It is
+# a whole number of rows and of M4 tracks (2.16 um), so every bank's pins sit on tracks.
+set bank_grid 2.16
+set bank_pitch [expr {ceil(($bank_height + 2 * $macro_halo) / $bank_grid) * $bank_grid}]
 set column_top [expr {$core_top - $bank_height}]
 set west_column [concat $tables [lrange $counters 0 1]]
 for {set index 0} {$index < 4} {incr index} {

@@ -1,21 +1,25 @@
 # Engine top settings
 
 # Hardened blocks
-# The stages up to detailed placement read the placed channel's views, and the later ones the
-# routed channel's. Both abstracts must be the same, because the database keeps the first.
+# The stages up to detailed placement read the placed channel's views, the tree and route stages
+# the views of the channel with its tree, and the hand-off the routed channel's. The abstracts
+# must be the same, because the database keeps the first.
 set channel_views [file join [file dirname $build_dir] remap_channel]
 set placed_views $channel_views/place
 set flow_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
-if {$flow_stage in {floorplan scan pdn global_place scan_stitch detail_place}} {
+if {$flow_stage in {floorplan scan pdn global_place block_pins scan_stitch detail_place}} {
   set channel_views $placed_views
-} elseif {$flow_stage ne "" && [file exists $placed_views/remap_channel.lef]} {
+} elseif {$flow_stage ne "" && $flow_stage ne "handoff"} {
+  set channel_views $channel_views/tree
+}
+if {$flow_stage ne "" && [file exists $placed_views/remap_channel.lef]} {
   set placed [open $placed_views/remap_channel.lef]
-  set routed [open $channel_views/remap_channel.lef]
-  if {[read $placed] ne [read $routed]} {
-    error "the routed channel's abstract differs from the placed one"
+  set later [open $channel_views/remap_channel.lef]
+  if {[read $placed] ne [read $later]} {
+    error "the channel's abstract in $channel_views differs from the placed one"
   }
   close $placed
-  close $routed
+  close $later
 }
 set block_lefs [list $channel_views/remap_channel.lef]
 set block_libs [list WC $channel_views/remap_channel_WC.lib TC $channel_views/remap_channel_TC.lib \

@@ -42,8 +42,42 @@ proc place_macro_at {inst x y orient} {
   set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
+
+  # Lower the macro by whole rows until its pins sit on their layer's tracks
+  # The SRAMs' pins are 24 nm squares, and the router found no way into pins that sat between two
+  # M4 tracks (DRT-0255).
+  for {set step 0} {![pins_on_tracks $inst] && $step < 16} {incr step} {
+    set y [expr {$y - $row_height}]
+    $inst setLocation [dbu $x] [dbu $y]
+  }
+  if {![pins_on_tracks $inst]} {
+    error "no row puts the pins of [$inst getName] on their tracks"
+  }
   $inst setPlacementStatus FIRM
   puts [format "Placed %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# Tell whether every signal pin of a placed macro is centred on a track of its layer
+proc pins_on_tracks {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} continue
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {($centre - $origin) % $step != 0} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Return the edge (west, east, south, north) that holds a placed macro's signal pins

@@ -22,31 +22,34 @@ suppress_message STA 1140
 foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-set routed [expr {$stage eq "final"}]
-if {$routed} {
+set with_tree [expr {$stage in {cts final}}]
+if {$with_tree} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$level.view.sdc
 set_parasitics_model
 
-# Extract the routed database, or estimate the placed one
-if {$routed} {
+# Extract the routed database, or estimate a placed one
+if {$with_tree} {
   set_propagated_clock [all_clocks]
+}
+if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
 # Write the model
 set view $view_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
-if {$routed} {
+if {$with_tree} {
   puts "Wrote $view"
   return
 }
 
-# Zero the clock tree paths of a placed view
+# Zero the clock tree paths of a view without a tree
 # write_timing_model takes them from the clock nets as they stand, even with ideal clocks. Before
 # the tree, clk_core is one net of thousands of sinks, which gave about 3 ns, and the top's timer
 # subtracts that from every setup check at the partition's pins. The arcs above were found with
