@@ -12,6 +12,7 @@ all: views
 include flow/flow.mk
 include model/model.mk
 include scripts/scan_shift.mk
+include scripts/checks.mk
 
 # Function checks of both levels: CI adds the mutants
 SIGNOFF_JOBS := 4

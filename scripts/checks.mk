@@ -1,0 +1,150 @@
+# Own sign-off checks
+
+CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_BUILD := $(abspath $(BUILD))/checks
+SIGNOFF_OUT := $(BUILD)/signoff
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+STA ?= sta
+OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# Inputs, from each level's whole sign-off run
+# Override them to check other files, for example the placed databases with parasitics from
+# 'make placed-parasitics'. A parasitics name holds % where WC or BC goes.
+CHANNEL_NETLIST ?= $(SIGNOFF_OUT)/remap_channel/layout/final.v
+ENGINE_NETLIST ?= $(SIGNOFF_OUT)/remap_engine/layout/final.v
+CHANNEL_SPEF ?= $(SIGNOFF_OUT)/remap_channel/parasitics/%.spef
+ENGINE_SPEF ?= $(SIGNOFF_OUT)/remap_engine/parasitics/%.spef
+CHANNEL_ODB ?= $(SIGNOFF_OUT)/remap_channel/layout/final.odb
+ENGINE_ODB ?= $(SIGNOFF_OUT)/remap_engine/layout/final.odb
+CHANNEL_REPORT ?= $(SIGNOFF_OUT)/remap_channel/report.json
+ENGINE_REPORT ?= $(SIGNOFF_OUT)/remap_engine/report.json
+
+# Clocks are propagated through the built tree. Placed databases have none, so their flat timing
+# is run with ideal clocks (CHECK_CLOCK_TREE=0), as the flow's own placement reports are.
+CHECK_CLOCK_TREE ?= 1
+
+# Limits
+CLOCK_CORE_INSERTION_PS := 595
+CLOCK_DIVIDED_INSERTION_PS := 714
+CLOCK_SKEW_PS := 100
+CLOCK_CROSSING_SKEW_PS := 80
+SLVT_LIMIT_PCT := 35
+IR_LIMIT_PCT := 3.0
+
+.PHONY: own-checks own-check-cases flat-timing clock-report slvt-share outline ir-total placed-parasitics
+
+FLAT_ENV = cd $(CHECK_ROOT) && FLOW_HOME=$(FLOW_HOME) CHANNEL_NETLIST=$(CHANNEL_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
+  CHANNEL_SPEF=$(CHANNEL_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE)
+CLOCK_LIMITS = CLOCK_CORE_INSERTION_PS=$(CLOCK_CORE_INSERTION_PS) CLOCK_DIVIDED_INSERTION_PS=$(CLOCK_DIVIDED_INSERTION_PS) \
+  CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_CROSSING_SKEW_PS=$(CLOCK_CROSSING_SKEW_PS)
+FLAT_TIMING = $(STA) -no_init -exit scripts/flat_timing.tcl
+CLOCK_REPORT = $(STA) -no_init -exit scripts/clock_report.tcl
+OUTLINE = $(OPENROAD_CHECK) scripts/outline.tcl
+IR_TOTAL = cd $(CHECK_ROOT) && $(PYTHON_EXE) scripts/ir_total.py --limit $(IR_LIMIT_PCT)
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,WC BC,flat-timing-$(mode)-$(corner)))
+CLOCK_RUNS := clock-report-WC clock-report-BC
+
+own-checks:
+	$(CHECK_MAKE) -k flat-timing clock-report slvt-share outline ir-total
+
+# Flat timing of both levels, a session for each mode and corner
+# A session holds one corner, because with several a divided clock's latency mixes them.
+flat-timing:
+	@rm -f $(CHECK_BUILD)/flat_timing/*.summary
+	@$(CHECK_MAKE) -k -j$(THREADS) --output-sync=target $(FLAT_RUNS); status=$$?; \
+	  echo "Flat timing of remap_engine with its four partitions:"; \
+	  cat $(CHECK_BUILD)/flat_timing/*.summary 2>/dev/null; exit $$status
+
+$(FLAT_RUNS): flat-timing-%:
+	@mkdir -p $(CHECK_BUILD)/flat_timing
+	$(FLAT_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_REPORTS=$(CHECK_BUILD)/flat_timing $(FLAT_TIMING) > $(CHECK_BUILD)/flat_timing_$*.log 2>&1 \
+	  || { tail -n 30 $(CHECK_BUILD)/flat_timing_$*.log; exit 1; }
+	@grep -E "^(pass|FAIL|flat_timing)" $(CHECK_BUILD)/flat_timing_$*.log
+
+# Clock insertion and skew, flat, at both corners
+clock-report:
+	@$(CHECK_MAKE) -k -j$(THREADS) --output-sync=target $(CLOCK_RUNS); status=$$?; \
+	  cat $(CHECK_BUILD)/clocks/clock_report_*.txt 2>/dev/null; exit $$status
+
+$(CLOCK_RUNS): clock-report-%:
+	@mkdir -p $(CHECK_BUILD)/clocks
+	@rm -f $(CHECK_BUILD)/clocks/clock_report_$*.txt
+	$(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CORNER=$* CHECK_REPORTS=$(CHECK_BUILD)/clocks $(CLOCK_REPORT) \
+	  > $(CHECK_BUILD)/clock_report_$*.log 2>&1 || { tail -n 30 $(CHECK_BUILD)/clock_report_$*.log; exit 1; }
+
+# SLVT share of each level's standard cells
+CELL_LEFS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_SHARE = cd $(CHECK_ROOT) && $(PYTHON_EXE) scripts/cell_share.py --lef $(CELL_LEFS) \
+  --macros fakeram_256x64 fakeram7_64x256 remap_channel --limit $(SLVT_LIMIT_PCT)
+slvt-share:
+	$(CELL_SHARE) --netlist $(CHANNEL_NETLIST) --top remap_channel
+	$(CELL_SHARE) --netlist $(ENGINE_NETLIST) --top remap_engine
+
+# Utilization, outline and partition channels of each level
+outline:
+	cd $(CHECK_ROOT) && CHECK_LEVEL=remap_channel CHECK_ODB=$(CHANNEL_ODB) $(OUTLINE)
+	cd $(CHECK_ROOT) && CHECK_LEVEL=remap_engine CHECK_ODB=$(ENGINE_ODB) CHECK_BUILD_DIR=$(BUILD)/remap_engine $(OUTLINE)
+
+# IR drop of both levels added up
+ir-total:
+	$(IR_TOTAL) $(CHANNEL_REPORT) $(ENGINE_REPORT)
+
+# Parasitics estimated from the placed databases, for the flat checks before routing
+PLACED_CHANNEL_ODB ?= $(abspath $(BUILD))/remap_channel/detail_place.odb
+PLACED_ENGINE_ODB ?= $(abspath $(BUILD))/remap_engine/detail_place.odb
+placed-parasitics:
+	cd $(CHECK_ROOT) && CHECK_ODB=$(PLACED_CHANNEL_ODB) CHECK_SPEF_PREFIX=$(CHECK_BUILD)/placed/remap_channel \
+	  $(OPENROAD_CHECK) scripts/placed_parasitics.tcl
+	cd $(CHECK_ROOT) && CHECK_ODB=$(PLACED_ENGINE_ODB) CHECK_SPEF_PREFIX=$(CHECK_BUILD)/placed/remap_engine \
+	  $(OPENROAD_CHECK) scripts/placed_parasitics.tcl
+
+# Bad inputs of tests/cases/, each of which its check must reject for the stated reason
+CASES := $(CHECK_BUILD)/cases
+
+# Run a case: its title, its command, its log's name and the message that the log must hold
+define expect_failure
+	@echo "Case: $(strip $(1))"
+	! ( $(strip $(2)) ) > $(CASES)/$(strip $(3)).log 2>&1
+	@grep -q -- "$(strip $(4))" $(CASES)/$(strip $(3)).log \
+	  || { echo "It failed without '$(strip $(4))'"; tail -n 20 $(CASES)/$(strip $(3)).log; exit 1; }
+	@echo "  rejected: $$(grep -m1 -- "$(strip $(4))" $(CASES)/$(strip $(3)).log)"
+endef
+
+own-check-cases:
+	@mkdir -p $(CASES)
+	$(call expect_failure, channel parasitics of its clock net alone, \
+	  $(FLAT_ENV) CHANNEL_SPEF=tests/cases/flat_channel_clock_only.spef CHECK_MODE=func CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/flat_clock_only $(FLAT_TIMING), \
+	  flat_clock_only, drivers lack parasitics)
+	$(call expect_failure, a table SRAM of u_channel1 eight times slower, \
+	  $(FLAT_ENV) CHECK_CASE=tests/cases/flat_table_read_slow.tcl CHECK_MODE=func CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/flat_table_read_slow $(FLAT_TIMING), \
+	  flat_table_read_slow, FAIL setup)
+	$(call expect_failure, the clk_dfi mux of u_channel2 twenty times slower, \
+	  $(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CASE=tests/cases/clock_dfi_mux_slow.tcl CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/clock_dfi_mux_slow $(CLOCK_REPORT), \
+	  clock_dfi_mux_slow, FAIL skew clk_dfi)
+	cd $(CHECK_ROOT) && sed -f tests/cases/channel_rvt_to_slvt.sed $(CHANNEL_NETLIST) > $(CASES)/channel_rvt_to_slvt.v
+	$(call expect_failure, the channel with its RVT cells swapped to SLVT, \
+	  $(CELL_SHARE) --netlist $(CASES)/channel_rvt_to_slvt.v --top remap_channel, \
+	  channel_rvt_to_slvt, cell_share: FAIL)
+	$(call expect_failure, the channel planned on a narrower die, \
+	  cd $(CHECK_ROOT) && CHECK_LEVEL=remap_channel CHECK_ODB=$(CHANNEL_ODB) \
+	  CHECK_SETTINGS=tests/cases/channel_narrow_die.settings.tcl $(OUTLINE), \
+	  channel_narrow_die, FAIL outline: die width)
+	cd $(CHECK_ROOT) && CHECK_SOURCE_ODB=$(ENGINE_ODB) CHECK_ODB=$(CASES)/engine_partition_moved.odb \
+	  $(OPENROAD_CHECK) tests/cases/engine_partition_moved.tcl
+	$(call expect_failure, the engine with u_channel3 moved 4 um east, \
+	  cd $(CHECK_ROOT) && CHECK_LEVEL=remap_engine CHECK_ODB=$(CASES)/engine_partition_moved.odb \
+	  CHECK_BUILD_DIR=$(BUILD)/remap_engine $(OUTLINE), \
+	  engine_partition_moved, FAIL partitions: channel of)
+	$(call expect_failure, a channel report without its IR figure, \
+	  $(IR_TOTAL) tests/cases/ir_channel_no_figure.json tests/cases/ir_engine.json, \
+	  ir_no_figure, gives no ir_drop_pct)
+	$(call expect_failure, levels whose drops add up to 3.1%, \
+	  $(IR_TOTAL) tests/cases/ir_channel.json tests/cases/ir_engine.json, \
+	  ir_over_budget, ir_total: FAIL)
+	@echo "Every bad case was rejected, as it must be"
