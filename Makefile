@@ -5,7 +5,7 @@ BUILD := build
 THREADS := 4
 SIGNOFF := signoff
 
-.PHONY: all test function bench bench-cases early early-channel early-engine checks signoff views clean four-state four-state-cases
+.PHONY: all test function function-channel function-engine bench bench-cases early early-channel early-engine checks signoff views clean four-state four-state-cases
 
 all: views
 
@@ -14,11 +14,17 @@ include model/model.mk
 include scripts/scan_shift.mk
 include scripts/checks.mk
 
-# Function checks of both levels: CI adds the mutants
+# Function checks of both levels, side by side: CI adds mutants and coverage
 SIGNOFF_JOBS := 4
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 function:
-	$(SIGNOFF) run signoff/remap_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function_remap_channel
-	$(SIGNOFF) run signoff/remap_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function_remap_engine
+	$(MAKE) --no-print-directory -j2 --output-sync=target function-channel function-engine
+
+function-channel:
+	$(SIGNOFF) run signoff/remap_channel.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_remap_channel
+
+function-engine:
+	$(SIGNOFF) run signoff/remap_engine.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_remap_engine
 
 bench:
 	$(SIGNOFF) run signoff/remap_channel.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench_remap_channel

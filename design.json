@@ -41,7 +41,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -65,6 +65,7 @@
       "tb/config_tests.sv",
       "tb/order_tests.sv",
       "tb/reset_tests.sv",
+      "tb/scan_tests.sv",
       "tb/remap_engine_tb.sv"
     ],
     "inc": [],
@@ -81,7 +82,8 @@
       "+test=ordering +latency_ns=100 +seed=3",
       "+test=backpressure +latency_ns=80 +seed=2",
       "+test=backpressure +latency_ns=20 +seed=5",
-      "+test=reset +latency_ns=100"
+      "+test=reset +latency_ns=100",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

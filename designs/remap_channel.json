@@ -60,6 +60,7 @@
       "tb/config_tests.sv",
       "tb/order_tests.sv",
       "tb/reset_tests.sv",
+      "tb/scan_tests.sv",
       "tb/remap_engine_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,8 @@
       "+test=ordering +latency_ns=100 +seed=3",
       "+test=backpressure +latency_ns=80 +seed=2",
       "+test=backpressure +latency_ns=20 +seed=5",
-      "+test=reset +latency_ns=100"
+      "+test=reset +latency_ns=100",
+      "+test=scan"
     ],
     "instance": "dut.u_channel0"
   },

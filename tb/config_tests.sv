@@ -129,24 +129,37 @@ module config_tests;
     check(SPACE_COUNTER, 9, ch);
     check(SPACE_STATUS, STATUS_HOT, ch);
 
-    // A cold region that no logical region maps to abandons the swap.
-    $display("config: swap abandoned on an unmapped cold region");
-    for (int p = 0; p < 4; p++) remap_engine_tb.config_write(SPACE_COUNTER, p, 32'd100, ch);
+    // A cold region that no logical region maps to abandons the swap. Every channel
+    // leaves physical region 4 unmapped, so each abandons its own swap.
+    $display("config: swap abandoned on an unmapped cold region, every channel");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != ch) remap_engine_tb.config_write(SPACE_TABLE, 4, 32'd9, c);
+      for (int p = 0; p < 4; p++) remap_engine_tb.config_write(SPACE_COUNTER, p, 32'd100, c);
+    end
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 8);
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
-    write_region(ch, 20, 8);
-    if (remap_engine_tb.model.predict_swap(ch, a, b) || b != -1) begin
-      remap_engine_tb.fail("the reference does not expect an abandoned swap");
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_region(c, 20, 8);
+      if (remap_engine_tb.model.predict_swap(c, a, b) || b != -1) begin
+        remap_engine_tb.fail($sformatf("the reference does not expect an abandoned swap on channel %0d", c));
+      end
     end
     remap_engine_tb.settle();
     remap_engine_tb.wait_cycles(SWEEP_WAIT);
-    remap_engine_tb.model.abandon_swap(ch);
-    check(SPACE_STATUS, STATUS_FLAGS, ch);
-    check(SPACE_STATUS, STATUS_SWAP_COUNT, ch);
-    check(SPACE_STATUS, STATUS_HOT, ch);
+    for (int c = 0; c < CHANNELS; c++) begin
+      remap_engine_tb.model.abandon_swap(c);
+      check(SPACE_STATUS, STATUS_FLAGS, c);
+      check(SPACE_STATUS, STATUS_SWAP_COUNT, c);
+      check(SPACE_STATUS, STATUS_SWAP_STATE, c);
+      check(SPACE_STATUS, STATUS_HOT, c);
+      check(SPACE_STATUS, STATUS_HOT_COUNT, c);
+    end
     remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
-    remap_engine_tb.config_write(SPACE_STATUS, STATUS_FLAGS, SWAP_ABANDONED, ch);
-    check(SPACE_STATUS, STATUS_FLAGS, ch);
+    for (int c = 0; c < CHANNELS; c++) begin
+      remap_engine_tb.config_write(SPACE_STATUS, STATUS_FLAGS, SWAP_ABANDONED, c);
+      check(SPACE_STATUS, STATUS_FLAGS, c);
+      if (c != ch) remap_engine_tb.config_write(SPACE_TABLE, 4, 32'd4, c);
+    end
 
     remap_engine_tb.config_write(SPACE_TABLE, 4, 32'd4, ch);
     remap_engine_tb.read_line(line_address(ch, 4, 7, 4), "read of region 4 after table[4] = 4");

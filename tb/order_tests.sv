@@ -6,6 +6,10 @@ module order_tests;
 
   import remap_bench_pkg::*;
 
+  localparam int SWEEP_WAIT = 3000;
+  localparam int SWAP_LIMIT = 40000;
+  localparam int SWAP_SHIFT = 5;
+
   // a small set of lines, two per channel, so that random traffic meets on one address often
   function automatic logic [31:0] hot_address();
     int pick;
@@ -74,6 +78,7 @@ module order_tests;
     remap_engine_tb.drain();
 
     counter_forwarding();
+    swap_traffic();
   endtask
 
   // Back-to-back host writes that update one counter word, regions p and p^1 share a word,
@@ -116,6 +121,113 @@ module order_tests;
     remap_engine_tb.drain();
   endtask
 
+  // Swap one pair of 32-line regions on every channel at once, while the host reads and
+  // writes both regions and other regions of the same channel.
+  task automatic swap_traffic();
+    int a [CHANNELS];
+    int b [CHANNELS];
+    bit seen [CHANNELS];
+    bit finished [CHANNELS];
+    bit enable_cleared;
+    int left;
+    int batches;
+    int start;
+    logic [31:0] value;
+
+    $display("ordering: region_shift %0d, region %0d to %0d hot, one swap on every channel under host traffic",
+             SWAP_SHIFT, 300, 300 + 10 * (CHANNELS - 1));
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_REGION_SHIFT, SWAP_SHIFT);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      // clear the trackers with a counter write that keeps the count
+      remap_engine_tb.config_write(SPACE_COUNTER, 2047, 32'(remap_engine_tb.model.counters[ch][2047]), ch);
+      for (int i = 0; i < 8; i++) begin
+        remap_engine_tb.write_line(line_address(ch, 300 + 10 * ch, $urandom_range(31), SWAP_SHIFT), random_line());
+      end
+    end
+    remap_engine_tb.settle();
+    remap_engine_tb.wait_cycles(SWEEP_WAIT);
+
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 8);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (!remap_engine_tb.model.predict_swap(ch, a[ch], b[ch])) begin
+        remap_engine_tb.fail($sformatf("the reference expects no swap on channel %0d", ch));
+        return;
+      end
+      $display("ordering: channel %0d swaps regions %0d and %0d", ch, a[ch], b[ch]);
+      remap_engine_tb.model.start_swap(ch, a[ch], b[ch]);
+      seen[ch] = 0;
+      finished[ch] = 0;
+    end
+
+    // Each batch gives every channel three requests to other regions, then one to the pair,
+    // so that host commands compete with the copy before a request to the pair waits on it.
+    enable_cleared = 0;
+    left = CHANNELS;
+    batches = 0;
+    start = int'(remap_engine_tb.cycle);
+    do begin
+      #0;
+      for (int i = 0; i < 4 * CHANNELS; i++) begin
+        int ch;
+        int region;
+        logic [31:0] address;
+        ch = i % CHANNELS;
+        if (i / CHANNELS < 3) begin
+          region = 320 + 10 * ch + $urandom_range(5);
+        end else begin
+          region = batches % 2 == 0 ? a[ch] : b[ch];
+        end
+        address = line_address(ch, region, $urandom_range(31), SWAP_SHIFT);
+        if ($urandom_range(1)) begin
+          remap_engine_tb.write_line(address, random_line());
+        end else begin
+          remap_engine_tb.read_line(address);
+        end
+      end
+      batches++;
+      while (remap_engine_tb.host.requests.size() > 4) @(negedge remap_engine_tb.clk_core);
+
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (!finished[ch]) begin
+          remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_COUNT, ch, value);
+          if (value == 32'd1) begin
+            finished[ch] = 1;
+            seen[ch] = 1;
+            left--;
+            $display("ordering: channel %0d swap finished by batch %0d, cycle %0d", ch, batches, remap_engine_tb.cycle);
+          end else if (!seen[ch]) begin
+            remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_STATE, ch, value);
+            seen[ch] = value[0];
+          end
+        end
+      end
+
+      // stop new swaps once every channel has started its own
+      if (!enable_cleared && seen[0] && seen[1] && seen[2] && seen[3]) begin
+        remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+        enable_cleared = 1;
+      end
+    end while (left > 0 && remap_engine_tb.cycle - start < SWAP_LIMIT);
+    if (left > 0) remap_engine_tb.fail($sformatf("%0d swaps unfinished after %0d batches", left, batches));
+    if (!enable_cleared) remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+
+    // read both regions back at their new places
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      remap_engine_tb.model.finish_swap(ch, 1);
+      remap_engine_tb.model.tracker_known[ch] = 0;
+      void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+      void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_PAIR, ch));
+      void'(remap_engine_tb.config_expect(SPACE_TABLE, a[ch], ch));
+      void'(remap_engine_tb.config_expect(SPACE_TABLE, b[ch], ch));
+      for (int offset = 0; offset < (1 << SWAP_SHIFT); offset++) begin
+        remap_engine_tb.read_line(line_address(ch, a[ch], offset, SWAP_SHIFT), "read of a swapped region");
+        remap_engine_tb.read_line(line_address(ch, b[ch], offset, SWAP_SHIFT), "read of a swapped region");
+      end
+    end
+    remap_engine_tb.drain();
+  endtask
+
   task automatic backpressure();
     $display("back-pressure: random host_rdata_ready and valid gaps");
     remap_engine_tb.reads.ready_pct = 50;
@@ -143,6 +255,29 @@ module order_tests;
     $display("back-pressure: ready released");
     remap_engine_tb.reads.ready_pct = 100;
     traffic(800, 50);
+
+    $display("back-pressure: register reads over all channels, host draining at full rate");
+    register_burst(480);
+  endtask
+
+  // Register reads need no media, so reads spread over the four channels return faster than
+  // the two return macros can take them while the host drains, and the landing buffers fill.
+  task automatic register_burst(input int count);
+    for (int i = 0; i < count; i++) begin
+      int ch;
+      #0;
+      ch = i % 4;
+      case ((i / 4) % 4)
+        0: void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+        1: void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_HOT, ch));
+        2: void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_HOT_COUNT, ch));
+        default: void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_FLAGS, ch));
+      endcase
+      if (remap_engine_tb.host.requests.size() > 24) begin
+        while (remap_engine_tb.host.requests.size() > 8) @(negedge remap_engine_tb.clk_core);
+      end
+    end
+    remap_engine_tb.drain();
   endtask
 
   // random traffic, a fifth of it on a few shared lines, with status reads mixed in

@@ -36,6 +36,10 @@ module remap_engine_tb;
   logic [127:0] rdata [4];
 
   // test ports
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
   logic [19:0]  scan_out;
 
   // bench state
@@ -58,6 +62,10 @@ module remap_engine_tb;
     error_count = 0;
     next_id = 0;
     next_tag = 0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
@@ -110,10 +118,10 @@ module remap_engine_tb;
     .m3_wdata         (wdata[3]),
     .m3_rdata_valid   (rdata_valid[3]),
     .m3_rdata         (rdata[3]),
-    .scan_clk         (1'b0),
-    .scan_en          (1'b0),
-    .test_mode        (1'b0),
-    .scan_in          (20'b0),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
 
@@ -189,6 +197,7 @@ module remap_engine_tb;
   config_tests configs ();
   order_tests orders ();
   reset_tests resets ();
+  scan_tests scans ();
 
   // errors found by the bench itself
   task automatic fail(input string text);
@@ -513,6 +522,7 @@ module remap_engine_tb;
       "ordering": orders.ordering();
       "backpressure": orders.backpressure();
       "reset": resets.run();
+      "scan": scans.run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

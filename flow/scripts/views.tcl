@@ -46,36 +46,35 @@ set view $view_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
 if {$with_tree} {
   puts "Wrote $view"
-  return
-}
-
-# Zero the clock tree paths of a view without a tree
-# write_timing_model takes them from the clock nets as they stand, even with ideal clocks. Before
-# the tree, clk_core is one net of thousands of sinks, which gave about 3 ns, and the top's timer
-# subtracts that from every setup check at the partition's pins. The arcs above were found with
-# ideal clocks, so the consistent latency is zero until the views come from a database with its tree.
-set file [open $view]
-set lines [split [read $file] \n]
-close $file
-set in_tree_path 0
-set zeroed 0
-set text {}
-foreach line $lines {
-  if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
-    set in_tree_path 1
-  } elseif {[regexp {^\s*(timing\(\)|pin\()} $line]} {
-    set in_tree_path 0
+} else {
+  # Zero the clock tree paths of a view without a tree
+  # write_timing_model takes them from the clock nets as they stand, even with ideal clocks. Before
+  # the tree, clk_core is one net of thousands of sinks, which gave about 3 ns, and the top's timer
+  # subtracts that from every setup check at the partition's pins. The arcs above were found with
+  # ideal clocks, so the consistent latency is zero until the views come from a database with its tree.
+  set file [open $view]
+  set lines [split [read $file] \n]
+  close $file
+  set in_tree_path 0
+  set zeroed 0
+  set text {}
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+      set in_tree_path 1
+    } elseif {[regexp {^\s*(timing\(\)|pin\()} $line]} {
+      set in_tree_path 0
+    }
+    if {$in_tree_path && [regsub {values\("[^"]*"\)} $line {values("0.0")} line]} {
+      incr zeroed
+    }
+    lappend text $line
   }
-  if {$in_tree_path && [regsub {values\("[^"]*"\)} $line {values("0.0")} line]} {
-    incr zeroed
+  if {!$zeroed} {
+    error "$view has no clock tree path to zero"
   }
-  lappend text $line
+  set file [open $view w]
+  puts -nonewline $file [join $text \n]
+  close $file
+  puts "Zeroed $zeroed clock tree path values in $view"
+  puts "Wrote $view"
 }
-if {!$zeroed} {
-  error "$view has no clock tree path to zero"
-}
-set file [open $view w]
-puts -nonewline $file [join $text \n]
-close $file
-puts "Zeroed $zeroed clock tree path values in $view"
-puts "Wrote $view"

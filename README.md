@@ -28,13 +28,13 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (eleven runs, all passing at both levels), constraints by mode, the flow through detailed placement at both levels, the floorplan check in CI, and the four-state check.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (twelve runs, all passing at both levels), constraints by mode, the flow through detailed placement at both levels, the floorplan check in CI, and the four-state check.
 
 Open, each listed in `signoff/pending` with its cause:
 
 - The top's `scan_out` ports miss their 50% budget in func mode from the east partitions. The chains are not stitched yet; a top-level flop near the west edge at the end of each partition chain is planned with the stitching.
 - Scan stitching, clock trees, routing, GDS and hand-off views, and the whole sign-off run at both levels.
-- The survivors of both mutant draws (listed by `signoff run --only mutants`) have no directed test yet; the bars are met.
+- Five survivors of the two mutant draws (listed by `signoff run --only mutants`) have no test that can catch them. The top's mutants 0, 30 and 105 and the partition's 9 and 90 change nothing at the ports that the specification fixes, and the partition's 106 needs 2^26 swaps. The bars are met.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops. The queue depth was lowered to 12, the accepted depth nearest the plan, which sets the covered latency at 60 ns. A read could leave its 512-bit queue entry when it issues, since only writes use the entry's data, which would decouple the covered latency from the queue depth; that is an architecture change for a later review.
 
 ## Tools
@@ -48,6 +48,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels with mutants, the partition's flow through global placement, the floorplan check with its bad cases, and the early sign-off of both levels; about 21 minutes |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants |
 | `make four-state` | the four-state simulation after reset (Icarus) |
+| `make bench-cases` | the bench on each fault case in `tests/cases/bench_*.patch` (Verilator), where the run that the case names must fail; about 25 minutes, outside CI |
 | `make model` | reference model tests and the Murphi models (outside CI) |
 | `make channel-place`, `make engine-place` | each level through detailed placement |
 
