@@ -120,6 +120,39 @@ it includes the four channels, and the top has no utilization target.
      - not routed
      - not routed
      - 54.4%
+   * - ``channel_clock_tree.rst``, two corners
+     - 2026-12-20
+     - 9970dc5
+     - ``remap_channel``
+     - clock tree, repair stopped
+     - -498.9 ps (repairing)
+     - not reached
+     - -275.6 ps at BC after 10,559 buffers
+     - not routed
+     - not routed
+     - 58.3%
+   * - ``channel_clock_tree.rst``, one corner a session
+     - 2026-12-20
+     - c73878b
+     - ``remap_channel``
+     - global route
+     - +2.3 ps (WC, route estimate)
+     - 0 ps
+     - +12.2 ps (WC), -15.1 ps (BC)
+     - 0 edges
+     - not routed
+     - 55.7% before BC hold
+   * - ``channel_sram_pins.rst``
+     - 2026-12-21
+     - c73878b
+     - ``remap_channel``
+     - detailed route stopped (DRT-0255)
+     - as above
+     - as above
+     - as above
+     - 0 edges
+     - 6 nets unroutable
+     - as above
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``

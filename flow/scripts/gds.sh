@@ -6,6 +6,7 @@ level=$1
 build_dir=$2
 project_root=$(cd "$(dirname "$0")/../.." && pwd)
 source "$build_dir/orfs/objects/asap7/$level/base/vars.sh"
+KLAYOUT_TECH_FILE=${KLAYOUT_TECH_FILE:-$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt}
 
 # Add the hardened partition's views at the top
 lefs="$TECH_LEF $SC_LEF $ADDITIONAL_LEFS"
