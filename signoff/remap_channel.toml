@@ -28,6 +28,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
 
+[[allow]]
+what = "constant_output"
+names = ["media_cmd[31]"]
+reason = "the high bit of the media operation field is 0 for both operations (00 read, 01 write)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -29,6 +29,11 @@ lef = "build/remap_channel/remap_channel.lef"
 gds = "build/remap_channel/final.gds"
 lib = { slow = "build/remap_channel/remap_channel_WC.lib", typical = "build/remap_channel/remap_channel_TC.lib", fast = "build/remap_channel/remap_channel_BC.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["m0_cmd[31]", "m1_cmd[31]", "m2_cmd[31]", "m3_cmd[31]"]
+reason = "the high bit of the media operation field is 0 for both operations (00 read, 01 write)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

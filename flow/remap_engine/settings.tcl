@@ -27,14 +27,16 @@ set block_libs [list WC $channel_views/remap_channel_WC.lib TC $channel_views/re
 
 # Outline
 # Four channels stand in a row 8 um above the south edge with 10 um channels between
-# them, and a strip of about 72 um along the north holds the top's own logic and its four
+# them, and a strip of about 120 um along the north holds the top's own logic and its four
 # SRAMs. The die follows the channel's abstract. With the 116.64 x 231.12 um channel:
 #   width   2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.928 um
-#   height  8.064 + 231.12 + 72 = 311.18, rounded to 2.16 um rows and tracks = 311.04 um
+#   height  8.064 + 231.12 + 120 = 359.18, rounded to 2.16 um rows and tracks = 358.56 um
+# A strip of 72 um overflowed in global route (116,546, horizontal, at its centre): only M7
+# passes over the partitions, so the buses to and from all four cross the strip on M2, M4, M6.
 # The gap and margin are multiples of 48 nm, so each channel's M5 pins fall on this level's tracks.
 set channel_gap 10.08
 set south_margin 8.064
-set north_strip 72.0
+set north_strip 120.0
 set core_margin 1.08
 set max_channel_gap 12.0
 set target_utilization {}
