@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run so far stops at placement, so its slack is setup at SS with ideal
-clocks, placement parasitics and typical-only SRAM views (derated 10%). These
-figures are estimates. No run has a clock tree, a hold figure or a route. The
+The runs up to ``engine_qd12`` stop at placement, so their slack is setup at SS
+with ideal clocks and placement parasitics. Runs with a clock tree give setup at
+WC and hold at BC from placement or global-route parasitics. Only
+``channel_signoff`` is extracted and judged by sign-off. Every figure rests on
+typical-only SRAM views (derated 10%), so all are estimates. The
 utilization counts standard cells, taps and macros over the core. At the top
 it includes the four channels, and the top has no utilization target.
 
@@ -153,9 +155,43 @@ it includes the four channels, and the top has no utilization target.
      - 0 edges
      - 6 nets unroutable
      - as above
+   * - ``channel_signoff.rst``
+     - 2026-12-21
+     - fe43f9e (flow), a0af9ba (sign-off)
+     - ``remap_channel``
+     - GDS and whole sign-off run
+     - -26.6 ps (SS, func)
+     - -93 ps
+     - -3.9 ps (SS), -10.6 ps (FF)
+     - 0 edges
+     - 0 router violations, DRC clean
+     - 56.4%, 8,908 um2 of cells
+   * - ``engine_north_strip.rst``, 72 um strip
+     - 2026-12-21
+     - fe43f9e
+     - ``remap_engine``
+     - global route, stopped
+     - -218.0 ps (WC, clock tree stage)
+     - -1.60 ns
+     - +9.9 ps (WC)
+     - 116,546
+     - not routed
+     - 76.4%
+   * - ``engine_north_strip.rst``, 120 um strip
+     - 2026-12-21
+     - a0af9ba
+     - ``remap_engine``
+     - global route
+     - -252.3 ps (WC, clock tree stage)
+     - see record
+     - +9.6 ps (WC)
+     - 1,004 after the first pass
+     - not routed yet
+     - see record
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
-show the detailed placements of ``channel_qd12`` and ``engine_qd12``: macros
-in red, flops in blue, other logic in grey, buffers in green and clock cells in
-orange.
+show the detailed placements of ``channel_qd12`` and ``engine_qd12``, and
+``remap_channel_final.png`` the routed partition of ``channel_signoff``: macros
+in red, flops in blue, other logic, fill and decap in grey, buffers in green
+and clock cells in orange.
