@@ -207,7 +207,7 @@ Requests enter at the north edge and media leave at the south. The two table mac
 Top
 ~~~
 
-The top is a rectangle routed on M1 to M7. The four partitions stand in a row along the south edge, in channel order from west to east, 10.08 um apart (at most 12 um) and 8.064 um above the south edge, which leaves room for the media port buffers. This takes 2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.93 um of width. A strip of 72 um along the north holds the top's logic and its four macros, so the height is 8.064 + 231.12 + 72 = 311.18 um, rounded to 311.04 um on the row grid. The plan's first outline, 454 x 284 um, followed from the planned partition. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
+The top is a rectangle routed on M1 to M7. The four partitions stand in a row along the south edge, in channel order from west to east, 10.08 um apart (at most 12 um) and 8.064 um above the south edge, which leaves room for the media port buffers. This takes 2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.93 um of width. A strip of 120 um along the north holds the top's logic and its four macros, so the height is 8.064 + 231.12 + 120 = 359.18 um, rounded to 358.56 um on the row grid. Only M7 passes over the partitions, and it runs vertically, so every bus between the top's logic and the four partitions crosses the strip on M2, M4 and M6. A strip of 72 um overflowed in global route (run ``engine_north_strip``). The plan's first outline, 454 x 284 um, followed from the planned partition. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
 
 Power
 ~~~~~

@@ -38,7 +38,7 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The top is not routed. Its first global route, with a north strip of 72 um, overflowed by 116,546 on M2, M4 and M6 at the strip's centre, because only M7 passes over the partitions and the buses to and from all four cross the strip. The top is being placed again with a strip of 120 um; this also changes the top's outline. Its clock tree stage missed setup by up to 218 ps on the `scan_in` paths into the partitions in func mode, which a flop per partition chain at the west edge would fix, as it does for `scan_out`.
+- The top is not routed. Its first global route, with a north strip of 72 um, overflowed by 116,546 on M2, M4 and M6 at the strip's centre, because only M7 passes over the partitions and the buses to and from all four cross the strip. With a strip of 120 um (die 512.928 x 358.56 um) the first routing pass left an overflow of 1,004, and the top is being routed again. Its clock tree stage missed setup by up to 252 ps on the `scan_in` paths into the partitions in func mode, which a flop per partition chain at the west edge would fix, as it does for `scan_out`.
 - The top's clock tree stage misses setup by 122 ps at the enable of the read output clock gate and by 109 ps at the return buffer's landing heads, whose FIFO head is read through a multiplexer after the tree. Holding the head in its own register, as the placement run foresaw, is an RTL change.
 - The partition misses setup by 26.6 ps at SS on six paths from the copy buffer, output budget by 2.6 ps, and hold by 3.9 ps (SS) and 10.6 ps (FF, 23 scan inputs); 22 pins exceed the slew limit after routing; 10 `clk_dfi` clock pins exceed the 60 ps clock slew at TT. No ECO stage exists yet.
 - In shift mode the partition's constraints time the forwarded clock ports as data against the 50% budget (-792 ps) and give the media inputs an input delay of 0 (hold -371 ps on 292 endpoints). The shift constraints of those ports need rework.
