@@ -50,3 +50,23 @@ no typical view::
 
 The flow now writes ``build/remap_channel/remap_channel_TC.lib``, and the entry
 needs ``typical = "build/remap_channel/remap_channel_TC.lib"`` in its ``lib``.
+
+Third run, with stitching, coverage and both levels side by side
+----------------------------------------------------------------
+
+``.ci/run`` on a clean clone of commit 2920dea, with an empty ``HOME``, while a
+whole sign-off run of the partition (``-j 10``) and the top's global route
+shared the machine::
+
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    33m58.054s
+
+The function checks now include mutants and coverage at both levels, run side
+by side, and the flow stitches the partition's chains, so the floorplan check
+walks them and sees its cut-chain case fail. The 34 minutes were measured on a
+loaded machine; the step times were not measured alone, so whether the run
+meets the 20-minute aim is not known.
