@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed partition](runs/remap_channel_final.png)
 
-**Status: not signed off.** The partition `remap_channel` is routed with 0 router violations, streamed to GDS, and has a whole `signoff run` (verdict below); its DRC, LVS, equivalence, crossings, antenna, grid and placement checks pass. The top `remap_engine` has its scan chains and a clock tree, but its first global route overflowed, so it has no GDS and no whole sign-off run yet. The partition's figures come from the flow and `signoff run signoff/remap_channel.toml` on commit fe43f9e (streamed to GDS by the script of b3d1ddd), and the sign-off configuration of this commit (RTL of commit 3be7a10, unchanged since). Function figures come from the same run's bench, coverage and mutants. Top timing figures are estimates from placement and the clock tree stage.
+**Status: not signed off.** The partition `remap_channel` is routed with 0 router violations, streamed to GDS, and its whole `signoff run` ends in SIGNOFF OPEN: 22 checks pass (DRC, LVS, equivalence, RTL comparison, crossings, structure, grid, placement, routing, power, corners, bench, coverage and mutants among them) and gatesim, ir, slack, clocks and electrical stay open, each in `signoff/pending`. The top `remap_engine` has its scan chains and a clock tree, but its first global route overflowed, so it has no GDS and no whole sign-off run yet. The partition's figures come from the flow and `signoff run signoff/remap_channel.toml` on commit fe43f9e (streamed to GDS by the script of b3d1ddd), and the sign-off configuration of commit a0af9ba, whose run wrote `runs/signoff.csv` (RTL of commit 3be7a10, unchanged since). Function figures come from the same run's bench, coverage and mutants. Top timing figures are estimates from placement and the clock tree stage.
 
 ## Targets and results
 
