@@ -6,32 +6,27 @@ This page is for the team that places the remap engine in the controller. It cov
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from a clean checkout. They are written under ``build/``, and none of them is kept in the repository.
+``make views`` builds the views of both levels from a clean checkout into ``build/views/LEVEL/``, where LEVEL is ``remap_channel`` or ``remap_engine``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition ``remap_channel``
-     - Top ``remap_engine``
+     - File
    * - GDS
-     - ``build/remap_channel/final.gds``
-     - ``build/remap_engine/final.gds``
+     - ``LEVEL.gds`` (the SRAMs are empty cells, since the kit ships no layout for them)
    * - LEF abstract
-     - ``build/remap_channel/remap_channel.lef``
-     - ``build/remap_engine/remap_engine.lef``
-   * - Liberty, slow and fast corner
-     - ``build/remap_channel/remap_channel_WC.lib``, ``..._BC.lib``
-     - ``build/remap_engine/remap_engine_WC.lib``, ``..._BC.lib``
-   * - netlist
-     - ``build/remap_channel/final.v``
-     - ``build/remap_engine/final.v``
-   * - parasitics
-     - ``build/remap_channel/final_WC.spef``, ``..._BC.spef``
-     - ``build/remap_engine/final_WC.spef``, ``..._BC.spef``
+     - ``LEVEL.lef``
+   * - Liberty, at WC, TC and BC
+     - ``LEVEL_WC.lib``, ``LEVEL_TC.lib``, ``LEVEL_BC.lib``
+   * - netlist, without fill and taps
+     - ``LEVEL.v``
+   * - parasitics, at WC, TC and BC
+     - ``LEVEL_WC.spef``, ``LEVEL_TC.spef``, ``LEVEL_BC.spef``
    * - constraints
-     - ``constraints/remap_channel.func.sdc``, ``.shift.sdc``
-     - ``constraints/remap_engine.func.sdc``, ``.shift.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` and the files they read
+
+The constraints source the sign-off command's ``sdc.tcl``, which places the port budgets on the mean clock arrival of the registers. The top's views need its routed database, which this release does not have yet.
 
 Each Liberty view is written in a session that loads only its own corner, from constraints without driving cells, so that the fast view carries the fast clock-to-output times.
 
@@ -53,4 +48,4 @@ The partition's supply pins are its M6 straps, and the top's are its M7 straps. 
 Test
 ----
 
-Hold ``test_mode`` and ``scan_en`` low in functional operation. In shift mode both are high and ``scan_clk`` runs at up to 100 MHz. The engine has 20 scan chains, four in each partition (4N to 4N+3 in channel N) and four in the top (16 to 19). Every clock gate opens while ``scan_en`` is high.
+Hold ``test_mode`` and ``scan_en`` low in functional operation. In shift mode both are high and ``scan_clk`` runs at up to 100 MHz. The engine has 20 scan chains, four in each partition (4N to 4N+3 in channel N) and four in the top (16 to 19). A partition chain holds 3,443 of the partition's flip-flops and ends on one of the top's flip-flops at the west edge, so it is 3,444 long from the top's ports. Every stage inverts, so a chain of odd length inverts. Every clock gate opens while ``scan_en`` is high.
