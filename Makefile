@@ -47,14 +47,17 @@ early-engine: engine-synth
 	  --out $(BUILD)/signoff/remap_engine.early
 
 # Whole sign-off of both levels and the project's own checks
-# Each level is built to GDS first. A failing level does not stop the rest, and the target fails
-# at the end if anything failed.
+# Each level is built to GDS first. A failing step does not stop the rest, and the target fails
+# at the end if any step failed. Each step keeps its own line, so that make -n runs none of them.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
 signoff: channel-final channel-views engine-final
-	status=0; \
-	$(SIGNOFF) run signoff/remap_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/remap_channel || status=1; \
-	$(SIGNOFF) run signoff/remap_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/remap_engine || status=1; \
-	$(MAKE) --no-print-directory -k own-checks scan-shift four-state || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
+	-$(SIGNOFF) run signoff/remap_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/remap_channel \
+	  || touch $(SIGNOFF_STATUS)/remap_channel
+	-$(SIGNOFF) run signoff/remap_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/remap_engine \
+	  || touch $(SIGNOFF_STATUS)/remap_engine
+	-$(MAKE) --no-print-directory -k own-checks scan-shift four-state || touch $(SIGNOFF_STATUS)/own_checks
+	@if ls $(SIGNOFF_STATUS)/* > /dev/null 2>&1; then echo "signoff: failed: $$(ls $(SIGNOFF_STATUS))"; exit 1; fi
 
 # Hand-off views of both levels in build/views
 views: channel-handoff engine-handoff
