@@ -53,6 +53,16 @@ module dispatch
   logic [3:0] channel_idle;
   logic [3:0] credits_full;
 
+  // Arm the checks at the first reset
+  // From a random power-up state the logic can look busy before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_channel
 
     // Queue headers while credits run out
@@ -157,7 +167,7 @@ module dispatch
 
     // Check the credit count and the FIFO bounds
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         assert (!(credit_in_q && !send && credit_q == CREDIT_FULL));
         assert (!(push && !pop && count_q == 3'(DEPTH)));
       end

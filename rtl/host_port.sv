@@ -45,8 +45,18 @@ module host_port (
   output logic         read_space
 );
 
+  // Arm the checks at the first reset
+  // From a random power-up state the logic can look busy before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int REQUEST_SKID = 2;
-  localparam int READ_SKID = 3;
+  localparam int READ_SKID = 4;
 
   // Register the request pins
   logic        req_valid_pin_q;
@@ -167,36 +177,45 @@ module host_port (
   logic         read_skid_last [READ_SKID];
   logic [1:0]   read_skid_head_q;
   logic [1:0]   read_skid_tail_q;
-  logic [1:0]   read_skid_count_q;
+  logic [2:0]   read_skid_count_q;
+  logic         read_space_q;
   logic         rdata_ready_seen_q;
   logic         rdata_valid_q;
   logic         read_advance;
   logic [1:0]   read_head_next;
-  logic [1:0]   read_left;
+  logic [2:0]   read_left;
+  logic [2:0]   read_count_next;
   logic         read_offer;
 
   // Learn one cycle late whether the pin register was taken
   assign read_advance = rdata_ready_seen_q && rdata_valid_q;
-  assign read_head_next = !read_advance ? read_skid_head_q : (read_skid_head_q == 2'd2) ? 2'd0 : read_skid_head_q + 2'd1;
-  assign read_left = read_skid_count_q - {1'b0, read_advance};
-  assign read_offer = (read_left != 2'd0);
-  assign read_space = ({1'b0, read_left} + {2'b00, read_beat_valid}) <= 3'd2;
+  assign read_head_next = read_skid_head_q + {1'b0, read_advance};
+  assign read_left = read_skid_count_q - {2'd0, read_advance};
+  assign read_offer = (read_left != 3'd0);
+  assign read_count_next = read_left + {2'd0, read_beat_valid};
 
+  // Grant the return buffer a drain from a register. With at most two
+  // beats held, the beat it drains still fits after one more arrives, and
+  // two beats is the level that a full-rate stream keeps.
   always_ff @(posedge clk) begin
     if (reset) begin
       rdata_ready_seen_q <= 1'b0;
       read_skid_head_q <= 2'd0;
       read_skid_tail_q <= 2'd0;
-      read_skid_count_q <= 2'd0;
+      read_skid_count_q <= 3'd0;
+      read_space_q <= 1'b0;
     end else begin
       rdata_ready_seen_q <= host_rdata_ready;
       read_skid_head_q <= read_head_next;
       if (read_beat_valid) begin
-        read_skid_tail_q <= (read_skid_tail_q == 2'd2) ? 2'd0 : read_skid_tail_q + 2'd1;
+        read_skid_tail_q <= read_skid_tail_q + 2'd1;
       end
-      read_skid_count_q <= read_left + {1'b0, read_beat_valid};
+      read_skid_count_q <= read_count_next;
+      read_space_q <= read_count_next <= 3'd2;
     end
   end
+
+  assign read_space = read_space_q;
 
   for (genvar i = 0; i < READ_SKID; i++) begin : g_read_entry
     logic         entry_clock;
@@ -222,45 +241,34 @@ module host_port (
     assign read_skid_last[i] = last_q;
   end
 
-  // Clock the read pin registers only on edges with the ready pin high.
-  // A sender must know whether its beat is taken before it offers the
-  // next one, and the clock gate lets the pin reach a latch with no logic
-  // in front of it. Reset and shift keep the gate open.
-  logic output_clock;
-  logic output_gate_force;
-
-  assign output_gate_force = scan_en || reset;
-
-  clock_gate u_read_output_gate (
-    .clk         (clk),
-    .enable      (host_rdata_ready),
-    .test_enable (output_gate_force),
-    .gated_clk   (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
+  // Load the read pin registers only on edges with the ready pin high
+  // A sender must know whether its beat is taken before it offers the next
+  // one. The ready pin drives the load enables directly.
+  always_ff @(posedge clk) begin
     if (reset) begin
       rdata_valid_q <= 1'b0;
       host_rdata_tag <= 6'd0;
       host_rdata_last <= 1'b0;
-    end else begin
+    end else if (host_rdata_ready) begin
       rdata_valid_q <= read_offer;
       host_rdata_tag <= read_skid_tag[read_head_next];
       host_rdata_last <= read_skid_last[read_head_next];
     end
   end
 
-  always_ff @(posedge output_clock) begin
-    host_rdata <= read_skid_data[read_head_next];
+  always_ff @(posedge clk) begin
+    if (host_rdata_ready || reset) begin
+      host_rdata <= read_skid_data[read_head_next];
+    end
   end
 
   assign host_rdata_valid = rdata_valid_q;
 
   // Check that neither skid overflows
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(req_skid_push && !req_skid_pop && req_skid_count_q == 2'd2));
-      assert (!(read_beat_valid && read_left == 2'd3));
+      assert (!(read_beat_valid && read_left == 3'(READ_SKID)));
     end
   end
 

@@ -465,8 +465,18 @@ module remap_engine
     check_slot_q <= header_slot;
   end
 
+  // Arm the checks at the first reset
+  // From a random power-up state the logic can look busy before reset acts.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clock) begin
-    if (!core_reset && check_q) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (checks_armed && !core_reset && check_q) begin
       assert (req_valid[check_channel_q]
               && req_region[check_channel_q] == check_region_q
               && req_slot[check_channel_q] == check_slot_q);

@@ -29,6 +29,16 @@ module return_buffer (
   output logic              beat_last
 );
 
+  // Arm the checks at the first reset
+  // From a random power-up state the logic can look busy before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 64;
   localparam int LANDING = 4;
 
@@ -151,7 +161,7 @@ module return_buffer (
 
     // Check that no returned beat is overwritten
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         assert (!(rd_valid[n] && !arrive_load));
       end
     end
@@ -353,7 +363,7 @@ module return_buffer (
 
   // Check slot ownership
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(write_a && slot_free && write_slot_a == drain_slot_q));
       assert (!(write_b && slot_free && write_slot_b == drain_slot_q));
       assert (!(synth_valid && synth_busy));

@@ -310,9 +310,19 @@ module write_staging
   assign global_value = a_read_data[31:0];
   assign bus_idle = !sending_q && !bus_beat && wr_valid == 4'd0;
 
+  // Arm the checks at the first reset
+  // From a random power-up state the logic can look busy before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check macro sharing and buffer bounds
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(host_a && a_read));
       assert (!(host_b && b_read));
       assert (stored_beats_q <= 8'(2 * LINES));
