@@ -20,8 +20,8 @@ TIMING_SCRIPTS := $(PROJECT_ROOT)/flow/scripts/corner.tcl $(PROJECT_ROOT)/flow/s
 
 .PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-global-place channel-scan-stitch channel-place \
 	channel-views channel-check engine-synth engine-floorplan engine-scan engine-pdn \
-	engine-global-place engine-scan-stitch engine-place engine-check channel-cts channel-global-route channel-route channel-final \
-	engine-cts engine-global-route engine-route engine-final channel-handoff engine-handoff check-cases channel-picture engine-picture flow-clean FORCE
+	engine-global-place engine-scan-stitch engine-place engine-check channel-cts channel-global-route channel-route channel-eco channel-final \
+	engine-cts engine-global-route engine-route engine-eco engine-final channel-handoff engine-handoff check-cases channel-picture engine-picture flow-clean FORCE
 
 define orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -39,14 +39,21 @@ endef
 STAMP := $(PROJECT_ROOT)/flow/stamp.sh
 FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
 
-# Stages that run after global placement at one level only
+# Fast-corner hold repair after global route
+# It routes the whole level again in a session of its own, which takes 40 minutes at the top and
+# found 5 hold buffers in the partition. The top leaves that corner's hold to the ECO stage, which
+# times the routed and extracted wires.
+ROUTE_HOLD_LEVELS := remap_channel
+
+# Stages that run after global placement or stitching at one level only
 remap_engine_PLACE_EXTRA := block_pins
+remap_engine_STITCH_EXTRA := scan_heads
 
 # Stage rules of one level
 define level_rules
 $(FLOW_BUILD)/$(1)/rtl.stamp: FORCE
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	$(PROJECT_ROOT)/flow/rtl_files.sh $(RTL_FILE_LIST) > $(FLOW_BUILD)/$(1)/rtl_files.txt
+	$(PROJECT_ROOT)/flow/rtl_files.sh $(RTL_FILE_LIST) $(1) > $(FLOW_BUILD)/$(1)/rtl_files.txt
 	$(STAMP) $$@ $$$$(cat $(FLOW_BUILD)/$(1)/rtl_files.txt) $(RTL_FILE_LIST) $(FLOW_FILES) \
 	  $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/rtl_files.sh $(PROJECT_ROOT)/constraints/$(1).sdc
 
@@ -57,11 +64,15 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/rtl.stamp
 	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
 
+# The flow reads its own constraints only. The mode files are sign-off's, and the view file
+# is read by the views stage alone.
 $(FLOW_BUILD)/$(1)/%.stamp: FORCE
 	$(STAMP) $$@ $(FLOW_FILES) $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/$$*.tcl \
-	  $$(if $$(filter cts global_route,$$*),$(TIMING_SCRIPTS)) \
+	  $$(if $$(filter cts global_route eco,$$*),$(TIMING_SCRIPTS)) \
 	  $$(if $$(filter global_place,$$*),$$(foreach extra,$$($(1)_PLACE_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
-	  $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.tcl) $(wildcard $(PROJECT_ROOT)/constraints/$(1).*)
+	  $$(if $$(filter scan_stitch,$$*),$$(foreach extra,$$($(1)_STITCH_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
+	  $$(if $$(filter views,$$*),$(PROJECT_ROOT)/constraints/$(1).view.sdc) \
+	  $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.tcl) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/constraints/$(1).shared.sdc
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/floorplan.stamp
 	$$(call run_stage,$(1),floorplan)
@@ -74,6 +85,7 @@ $(FLOW_BUILD)/$(1)/global_place.odb: $(FLOW_BUILD)/$(1)/pdn.odb $(FLOW_BUILD)/$(
 	$$(if $$($(1)_PLACE_EXTRA),$$(call run_stage,$(1),$$($(1)_PLACE_EXTRA)))
 $(FLOW_BUILD)/$(1)/scan_stitch.odb: $(FLOW_BUILD)/$(1)/global_place.odb $(FLOW_BUILD)/$(1)/scan_stitch.stamp
 	$$(call run_stage,$(1),scan_stitch)
+	$$(if $$($(1)_STITCH_EXTRA),$$(call run_stage,$(1),$$($(1)_STITCH_EXTRA)))
 $(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/scan_stitch.odb $(FLOW_BUILD)/$(1)/detail_place.stamp
 	$$(call run_stage,$(1),detail_place)
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/cts.stamp
@@ -82,10 +94,14 @@ $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(
 	$$(call run_stage,$(1),hold,_cts,HOLD_STAGE=cts)
 $(FLOW_BUILD)/$(1)/global_route.odb: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(1)/global_route.stamp
 	$$(call run_stage,$(1),global_route)
-	$$(call run_stage,$(1),hold,_global_route,HOLD_STAGE=global_route)
+	$$(if $$(filter $(1),$(ROUTE_HOLD_LEVELS)),$$(call run_stage,$(1),hold,_global_route,HOLD_STAGE=global_route),cp $(FLOW_BUILD)/$(1)/global_route_slow.odb $$@)
 $(FLOW_BUILD)/$(1)/detail_route.odb: $(FLOW_BUILD)/$(1)/global_route.odb $(FLOW_BUILD)/$(1)/detail_route.stamp
 	$$(call run_stage,$(1),detail_route,,,$(ROUTE_THREADS))
-$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(1)/final.stamp
+$(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(1)/eco.stamp
+	$$(call run_stage,$(1),eco,_setup,ECO_STEP=setup)
+	$$(call run_stage,$(1),eco,_hold,ECO_STEP=hold)
+	$$(call run_stage,$(1),eco,_route,ECO_STEP=route,$(ROUTE_THREADS))
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(PROJECT_ROOT)/flow/scripts/gds.sh
 	$(PROJECT_ROOT)/flow/scripts/gds.sh $(1) $(FLOW_BUILD)/$(1)
@@ -151,10 +167,12 @@ engine-place: $(FLOW_BUILD)/remap_engine/detail_place.odb
 channel-cts: $(FLOW_BUILD)/remap_channel/cts.odb
 channel-global-route: $(FLOW_BUILD)/remap_channel/global_route.odb
 channel-route: $(FLOW_BUILD)/remap_channel/detail_route.odb
+channel-eco: $(FLOW_BUILD)/remap_channel/eco.odb
 channel-final: $(FLOW_BUILD)/remap_channel/final.gds
 engine-cts: $(FLOW_BUILD)/remap_engine/cts.odb
 engine-global-route: $(FLOW_BUILD)/remap_engine/global_route.odb
 engine-route: $(FLOW_BUILD)/remap_engine/detail_route.odb
+engine-eco: $(FLOW_BUILD)/remap_engine/eco.odb
 engine-final: $(FLOW_BUILD)/remap_engine/final.gds
 
 # Hand-off views of each level: GDS, abstract, netlist, SDC, and Liberty and SPEF at each corner

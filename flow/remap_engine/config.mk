@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = remap_engine
 
 # Sources
 export RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
-export VERILOG_FILES ?= $(shell $(PROJECT_ROOT)/flow/rtl_files.sh $(RTL_FILE_LIST))
+export VERILOG_FILES ?= $(shell $(PROJECT_ROOT)/flow/rtl_files.sh $(RTL_FILE_LIST) $(DESIGN_NAME))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/remap_engine.sdc
 

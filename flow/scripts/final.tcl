@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/detail_route.odb
+read_db $build_dir/eco.odb
 
 # Fill the rows and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
