@@ -320,9 +320,10 @@ class Chains:
 
 
 # Chain report of the flow
-REPORT_ROW = re.compile(r"(scan|scan_out)\[(\d+)\]\s+(\d+) flops\s+(\d+) lockups\s+(.*)")
+REPORT_ROW = re.compile(r"(scan|scan_in|scan_out)\[(\d+)\]\s+(\d+) flops\s+(\d+) lockups\s+(.*)")
 REPORT_ENDS = re.compile(r"first (\S+)\s+last (\S+)")
 REPORT_TAIL = re.compile(r"tail (\S+) for (\S+)/scan_out\[(\d+)\]")
+REPORT_HEAD = re.compile(r"head (\S+) for (\S+)/scan_in\[(\d+)\]")
 
 
 def read_report(path, count):
@@ -330,18 +331,28 @@ def read_report(path, count):
     if not Path(path).is_file():
         raise NetlistError(f"chain report {path} is missing")
     rows = {}
+    heads = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
         match = REPORT_ROW.fullmatch(line.strip())
-        ends = REPORT_ENDS.fullmatch(match.group(5)) if match else None
-        tail = REPORT_TAIL.fullmatch(match.group(5)) if match else None
-        if not (ends or tail):
+        kind = match.group(1) if match else None
+        ends = REPORT_ENDS.fullmatch(match.group(5)) if kind == "scan" else None
+        tail = REPORT_TAIL.fullmatch(match.group(5)) if kind == "scan_out" else None
+        head = REPORT_HEAD.fullmatch(match.group(5)) if kind == "scan_in" else None
+        if not (ends or tail or head):
             raise NetlistError(f"{path}:{number}: unparsed line '{line.strip()}'")
         port = int(match.group(2))
+        if head:
+            if port in heads:
+                raise NetlistError(f"{path}:{number}: scan_in[{port}] has two heads")
+            if (int(match.group(3)), int(match.group(4))) != (1, 0):
+                raise NetlistError(f"{path}:{number}: a head is one flop without lockups")
+            heads[port] = (head.group(1).replace("\\", ""), (head.group(2), int(head.group(3))))
+            continue
         if port in rows:
             raise NetlistError(f"{path}:{number}: scan port {port} listed twice")
-        row = {"length": int(match.group(3)), "lockups": int(match.group(4)), "partition": None}
+        row = {"length": int(match.group(3)), "lockups": int(match.group(4)), "partition": None, "head": None}
         if ends:
             row["first"], row["last"] = (name.replace("\\", "") for name in ends.groups())
         else:
@@ -350,6 +361,17 @@ def read_report(path, count):
         rows[port] = row
     if sorted(rows) != list(range(count)):
         raise NetlistError(f"{path}: lists scan ports {sorted(rows)}, expected 0 to {count - 1}")
+
+    # Put each head in front of its partition chain
+    for port, (name, partition) in sorted(heads.items()):
+        row = rows.get(port)
+        if row is None or row["partition"] is None:
+            raise NetlistError(f"{path}: scan_in[{port}] has a head but no partition chain")
+        if partition != row["partition"]:
+            raise NetlistError(f"{path}: the head of scan_in[{port}] feeds {partition[0]} chain {partition[1]}, "
+                               f"its tail ends {row['partition'][0]} chain {row['partition'][1]}")
+        row["length"] += 1
+        row["head"] = row["first"] = name
     return [rows[port] for port in range(count)]
 
 
@@ -430,8 +452,8 @@ def prepare(arguments):
     report = read_report(arguments.report, count)
 
     # Expected figures of each chain
-    # The engine's report counts a partition chain's tail flop only, so the partition's own
-    # report supplies the rest.
+    # The engine's report counts a partition chain's head and tail flops only, so the
+    # partition's own report supplies the rest.
     expected = []
     for index, row in enumerate(report):
         chain = chains.chains[index]
@@ -441,9 +463,11 @@ def prepare(arguments):
             instance, inner = row["partition"]
             length += channel_report[inner]["length"]
             lockups += channel_report[inner]["lockups"]
-            ends = (chain["members"][0], chain["members"][0]) if chain["members"] else ends
-            if f"{instance}/{inner}" not in chain["members"]:
-                notes.append(f"the report ends {instance} chain {inner} here, the netlist does not")
+            members = [row["last"], f"{instance}/{inner}"] + ([row["head"]] if row["head"] else [])
+            if chain["fault"] is None and chain["members"] != members:
+                notes.append(f"runs through {' '.join(reversed(chain['members']))}, "
+                             f"the report through {' '.join(reversed(members))}")
+            ends = (row["first"], row["last"])
         if chain["fault"] is None and ends != (row["first"], row["last"]):
             notes.append(f"runs from {ends[0]} to {ends[1]}, the report from {row['first']} to {row['last']}")
         expected.append({"length": length, "lockups": lockups, "notes": notes})

@@ -38,4 +38,14 @@ scan-shift-cases:
 	! $(SCAN_SHIFT) remap_channel --netlist $(SCAN_CASES)/si_moved.v --report $(SCAN_CHANNEL_REPORT) \
 	  --work $(SCAN_CASES)/si_moved
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_CASES)/si_moved/result.txt
+	@echo "Case: engine chain head fed from the wrong port"
+	$(PYTHON_EXE) tests/cases/scan_head_si_moved.py $(SCAN_ENGINE_NETLIST) $(SCAN_ENGINE_REPORT) $(SCAN_CASES)/head_si_moved.v
+	! $(SCAN_SHIFT) remap_engine --netlist $(SCAN_CASES)/head_si_moved.v --report $(SCAN_ENGINE_REPORT) \
+	  --channel-netlist $(SCAN_CHANNEL_NETLIST) --channel-report $(SCAN_CHANNEL_REPORT) --work $(SCAN_CASES)/head_si_moved
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_CASES)/head_si_moved/result.txt
+	@echo "Case: engine chain heads swapped in the report"
+	$(PYTHON_EXE) tests/cases/scan_heads_swapped.py $(SCAN_ENGINE_REPORT) $(SCAN_CASES)/heads_swapped.rpt
+	! $(SCAN_SHIFT) remap_engine --netlist $(SCAN_ENGINE_NETLIST) --report $(SCAN_CASES)/heads_swapped.rpt \
+	  --channel-netlist $(SCAN_CHANNEL_NETLIST) --channel-report $(SCAN_CHANNEL_REPORT) --work $(SCAN_CASES)/heads_swapped
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_CASES)/heads_swapped/result.txt
 	@echo "Every bad case failed, as it must"
