@@ -48,4 +48,4 @@ The partition's supply pins are its M6 straps, and the top's are its M7 straps. 
 Test
 ----
 
-Hold ``test_mode`` and ``scan_en`` low in functional operation. In shift mode both are high and ``scan_clk`` runs at up to 100 MHz. The engine has 20 scan chains, four in each partition (4N to 4N+3 in channel N) and four in the top (16 to 19). A partition chain holds 3,443 of the partition's flip-flops and ends on one of the top's flip-flops at the west edge, so it is 3,444 long from the top's ports. Every stage inverts, so a chain of odd length inverts. Every clock gate opens while ``scan_en`` is high.
+Hold ``test_mode`` and ``scan_en`` low in functional operation. In shift mode both are high and ``scan_clk`` runs at up to 100 MHz. The engine has 20 scan chains, four in each partition (4N to 4N+3 in channel N) and four in the top (16 to 19). A partition chain holds 3,443 of the partition's flip-flops and starts and ends on one of the top's flip-flops at the west edge, so it is 3,445 long from the top's ports. Every stage inverts, so a chain of odd length inverts. Every clock gate opens while ``scan_en`` is high.

@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Forwarded clocks in shift carry scan_clk, with its limits
+[[timing.clock]]
+name = ["clk_dfi_out", "clk_ca_out"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # North ports, registered on both sides: the engine keeps 65% of the period outside
 [[timing.port]]
 name = ["req_*", "wr_*", "rd_*", "cfg_*"]
@@ -66,6 +73,20 @@ against = "pin"
 name = ["media_dfi_clk", "media_ca_clk"]
 modes = ["func"]
 output_ns = [0.100, 1.5667]
+against = "pin"
+
+# Media outputs in shift: half the scan_clk period from the forwarded clock pins
+[[timing.port]]
+name = ["media_wdata*", "media_cmd*"]
+modes = ["shift"]
+output_pct = [0, 50]
+against = "pin"
+
+# Forwarded clocks against each other in shift: 200 ps of skew, and half the period less the uncertainty
+[[timing.port]]
+name = ["media_dfi_clk", "media_ca_clk"]
+modes = ["shift"]
+output_ns = [0.200, 4.500]
 against = "pin"
 
 # Reset and test: half the period of their clock

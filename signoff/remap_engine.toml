@@ -40,11 +40,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Forwarded clocks in shift carry scan_clk, with its limits
+[[timing.clock]]
+name = ["clk_dfi_*", "clk_ca_*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # Test clock in func: the test clock mux holds it off, and it gets half the period like the other test ports
 [[timing.port]]
 name = "scan_clk"
 modes = ["func"]
 input_pct = [0, 50]
+
+# Forwarded clocks against each other in shift: 200 ps of skew, and half the period less the uncertainty
+[[timing.port]]
+name = ["m*_dfi_clk", "m*_ca_clk"]
+modes = ["shift"]
+output_ns = [0.200, 4.500]
 
 # Every port in shift: half the scan_clk period
 [[timing.port]]
