@@ -45,6 +45,11 @@ FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
 # times the routed and extracted wires.
 ROUTE_HOLD_LEVELS := remap_channel
 
+# Levels with an ECO round on the routed database
+# The round routes the level again in detail, which takes about as long as its first detailed
+# route. The top has none yet: its remaining setup misses need RTL changes.
+ECO_LEVELS := remap_channel
+
 # Stages that run after global placement or stitching at one level only
 remap_engine_PLACE_EXTRA := block_pins
 remap_engine_STITCH_EXTRA := scan_heads
@@ -98,9 +103,9 @@ $(FLOW_BUILD)/$(1)/global_route.odb: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(
 $(FLOW_BUILD)/$(1)/detail_route.odb: $(FLOW_BUILD)/$(1)/global_route.odb $(FLOW_BUILD)/$(1)/detail_route.stamp
 	$$(call run_stage,$(1),detail_route,,,$(ROUTE_THREADS))
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(1)/eco.stamp
-	$$(call run_stage,$(1),eco,_setup,ECO_STEP=setup)
-	$$(call run_stage,$(1),eco,_hold,ECO_STEP=hold)
-	$$(call run_stage,$(1),eco,_route,ECO_STEP=route,$(ROUTE_THREADS))
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_setup,ECO_STEP=setup))
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_hold,ECO_STEP=hold))
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_route,ECO_STEP=route,$(ROUTE_THREADS)),cp $$< $$@)
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(PROJECT_ROOT)/flow/scripts/gds.sh

@@ -35,5 +35,6 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $view_dir/${level}_$corner.spef
+read_spef $view_dir/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 puts "Wrote the $corner views of $level in $view_dir"

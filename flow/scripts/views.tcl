@@ -33,9 +33,13 @@ set_parasitics_model
 if {$with_tree} {
   set_propagated_clock [all_clocks]
 }
+# The timer reads extracted wires only from a SPEF file, and extract_parasitics alone leaves
+# every net unannotated.
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $view_dir/${level}_$corner.spef
+  read_spef $view_dir/${level}_$corner.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
