@@ -179,7 +179,9 @@ module host_port (
   logic [1:0]   read_skid_tail_q;
   logic [2:0]   read_skid_count_q;
   logic         read_space_q;
-  logic         rdata_ready_seen_q;
+  logic         rdata_ready_toggle_q;
+  logic         rdata_ready_copy_q;
+  logic         rdata_ready_seen;
   logic         rdata_valid_q;
   logic         read_advance;
   logic [1:0]   read_head_next;
@@ -188,7 +190,12 @@ module host_port (
   logic         read_offer;
 
   // Learn one cycle late whether the pin register was taken
-  assign read_advance = rdata_ready_seen_q && rdata_valid_q;
+  // The ready pin drives only the pin register gates, so that hold repair
+  // on a direct sample does not delay their enables. A toggle behind the
+  // status gate, compared with its copy on the free clock, tells whether
+  // ready was high at the last edge.
+  assign rdata_ready_seen = rdata_ready_toggle_q ^ rdata_ready_copy_q;
+  assign read_advance = rdata_ready_seen && rdata_valid_q;
   assign read_head_next = read_skid_head_q + {1'b0, read_advance};
   assign read_left = read_skid_count_q - {2'd0, read_advance};
   assign read_offer = (read_left != 3'd0);
@@ -199,13 +206,13 @@ module host_port (
   // two beats is the level that a full-rate stream keeps.
   always_ff @(posedge clk) begin
     if (reset) begin
-      rdata_ready_seen_q <= 1'b0;
+      rdata_ready_copy_q <= 1'b0;
       read_skid_head_q <= 2'd0;
       read_skid_tail_q <= 2'd0;
       read_skid_count_q <= 3'd0;
       read_space_q <= 1'b0;
     end else begin
-      rdata_ready_seen_q <= host_rdata_ready;
+      rdata_ready_copy_q <= rdata_ready_toggle_q;
       read_skid_head_q <= read_head_next;
       if (read_beat_valid) begin
         read_skid_tail_q <= read_skid_tail_q + 2'd1;
@@ -241,24 +248,57 @@ module host_port (
     assign read_skid_last[i] = last_q;
   end
 
-  // Load the read pin registers only on edges with the ready pin high
+  // Clock the read pin registers only on edges with the ready pin high
   // A sender must know whether its beat is taken before it offers the next
-  // one. The ready pin drives the load enables directly.
-  always_ff @(posedge clk) begin
+  // one. Each gate clocks 16 registers, so that its clock pin sits near the
+  // leaf latency and the ready pin fans out to 17 gates. Reset and shift
+  // keep the gates open.
+  localparam int READ_GROUP = 16;
+
+  logic         output_gate_force;
+  logic [255:0] read_pin_data;
+
+  assign output_gate_force = scan_en || reset;
+  assign read_pin_data = read_skid_data[read_head_next];
+
+  for (genvar g = 0; g < 256 / READ_GROUP; g++) begin : g_read_pin_group
+    logic                  group_clock;
+    logic [READ_GROUP-1:0] data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (host_rdata_ready),
+      .test_enable (output_gate_force),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      data_q <= read_pin_data[g*READ_GROUP +: READ_GROUP];
+    end
+
+    assign host_rdata[g*READ_GROUP +: READ_GROUP] = data_q;
+  end
+
+  logic status_clock;
+
+  clock_gate u_read_status_gate (
+    .clk         (clk),
+    .enable      (host_rdata_ready),
+    .test_enable (output_gate_force),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
     if (reset) begin
+      rdata_ready_toggle_q <= 1'b0;
       rdata_valid_q <= 1'b0;
       host_rdata_tag <= 6'd0;
       host_rdata_last <= 1'b0;
-    end else if (host_rdata_ready) begin
+    end else begin
+      rdata_ready_toggle_q <= !rdata_ready_toggle_q;
       rdata_valid_q <= read_offer;
       host_rdata_tag <= read_skid_tag[read_head_next];
       host_rdata_last <= read_skid_last[read_head_next];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (host_rdata_ready || reset) begin
-      host_rdata <= read_skid_data[read_head_next];
     end
   end
 
