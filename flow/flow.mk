@@ -47,8 +47,9 @@ ROUTE_HOLD_LEVELS := remap_channel
 
 # Levels with an ECO round on the routed database
 # The round routes the level again in detail, which takes about as long as its first detailed
-# route. The top has none yet: its remaining setup misses need RTL changes.
-ECO_LEVELS := remap_channel
+# route. It has not yet completed a routing pass, so no level runs it by default. Name the levels
+# in ECO_LEVELS on make's command line to run it.
+ECO_LEVELS ?=
 
 # Stages that run after global placement or stitching at one level only
 remap_engine_PLACE_EXTRA := block_pins

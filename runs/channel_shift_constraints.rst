@@ -1,5 +1,5 @@
 Shift-mode constraints of the media interface
-============================================
+=============================================
 
 The partition's first whole sign-off run (``channel_signoff``) failed
 ``slack`` in shift mode on two groups. Both were read again with sign-off

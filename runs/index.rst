@@ -188,10 +188,76 @@ it includes the four channels, and the top has no utilization target.
      - 1,004 after the first pass
      - not routed yet
      - see record
+   * - ``channel_ir_grid.rst``
+     - 2026-12-21
+     - 7ba43e2 (grid), fe43f9e (placement)
+     - ``remap_channel``
+     - power grid rebuilt on the routed placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 56.4%; IR 0.59% (VDD), 0.63% (VSS)
+   * - ``channel_shift_constraints.rst``
+     - 2026-12-21
+     - fe43f9e (layout), bb9dcc6 (constraints)
+     - ``remap_channel``
+     - sign-off timing only
+     - +43 ps (SS, shift)
+     - 0 ps (shift)
+     - -371 ps (SS, shift)
+     - 0 edges
+     - 0 router violations
+     - 56.4%
+   * - ``engine_read_paths.rst``, pin register enables
+     - 2026-12-21
+     - 7ba43e2
+     - ``remap_engine``
+     - global route
+     - -104.4 ps (WC, clock tree stage); -108.6 ps (global route)
+     - -33.8 ns; -53.8 ns
+     - +9.7 ps (WC)
+     - 0
+     - not routed here
+     - 66.7%
+   * - ``engine_read_paths.rst``, gated pin register groups
+     - 2026-12-21
+     - 11aefa1
+     - ``remap_engine``
+     - clock tree, separate build
+     - -23.1 ps (WC, clock tree stage)
+     - -0.58 ns
+     - +8.9 ps (WC)
+     - not routed
+     - not routed
+     - not measured
+   * - ``second_pass.rst``
+     - 2026-12-21
+     - df76b46
+     - ``remap_channel``
+     - GDS and whole sign-off run
+     - -73.7 ps (SS, func)
+     - -0.26 ns
+     - -0.2 ps (SS), -12.5 ps (FF); shift -387 ps
+     - 0
+     - 0 router violations, DRC clean
+     - 56.4%, 8,909 um2 of cells
+   * - ``second_pass.rst``
+     - 2026-12-21
+     - df76b46
+     - ``remap_engine``
+     - GDS and whole sign-off run
+     - -194.3 ps (SS, func)
+     - -70.6 ns
+     - -53.6 ps (SS), -41.4 ps (FF)
+     - 0
+     - 0 router violations; DRC in the record
+     - 66.7% with partitions
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``channel_qd12`` and ``engine_qd12``, and
-``remap_channel_final.png`` the routed partition of ``channel_signoff``: macros
+``remap_channel_final.png`` and ``remap_engine_final.png`` the routed levels of ``second_pass``: macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

@@ -1,19 +1,20 @@
 # Flat design of both levels
 
 # The inputs come from the environment, because sta passes no arguments to a script.
-# A parasitics name holds % where the corner's name goes.
+# A parasitics name holds % where sign-off's name of the process corner goes (SS or FF).
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-set channel_netlist $::env(CHANNEL_NETLIST)
-set engine_netlist $::env(ENGINE_NETLIST)
-set channel_spef [string map [list % $corner] $::env(CHANNEL_SPEF)]
-set engine_spef [string map [list % $corner] $::env(ENGINE_SPEF)]
-set clock_tree_built $::env(CHECK_CLOCK_TREE)
-set report_dir $::env(CHECK_REPORTS)
-file mkdir $report_dir
 if {$corner ni {WC BC} || $mode ni {func shift}} {
   error "corner $corner or mode $mode is not one of WC BC and func shift"
 }
+set process [dict get {WC SS BC FF} $corner]
+set channel_netlist $::env(CHANNEL_NETLIST)
+set engine_netlist $::env(ENGINE_NETLIST)
+set channel_spef [string map [list % $process] $::env(CHANNEL_SPEF)]
+set engine_spef [string map [list % $process] $::env(ENGINE_SPEF)]
+set clock_tree_built $::env(CHECK_CLOCK_TREE)
+set report_dir $::env(CHECK_REPORTS)
+file mkdir $report_dir
 puts "Flat design, mode $mode, corner $corner, [expr {$clock_tree_built ? "propagated" : "ideal"}] clocks"
 
 # Read the standard cells and SRAMs of the corner
@@ -21,7 +22,6 @@ puts "Flat design, mode $mode, corner $corner, [expr {$clock_tree_built ? "propa
 # and the constraints derate them. Warning 1212 is about the kit's own tables and is left out.
 suppress_msg 1212
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {WC SS BC FF} $corner]
 set libraries {}
 foreach flavor {L R SL} {
   foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SEQ 220123 .lib

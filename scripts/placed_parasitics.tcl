@@ -30,9 +30,11 @@ read_db $odb_file
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 file delete ${prefix}_WC.spef ${prefix}_BC.spef
 estimate_parasitics -placement -spef_file $prefix.spef
-foreach corner {WC BC} {
+# Name each file after its process corner, as sign-off names its extracted parasitics
+foreach {corner process} {WC SS BC FF} {
   if {![file exists ${prefix}_$corner.spef]} {
     error "estimate_parasitics wrote no ${prefix}_$corner.spef"
   }
-  puts "Wrote ${prefix}_$corner.spef"
+  file rename -force ${prefix}_$corner.spef ${prefix}_$process.spef
+  puts "Wrote ${prefix}_$process.spef"
 }
