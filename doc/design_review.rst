@@ -51,7 +51,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The divider stage costs 130 to 170 ps at SS, so divided-clock registers landed that far after the ``clk_core`` registers that feed them, against the 80 ps crossing-skew limit.
      - medium
      - The ``clk_dfi`` and ``clk_ca`` trees are shallow spines, and the last ``clk_core`` stage for the outgoing data and command sits beside the media registers. The divider registers take ``clk_core`` ahead of the partition's tree, which cut the lag of the divided clocks at the crossings from 240 to 400 ps to about 120 ps (run ``channel_clock_tree``).
-     - ``make clock-report`` (crossing skew at WC and BC, flat), which needs the routed top and has not run on a routed database; the partition's sign-off run puts the mean ``clk_dfi`` arrival 122 ps after ``clk_core`` at SS (run ``channel_signoff``), so this row is still open
+     - ``make clock-report`` (crossing skew at WC and BC, flat) on both routed levels: 167 to 170 ps at WC and 83 to 85 ps at BC in every partition, against 80 ps, so the fix falls short and the row stays open (run ``second_pass``), so this row is still open
    * - R9
      - The partition's cell area was set at 4,700 um2, but the queue's 8,192 scan flip-flops alone take about 3,000 um2, which gave 58% utilization in the first outline.
      - medium

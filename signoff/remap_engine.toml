@@ -29,16 +29,22 @@ lef = "build/remap_channel/remap_channel.lef"
 gds = "build/remap_channel/final.gds"
 lib = { slow = "build/remap_channel/remap_channel_WC.lib", typical = "build/remap_channel/remap_channel_TC.lib", fast = "build/remap_channel/remap_channel_BC.lib" }
 
-[[allow]]
-what = "constant_output"
-names = ["m0_cmd[31]", "m1_cmd[31]", "m2_cmd[31]", "m3_cmd[31]"]
-reason = "the high bit of the media operation field is 0 for both operations (00 read, 01 write)"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Media outputs through the top
+# The partition's view carries no clock on its media pins, so the top sees them as asynchronous.
+# Each passes a port buffer only, bounded by the top's SDC, and the partition's own sign-off times
+# it against its forwarded clocks.
+[[crossing]]
+scheme = "other"
+from = ["u_channel*.media_wdata_valid", "u_channel*.media_wdata", "u_channel*.media_dfi_clk",
+  "u_channel*.media_cmd_valid", "u_channel*.media_cmd", "u_channel*.media_ca_clk"]
+to = ["m*_wdata_valid", "m*_wdata", "m*_dfi_clk", "m*_cmd_valid", "m*_cmd", "m*_ca_clk"]
+reason = "partition media outputs through the top's port buffers, timed at the partition"
 
 # Forwarded clocks in shift carry scan_clk, with its limits
 [[timing.clock]]

@@ -2,9 +2,9 @@
 
 The remap engine is the wear-leveling stage of a DDR5-attached storage-class memory DIMM controller. It takes 64-byte line reads and writes from the host side, spreads them over four media channels by a fixed address interleave, and remaps each channel's 2,048 regions through an indirection table. Each channel counts the writes that every physical region receives and exchanges its most written region with its least written one, line by line, while traffic continues. The design is in SystemVerilog for ASAP7 at 1.2 GHz: one top (`remap_engine`) and one channel partition (`remap_channel`) that is hardened once and placed four times, with 32 SRAM macros in all.
 
-![Routed partition](runs/remap_channel_final.png)
+![Routed partition](runs/remap_channel_final.png) ![Routed top](runs/remap_engine_final.png)
 
-**Status: not signed off.** The partition `remap_channel` is routed with 0 router violations, streamed to GDS, and its whole `signoff run` ends in SIGNOFF OPEN: 22 checks pass (DRC, LVS, equivalence, RTL comparison, crossings, structure, grid, placement, routing, power, corners, bench, coverage and mutants among them) and gatesim, ir, slack, clocks and electrical stay open, each in `signoff/pending`. The top `remap_engine` has its scan chains and a clock tree, but its first global route overflowed, so it has no GDS and no whole sign-off run yet. The partition's figures come from the flow and `signoff run signoff/remap_channel.toml` on commit fe43f9e (streamed to GDS by the script of b3d1ddd), and the sign-off configuration of commit a0af9ba, whose run wrote `runs/signoff.csv` (RTL of commit 3be7a10, unchanged since). Function figures come from the same run's bench, coverage and mutants. Top timing figures are estimates from placement and the clock tree stage.
+**Status: not signed off.** Both levels are routed with 0 router violations, streamed to GDS and judged by a whole `signoff run` each (run `second_pass`). The partition `remap_channel` passes 22 checks, among them DRC, LVS, equivalence, RTL comparison, IR drop, crossings, coverage and mutants; slack, clocks, electrical and gatesim stay open. The top `remap_engine` passes placement, grid, routing, power, IR drop, DRC... see `runs/second_pass.rst` for its list; slack, electrical, clocks, LVS (5 shorts at partition pins), gatesim, equivalence, RTL comparison, crossings and the partition abstract stay open. Every open item is in `signoff/pending` with its figure and cause. The layout figures come from the flow of commit df76b46 (RTL of commit 7b2856b for the top, 3be7a10 for the partition) and `signoff run` on that commit; commit 11aefa1 has since changed the top's read pin registers, judged only at the clock tree stage.
 
 ## Targets and results
 
@@ -15,43 +15,47 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | latency, host capture to channel queue | at most 8 core cycles | 3 to the queue, 6 ready to issue (7 for a write); media command at 15 (read) and 16 (write) | RTL assertions; bench run `test=latency` |
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | divider phase after reset | identical in all four partitions | identical after every reset | bench run `test=reset` |
-| no unknown control output after reset | none | none (after the fix in commit 3fd819e) | `make four-state` |
-| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,218 synthesized, 53,742 routed | signoff `size`; `scripts/outline.tcl` on the routed database |
-| top cells, own | about 14,000 (ceiling 28,000) | 29,093 synthesized (trial), 32,744 placed | runs `channel_trial_qd16`, `engine_qd12` |
-| partition utilization | 54% | 56.4% routed (54.4% placed) on a 116.64 x 231.12 um die | `scripts/outline.tcl` |
-| setup at SS, func, partition | WNS 0 | -26.6 ps (6 endpoints, TNS -93 ps), output budget -2.6 ps | signoff `slack` |
-| hold, partition | 0 at SS and FF | -3.9 ps at SS (1 endpoint), -10.6 ps at FF (23) | signoff `slack` |
-| setup at SS, func, top | WNS 0 | -252.3 ps on the `scan_in` paths into the partitions; -122.1 ps at the read output clock gate's enable, -109.1 ps at the return buffer's landing heads, -7.9 ps at host input registers (estimate at the clock tree stage, 120 um strip) | clock tree stage, estimate |
-| SLVT share | at most 35% of cells | 5.9% (partition, routed), 9.5% (top, placed) | `scripts/cell_share.py` |
-| IR drop, partition | 1% of the supply | VDD 1.10%, VSS 2.10% | signoff `ir` |
-| clock-pin slew at TT, partition | 60 ps | 75.7 ps on 10 pins of the `clk_dfi` tree | signoff `clocks` |
+| no unknown control output after reset | none | none | `make four-state` |
+| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,211 synthesized, 53,743 routed | signoff `size`; `scripts/outline.tcl` |
+| top cells, own | about 14,000 (ceiling 28,000) | 30,429 synthesized, 45,898 routed | `build/remap_engine/synth_stat.txt`; `scripts/outline.tcl` |
+| partition utilization | 54% | 56.4% routed on a 116.64 x 231.12 um die | `scripts/outline.tcl` |
+| partition channels at the top | at most 12 um | 10.08 um | `scripts/outline.tcl` |
+| setup at SS, partition | WNS 0 | -73.7 ps in func (11 endpoints); shift +48.8 ps | signoff `slack` |
+| hold, partition | 0 at SS and FF | func -0.2 ps (SS), -12.5 ps (FF, 18 scan inputs); shift -387 ps (292, media inputs and divided branches) | signoff `slack` |
+| setup at SS, top | WNS 0 | -194.3 ps (1,185 endpoints); -23.1 ps at the tree stage with commit 11aefa1 | signoff `slack`; run `engine_read_paths` |
+| hold, top | 0 at SS and FF | -53.6 ps (SS), -41.4 ps (FF), partition read data into the landing registers | signoff `slack` |
+| SLVT share | at most 35% of cells | 5.9% (partition), 11.6% (top) | `make slvt-share` |
+| IR drop, partition | 1% of the supply | 0.63% (VSS), after the grid change of commit 7ba43e2 (was 2.10%) | signoff `ir` |
+| IR drop, summed over the levels | 3% | see `runs/second_pass.rst` | `make ir-total` |
+| clock-pin slew at TT | 60 ps | 91.8 ps on 2 partition pins; 222 ps on 12 top pins | signoff `clocks` |
+| clock insertion and skew, flat | 595 / 714 / 100 / 80 ps | WC: `clk_core` 716 ps and 404 ps of skew, `clk_dfi` 748 ps and 110 ps, crossing skew 167 to 170 ps; BC: crossing skew 83 to 85 ps | `make clock-report` |
 | DRC, LVS, equivalence, partition | clean | clean | signoff `drc`, `lvs`, `equiv` |
-| coverage, both levels | 90% of lines and branches | 99.8% lines, 99.8% branches (partition); 99.9% and 99.9% (top) | signoff `coverage` |
+| coverage, both levels | 90% of lines and branches | 99.8% lines, 99.8% branches (partition); top in `runs/second_pass.rst` | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 | signoff `mutants` |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | signoff `mutants` |
-| scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition (9 lockups); the top's own 2,192 to 2,193 | `make scan-shift` (partition on its routed netlist, top on its placed one) |
-| clock insertion and skew, flat timing, IR summed | 595 / 714 / 100 / 80 ps, 3% | not run: the top is not routed | |
+| scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition (9 lockups), each 3,445 long from the top's ports with its head and tail flops; the top's own 2,181 to 2,193 | `make scan-shift` on both routed netlists |
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (twelve runs, all passing at both levels), constraints by mode, scan stitching at both levels, the partition through routing and GDS with its whole sign-off run, the floorplan check in CI, the four-state check, the scan shift simulation, and coverage and mutants in CI.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (twelve runs, all passing at both levels), constraints by mode, scan stitching with head and tail flops at the top, both levels through routing and GDS with their whole sign-off runs, the partition's power grid (IR 0.63%), the floorplan check in CI, the four-state check, the scan shift simulation on both routed netlists, and coverage and mutants in CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The top is not routed. Its first global route, with a north strip of 72 um, overflowed by 116,546 on M2, M4 and M6 at the strip's centre, because only M7 passes over the partitions and the buses to and from all four cross the strip. With a strip of 120 um (die 512.928 x 358.56 um) the first routing pass left an overflow of 1,004, and the top is being routed again. Its clock tree stage missed setup by up to 252 ps on the `scan_in` paths into the partitions in func mode, which a flop per partition chain at the west edge would fix, as it does for `scan_out`.
-- The top's clock tree stage misses setup by 122 ps at the enable of the read output clock gate and by 109 ps at the return buffer's landing heads, whose FIFO head is read through a multiplexer after the tree. Holding the head in its own register, as the placement run foresaw, is an RTL change.
-- The partition misses setup by 26.6 ps at SS on six paths from the copy buffer, output budget by 2.6 ps, and hold by 3.9 ps (SS) and 10.6 ps (FF, 23 scan inputs); 22 pins exceed the slew limit after routing; 10 `clk_dfi` clock pins exceed the 60 ps clock slew at TT. No ECO stage exists yet.
-- In shift mode the partition's constraints time the forwarded clock ports as data against the 50% budget (-792 ps) and give the media inputs an input delay of 0 (hold -371 ps on 292 endpoints). The shift constraints of those ports need rework.
-- The partition's IR drop is 1.10% (VDD) and 2.10% (VSS) against its 1% share, with the worst drop at the south edge, far from the M6 supply pins.
-- Gate simulation fails in seed 3 only, at time 0: the return buffer's overwrite assertion fires before the reset has passed the reset pipeline from a random power-up state. The assertion needs arming after the first reset, which is an RTL change.
-- Six mutant survivors cannot be caught by a bench that follows the specification (the top's 0, 30 and 105, the partition's 9, 90 and 106, with reasons in the mutant report); the bars are met.
-- The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops. The queue depth was lowered to 12, the accepted depth nearest the plan, which sets the covered latency at 60 ns. A read could leave its 512-bit queue entry when it issues, since only writes use the entry's data, which would decouple the covered latency from the queue depth; that is an architecture change for a later review.
+- Top setup. The routed top misses by up to 194 ps on the return buffer's SRAM data paths and the read pin registers. Commit 11aefa1 clocks the read pin registers in gated groups and keeps the ready pin off every D pin, which took the tree stage from -104.4 to -23.1 ps (TNS -33.8 ns to -0.58 ns) in a separate build; the top has not been routed with it yet.
+- Top hold (-53.6 ps at SS, -41.4 ps at FF) from the partitions' read data into the landing registers. The top leaves fast-corner hold after global route to the ECO round, which has no working run yet: on this pass's partition its first step stopped with EST-0104 after splitting the slow clock leaves.
+- Top slew: the `test_mode` nets to the partitions are unbuffered (5.27 ns), because case analysis keeps the flow's repair off them, and the `scan_en` tree to the landing registers reaches 1.41 ns.
+- Top LVS: 5 shorts where the top's wires meet partition pins (`req_offset[39]` to VSS, `req_region[11,13,14]`, `req_offset[46]`), and the partition's routed abstract differs from the placed one in 12 obstruction layers.
+- Gate simulation. At the top every run fails from every start, and at the partition from start 3, because the bench's clock monitor judges the divided clocks 47 ns into reset, before reset has acted. At the partition `test=scan` fails too: the bench expects `scan_out` low, as the RTL ties it, but the netlist's chains are stitched, and the dispatch check fires while the partition shifts. These are faults of the bench and of the checks' arming, not of the netlists.
+- Clock tree: at WC the top's `clk_core` reaches 716 ps of insertion (limit 595) with 404 ps of skew, and the crossing registers of each partition lie 167 to 170 ps apart against 80 ps (R8), so the divided-clock spines and the top's trunk need rework.
+- Partition setup -73.7 ps (11 endpoints) and hold -12.5 ps at FF, 17 slew pins and 2 clock pins at TT: the ECO round that repairs them exists but has not completed a run.
+- Shift mode: 128 `media_rdata` hold misses that the mode file cannot move onto the forwarded clock (the shared file can, at the next placement), and 164 D-pin hold paths into the delayed divided branches, which would also fail a capture cycle clocked by `scan_clk` (run `channel_shift_constraints`).
+- Six mutant survivors cannot be caught by a bench that follows the specification (the top's 0, 30 and 105, the partition's 9, 90 and 106); the bars are met.
+- The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops.
 
 ## RTL freeze
 
-RTL freeze is not declared. The gate simulation calls for one RTL change (the assertion above) and the top's clock tree stage for two more (the return buffer's head and the read output gate's enable), and the top has not been routed yet. The RTL has not changed since commit 3be7a10.
+RTL freeze is not declared. The routed top still calls for RTL work on its read path (commit 11aefa1 is its first step, not yet routed), and the gate simulation calls for mending the bench and the checks' arming around scan.
 
-The partition's routed area in this pass (8,907.9 um2 of cells, 97.5 um2 of taps and 5,769.5 um2 of macros) gives a core of 27,361 um2 at 54%. A tall 1:2 outline on whole sites and rows is then a die of 119.232 x 237.60 um (core 117.07 x 235.44 um, 53.6%). With channels of 10.08 um and the 120 um north strip, the top would be 523.296 x 365.04 um. The top's figure rests on a strip height that its global route has not confirmed yet.
+The partition's routed area in this pass (8,908.6 um2 of cells, 97.5 um2 of taps and 5,769.5 um2 of macros) gives a core of 27,361 um2 at 54%. A tall 1:2 outline on whole sites and rows is then a die of 119.232 x 237.60 um (core 117.07 x 235.44 um, 53.6%). With channels of 10.08 um and the 120 um north strip, which the top's global route has now confirmed (0 overflow), the top would be 523.296 x 365.04 um.
 
 ## Tools
 
