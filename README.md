@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed partition](runs/remap_channel_final.png) ![Routed top](runs/remap_engine_final.png)
 
-**Status: not signed off.** Both levels are routed with 0 router violations, streamed to GDS and judged by a whole `signoff run` each (run `second_pass`). The partition `remap_channel` passes 22 checks, among them DRC, LVS, equivalence, RTL comparison, IR drop, crossings, coverage and mutants; slack, clocks, electrical and gatesim stay open. The top `remap_engine` passes placement, grid, routing, power, IR drop, DRC... see `runs/second_pass.rst` for its list; slack, electrical, clocks, LVS (5 shorts at partition pins), gatesim, equivalence, RTL comparison, crossings and the partition abstract stay open. Every open item is in `signoff/pending` with its figure and cause. The layout figures come from the flow of commit df76b46 (RTL of commit 7b2856b for the top, 3be7a10 for the partition) and `signoff run` on that commit; commit 11aefa1 has since changed the top's read pin registers, judged only at the clock tree stage.
+**Status: not signed off.** Both levels are routed with 0 router violations, streamed to GDS and judged by a whole `signoff run` each (run `second_pass`). The partition `remap_channel` passes 22 checks, among them DRC, LVS, equivalence, RTL comparison, IR drop, crossings, coverage and mutants, and slack, clocks, electrical and gatesim stay open. The top `remap_engine` passes lock, size, design, bench, coverage, constraints and exceptions, and placement, grid, routing, power, IR drop, corners and parasitics have nothing left to fail. Structure and crossings pass in a later partial run with the corrected configuration. Slack, electrical, clocks, LVS (5 shorts at partition pins), the partition abstract, gatesim, equivalence and RTL comparison stay open. At the time of writing the top's run was still in its DRC and mutant steps. Every open item is in `signoff/pending` with its figure and cause. The layout figures come from the flow of commit df76b46 (RTL of commit 7b2856b for the top and 3be7a10 for the partition) and `signoff run` on that commit. Commit 11aefa1 has since changed the top's read pin registers, which has been judged only at the clock tree stage.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 34 minutes on a loaded machine (run `ci_from_empty`) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
 | `make signoff` | both levels to GDS, then `signoff run` in full at both levels, the own checks, the scan shift simulation and the four-state check; hours, outside CI |
-| `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes |
+| `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS=remap_channel` adds the ECO round (repair on the extracted database, then routing again) to that level; it has not yet completed a run, so no level runs it by default |
 | `make views` | hand-off views of both levels in `build/views`: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at WC, TC and BC |
 | `make scan-shift`, `make scan-shift-cases` | the scan shift simulation through every chain of each level's routed netlist, and its bad cases |
 | `make own-checks`, `make own-check-cases` | flat timing, clock insertion and skew (`make clock-report`), SLVT share, outline and summed IR drop, from the sign-off runs' outputs, and their bad cases |
