@@ -70,3 +70,18 @@ by side, and the flow stitches the partition's chains, so the floorplan check
 walks them and sees its cut-chain case fail. The 34 minutes were measured on a
 loaded machine; the step times were not measured alone, so whether the run
 meets the 20-minute aim is not known.
+
+Fourth run
+----------
+
+Commit e63da24, cloned into an empty folder and run with an empty ``HOME``,
+while the top's whole sign-off run (``-j 6``, in its DRC step) shared the
+machine::
+
+    ci: sign-off function checks passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    30m52.420s
+
+The top's mutant run kept the same three survivors (0, 30 and 105). The step
+times were again not measured alone.
