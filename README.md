@@ -45,6 +45,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Top slew: the `test_mode` nets to the partitions are unbuffered (5.27 ns), because case analysis keeps the flow's repair off them, and the `scan_en` tree to the landing registers reaches 1.41 ns.
 - Top LVS: 5 shorts where the top's wires meet partition pins (`req_offset[39]` to VSS, `req_region[11,13,14]`, `req_offset[46]`), and the partition's routed abstract differs from the placed one in 12 obstruction layers.
 - Gate simulation. At the top every run fails from every start, and at the partition from start 3, because the bench's clock monitor judges the divided clocks 47 ns into reset, before reset has acted. At the partition `test=scan` fails too: the bench expects `scan_out` low, as the RTL ties it, but the netlist's chains are stitched, and the dispatch check fires while the partition shifts. These are faults of the bench and of the checks' arming, not of the netlists.
+- Top equivalence and RTL comparison: the 16 partition `scan_in` pins are driven by the top's head flops in the layout and by ports in the RTL. `[[inserted]]` names ports only, so the head flops belong in the RTL.
 - Clock tree: at WC the top's `clk_core` reaches 716 ps of insertion (limit 595) with 404 ps of skew, and the crossing registers of each partition lie 167 to 170 ps apart against 80 ps (R8), so the divided-clock spines and the top's trunk need rework.
 - Partition setup -73.7 ps (11 endpoints) and hold -12.5 ps at FF, 17 slew pins and 2 clock pins at TT: the ECO round that repairs them exists but has not completed a run.
 - Shift mode: 128 `media_rdata` hold misses that the mode file cannot move onto the forwarded clock (the shared file can, at the next placement), and 164 D-pin hold paths into the delayed divided branches, which would also fail a capture cycle clocked by `scan_clk` (run `channel_shift_constraints`).
