@@ -55,9 +55,13 @@ branches) and mutants (29 of 30, 18 of 20 in control logic). Open:
 Top sign-off
 ------------
 
-See the pending list for every open item. The top's first whole run showed
-that placement, grid, routing, power, IR drop, corners, parasitics and the
-antenna row of the last pass now have nothing to fail, and found:
+SIGNOFF FAIL: 10 checks pass (lock, size, design, bench, coverage 99.9% of
+lines and branches, mutants 28 of 30 and 19 of 20, sdc, constrained,
+exceptions, goals), and placement, grid, routing, power, IR drop (9.58 mV,
+1.37%), DRC (0 violations on the 375 windows that the command drew), corners,
+parasitics and the antenna row of the last pass had nothing left to fail,
+which fails a pending row. The run took 140 minutes, most of it in DRC. It
+found:
 
 * slack: setup -194.3 ps at SS (1,185 endpoints, TNS -70.6 ns), on the return
   buffer's SRAM data paths and the read pin registers; hold -53.6 ps at SS and
@@ -89,8 +93,10 @@ flat timing, shift, WC     setup -864.8 ps (``scan_en`` to partition clock
 flat timing, shift, BC     setup +28.1 ps, hold -310.6 ps
 ========================  ===================================================
 
-The clock report and the summed IR drop are in the table of runs once their
-runs end.
+The flat clock report (``runs/clock_report_WC.txt``, ``clock_report_BC.txt``)
+gives ``clk_core`` 716 ps of insertion and 404 ps of skew at WC, and crossing
+skew of 167 to 170 ps in every partition against 80 ps (R8 missed). The IR drop
+summed over the levels is 0.63% + 1.37% = 2.00% against 3% (PASS).
 
 Not done
 --------

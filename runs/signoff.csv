@@ -3,15 +3,32 @@ remap_channel,bench_capture_to_media_cycles,15
 remap_channel,bench_host_bytes_per_cycle,32.755
 remap_channel,bench_read_bytes_per_cycle,31.997
 remap_channel,bench_write_bytes_per_cycle,31.997
-remap_channel,cell_area_um2,8907.94
+remap_channel,cell_area_um2,8908.57
 remap_channel,core_area_um2,26211.3
 remap_channel,die_area_um2,26957.8
 remap_channel,excepted_endpoints,0
 remap_channel,exceptions,4
-remap_channel,hold_slack_ns,-0.370876
+remap_channel,hold_slack_ns,-0.386636
 remap_channel,period_ns,0.8333
-remap_channel,power_mw,86.2134
-remap_channel,setup_slack_ns,-0.792028
+remap_channel,power_mw,86.2824
+remap_channel,setup_slack_ns,-0.073666
 remap_channel,synth_cells,48211
 remap_channel,timed_endpoints,57486
-remap_channel,wire_length_um,518512
+remap_channel,wire_length_um,521313
+remap_engine,bench_capture_to_media_cycles,15
+remap_engine,bench_host_bytes_per_cycle,32.755
+remap_engine,bench_read_bytes_per_cycle,31.997
+remap_engine,bench_write_bytes_per_cycle,31.997
+remap_engine,cell_area_um2,6870.64
+remap_engine,core_area_um2,182025
+remap_engine,die_area_um2,183915
+remap_engine,excepted_endpoints,1296
+remap_engine,exceptions,5
+remap_engine,hold_slack_ns,-0.05361
+remap_engine,max_delays_ns,11.5634
+remap_engine,period_ns,0.8333
+remap_engine,power_mw,64.5053
+remap_engine,setup_slack_ns,-0.194343
+remap_engine,synth_cells,30421
+remap_engine,timed_endpoints,43002
+remap_engine,wire_length_um,697977
