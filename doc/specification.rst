@@ -244,7 +244,7 @@ The divider registers take ``clk_core`` from a buffer at the clock port, ahead o
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverted output, so each stage inverts). Each partition has four chains, from ``scan_in[k]`` to ``scan_out[k]``, and the top has four of its own on ``scan_in[19:16]`` and ``scan_out[19:16]``. The top's port ``scan_in[4c+k]`` feeds one of the top's flip-flops next to the west edge, which starts chain k of partition c, and that chain ends on another such flip-flop, whose output drives ``scan_out[4c+k]``. This keeps the wire across the die between flip-flops and off the port budgets of ``scan_in`` and ``scan_out``.
+Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverted output, so each stage inverts). Each partition has four chains, from ``scan_in[k]`` to ``scan_out[k]``, and the top has four of its own on ``scan_in[19:16]`` and ``scan_out[19:16]``. The top's port ``scan_in[4c+k]`` feeds the head register ``scan_head_q[4c+k]`` of the RTL, which is placed next to the west edge and starts chain k of partition c. Its scan input and data input both take the port, so it shifts in either mode and no chain of the top runs through it. The chain ends on one of the top's flip-flops next to the west edge, whose output drives ``scan_out[4c+k]``. This keeps the wire across the die between flip-flops and off the port budgets of ``scan_in`` and ``scan_out``.
 
 Chains are stitched by placement after global placement. In the partition each chain takes a vertical strip, runs south along one half of it and back north along the other, so it starts and ends near the scan pins on the north edge. Its ``clk_core`` flip-flops come first and last and its ``clk_dfi`` and ``clk_ca`` flip-flops in between, with a lockup latch (``DLLx1``, clocked by the launching branch, open while the clock is low) wherever the chain changes branch. The top's chains take horizontal bands and start and end near the west edge. No chain ends on a reset input register. After the clock tree each stretch of a chain between lockups keeps its ends and is regrouped by clock leaf, so that neighbours in a chain share a leaf and need no hold buffer.
 

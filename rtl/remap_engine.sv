@@ -298,13 +298,22 @@ module remap_engine
     .beat_last   (read_beat_last)
   );
 
+  // Register the partition scan inputs
+  // Each partition chain starts on a flop beside the scan pins, so the long wire to the partition
+  // runs between two flops of the shift clock and not from an input port.
+  logic [15:0] scan_head_q;
+
+  always_ff @(posedge core_clock) begin
+    scan_head_q <= scan_in[15:0];
+  end
+
   // Place channel partition 0
   remap_channel u_channel0 (
     .clk_core           (core_clock),
     .rst_n              (channel_rst_n[0]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:0]),
+    .scan_in            (scan_head_q[3:0]),
     .scan_out           (scan_out[3:0]),
     .req_valid          (req_valid[0]),
     .req_op             (req_op[0]),
@@ -339,7 +348,7 @@ module remap_engine
     .rst_n              (channel_rst_n[1]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[7:4]),
+    .scan_in            (scan_head_q[7:4]),
     .scan_out           (scan_out[7:4]),
     .req_valid          (req_valid[1]),
     .req_op             (req_op[1]),
@@ -374,7 +383,7 @@ module remap_engine
     .rst_n              (channel_rst_n[2]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:8]),
+    .scan_in            (scan_head_q[11:8]),
     .scan_out           (scan_out[11:8]),
     .req_valid          (req_valid[2]),
     .req_op             (req_op[2]),
@@ -409,7 +418,7 @@ module remap_engine
     .rst_n              (channel_rst_n[3]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[15:12]),
+    .scan_in            (scan_head_q[15:12]),
     .scan_out           (scan_out[15:12]),
     .req_valid          (req_valid[3]),
     .req_op             (req_op[3]),

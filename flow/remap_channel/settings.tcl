@@ -62,6 +62,7 @@ set scan_chains 4
 set scan_pin_edge north
 set scan_port_offset 0
 set scan_end_excludes {*u_clocks.reset_in_n*}
+set scan_chain_heads {}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # Hardened blocks

@@ -38,12 +38,24 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Leave out the heads of the hardened blocks' chains
+# Their scan input already takes the scan port, as their data input does.
+proc is_chain_head {inst} {
+  foreach pattern $::scan_chain_heads {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the scan flops with their place and branch
 set flops {}
 set branches {}
 set port_branch ""
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[is_chain_head $inst]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   dict set branches [$root getName] 1
   if {[llength [$root getBTerms]]} {
