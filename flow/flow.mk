@@ -152,6 +152,7 @@ $(TREE_VIEWS) &: $(CHANNEL_DIR)/cts.odb $(CHANNEL_DIR)/views.stamp
 
 $(FLOW_BUILD)/remap_engine/floorplan.odb: $(PLACE_VIEWS)
 $(FLOW_BUILD)/remap_engine/cts.odb: $(TREE_VIEWS)
+$(FLOW_BUILD)/remap_engine/eco.odb: $(CHANNEL_VIEWS)
 
 # Targets
 channel-synth: $(FLOW_BUILD)/remap_channel/synth.v

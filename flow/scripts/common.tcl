@@ -129,3 +129,38 @@ proc write_stage {stage} {
   write_db $::build_dir/$stage.odb
   puts "Wrote $::build_dir/$stage.odb"
 }
+
+# Write a block abstract with every obstruction widened to the die
+# The bloated box of a placed block ends at its rows, while the routed block's wires run to the
+# die's edge, so a parent laid out against the placed abstract would route over them.
+proc write_block_abstract {lef} {
+  write_abstract_lef -bloat_occupied_layers $lef
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $units}] \
+    [expr {double([$die yMin]) / $units}] [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+  set file [open $lef]
+  set text {}
+  set in_obstruction 0
+  set widened 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$die_rect"
+      incr widened
+    }
+    lappend text $line
+  }
+  close $file
+  if {!$widened} {
+    error "$lef has no obstruction to widen"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $text \n]
+  close $file
+  puts "Wrote $lef with $widened obstructions over the die"
+}

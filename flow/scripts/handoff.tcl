@@ -10,7 +10,7 @@ puts "Writing the $corner hand-off views of $level"
 
 # Write the abstract, netlist and GDS once
 if {$corner eq "WC"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_block_abstract $view_dir/$level.lef
   write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL*] $view_dir/$level.v
   file copy -force $build_dir/final.gds $view_dir/$level.gds
 }

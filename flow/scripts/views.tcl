@@ -11,8 +11,7 @@ puts "Writing the $corner views of $level from $stage"
 
 # Write the abstract once, from the slow session
 if {$corner eq "WC"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
-  puts "Wrote $view_dir/$level.lef"
+  write_block_abstract $view_dir/$level.lef
 }
 
 # Time one corner alone
