@@ -167,8 +167,10 @@ if {$sdc_mode eq "flow"} {
 # Every data port, shift
 # In shift mode only the chains switch, so every port gets half the scan_clk period. The
 # forwarded clock ports carry scan_clk then, and their delays only keep check_setup clean.
+# The media inputs are left to the mode file, which counts them from the forwarded clk_dfi.
 if {$sdc_mode eq "shift"} {
-  set shift_inputs [all_inputs -no_clocks]
+  set shift_inputs [get_ports {rst_n test_mode scan_en scan_in* req_valid req_op* req_region* req_offset*
+    req_slot* wr_valid wr_data* rd_ready cfg_region_shift* cfg_swap_threshold* cfg_swap_enable}]
   set shift_outputs [all_outputs]
   set half [expr {$scan_period / 2}]
   set outside [at_mean_arrival scan_clk]

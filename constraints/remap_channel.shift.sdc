@@ -15,12 +15,13 @@ foreach clock {clk_dfi_out clk_ca_out} {
   set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
-# Media outputs on the forwarded clocks
-# The media registers sit on the clk_dfi and clk_ca branches, which arrive up to 440 ps after
-# the mean scan_clk arrival in shift, so their data counts from the forwarded clock pins. The
-# media inputs keep the shared delays against that mean, because /opt/signoff/sdc.tcl refuses
-# to move an input delay with a reference pin to another clock.
+# Media data and commands on the forwarded clocks
+# The media registers sit on the clk_dfi and clk_ca branches, which can arrive well after the
+# mean scan_clk arrival in shift, so their data counts from the forwarded clock pins.
 set shift_half [expr {$scan_period / 2}]
+set media_data_inputs [get_ports media_rdata*]
+set_input_delay -clock clk_dfi_out -max $shift_half $media_data_inputs
+set_input_delay -clock clk_dfi_out -min 0 $media_data_inputs
 set media_data_outputs [get_ports media_wdata*]
 set media_command [get_ports media_cmd*]
 set_output_delay -clock clk_dfi_out -max $shift_half $media_data_outputs
