@@ -28,6 +28,26 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# Take the clock mux test inputs and the forwarding gates off the tree
+# The tree builder balances a mux's test input as a leaf of clk_core and delays it to the
+# register latency, which put the divided branches 400 ps late in shift. The test inputs are fed
+# from the clock entry after the tree. The forwarding gates would take a macro tree at each
+# divided root, behind a split buffer, so they join the nearest leaf of their clock instead.
+set test_inputs {}
+set forward_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match *_mux.u_cell [$inst getName]]} {
+    set iterm [$inst findITerm A1]
+    lappend test_inputs $iterm
+    $iterm disconnect
+  } elseif {[string match *_forward.u_cell [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend forward_clocks [list $inst [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $test_inputs] mux test inputs and [llength $forward_clocks] forwarding gates held off the tree"
+
 # Build the trees
 # SLVT buffers keep the insertion delay inside its budget at the top, where a partition's tree
 # hangs below the top's trunk.
@@ -40,7 +60,29 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Hang each SRAM on the leaf net of the nearest register of its clock
+# Take out the tree builder's delay buffers
+# They balance the register tree against the clock gates' tree, but they held back every
+# ungated register, the clk_core crossings among them, by 23 ps at SS.
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  puts "Clock tree: delay buffer taken out of [$input getName]"
+}
+
+# Hang each SRAM and forwarding gate on the leaf net of the nearest register of its clock
 proc clock_leaf_near {inst root} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -62,7 +104,7 @@ proc clock_leaf_near {inst root} {
 # Each register's clock net is walked up through the new buffers to its root.
 array set flops_by_root {}
 set sram_roots {}
-foreach entry $sram_clocks {
+foreach entry [concat $sram_clocks $forward_clocks] {
   dict set sram_roots [[lindex $entry 1] getName] 1
 }
 foreach inst [$block getInsts] {
@@ -94,13 +136,20 @@ foreach entry $sram_clocks {
   [$inst findITerm clk] connect $leaf
   puts "Clock tree: [$inst getName] on [$leaf getName]"
 }
+foreach entry $forward_clocks {
+  lassign $entry inst root
+  set leaf [clock_leaf_near $inst [$root getName]]
+  [$inst findITerm CLK] connect $leaf
+  puts "Clock tree: [$inst getName] on [$leaf getName]"
+}
 
 # Clock the dividers from the clock entry
 # The divided trees start at the divider registers. Clocked at the core tree's leaves they
 # arrived 240 ps (FF) to 400 ps (SS) after the core registers at the crossings, so the divider
-# registers take clk_core from a buffer at the clock port, ahead of the tree. The divider
-# registers and the inverters after them are sized up, because their delay adds to every
-# divided clock's latency.
+# registers take clk_core from a buffer ahead of the tree. The buffer sits beside them, because
+# the port net already runs to the core tree's root at mid-height, and from the port it drove
+# 114 um of wire. The divider registers, the inverters after them and the clock muxes are sized
+# up or made SLVT, because their delay adds to every divided clock's latency.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -113,6 +162,7 @@ set db [ord::get_db]
 set clock_bterm [$block findBTerm $clock_port]
 set clock_entry [$clock_bterm getNet]
 set entry_buffer ""
+set clock_muxes {}
 foreach inst [$block getInsts] {
   if {![string match *_mux.u_cell [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -127,8 +177,7 @@ foreach inst [$block getInsts] {
     set divider [$driver getInst]
     if {$entry_buffer eq ""} {
       set entry_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] divider_clock_buffer]
-      set pin_box [$clock_bterm getBBox]
-      $entry_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 2000}]
+      $entry_buffer setLocation {*}[$divider getLocation]
       $entry_buffer setPlacementStatus PLACED
       [$entry_buffer findITerm A] connect $clock_entry
       set divider_clock [odb::dbNet_create $block divider_clock]
@@ -144,7 +193,83 @@ foreach inst [$block getInsts] {
     }
     puts "Clock tree: [$divider getName] on [$divider_clock getName], ahead of the tree"
   }
+  $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  lappend clock_muxes $inst
 }
+
+proc buffer_loads {net loads name location} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx12_ASAP7_75t_SL] ${name}_buffer]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Feed the mux test inputs from the clock entry
+# Two buffers stand in for the divider register and its inverter, so that scan_clk reaches the
+# divided branches in shift about when the divided clocks reach them in func.
+set test_entry [buffer_loads $divider_clock {} test_clock_entry [$entry_buffer getLocation]]
+buffer_loads $test_entry $test_inputs test_clock [$entry_buffer getLocation]
+puts "Clock tree: [llength $test_inputs] mux test inputs on test_clock"
+
+# Level the divided trees
+# Buffers go ahead of each divided root, and ahead of each divided register, until every one of
+# them sits at the depth of the deepest divided tree. The clk_ca tree is a level shallower than
+# the clk_dfi tree, and the tree builder hangs a stray register straight on a branch, so both
+# reached the crossings 35 to 60 ps ahead of the clk_dfi leaves at SS.
+proc clock_sinks {net depth} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend sinks [list $iterm $depth]
+    }
+  }
+  return $sinks
+}
+set divided_sinks {}
+set divided_depth 0
+foreach inst $clock_muxes {
+  set sinks [clock_sinks [[$inst findITerm Y] getNet] 0]
+  dict set divided_sinks $inst $sinks
+  foreach sink $sinks {
+    set divided_depth [expr {max($divided_depth, [lindex $sink 1])}]
+  }
+}
+set padded 0
+dict for {inst sinks} $divided_sinks {
+  set root [[$inst findITerm Y] getNet]
+  set depth [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  for {set level $depth} {$level < $divided_depth} {incr level} {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set root [buffer_loads $root $loads [$root getName]_level_$level [$inst getLocation]]
+    incr padded
+  }
+  foreach sink $sinks {
+    lassign $sink iterm sink_depth
+    set net [$iterm getNet]
+    for {set level $sink_depth} {$level < $depth} {incr level} {
+      incr padded
+      set net [buffer_loads $net [list $iterm] divided_clock_$padded [[$iterm getInst] getLocation]]
+    }
+  }
+}
+puts "Clock tree: $padded buffers level the divided trees at depth $divided_depth"
 global_connect
 
 # Regroup each chain by clock leaf
