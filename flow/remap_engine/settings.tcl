@@ -2,14 +2,14 @@
 
 # Hardened blocks
 # The stages up to detailed placement read the placed channel's views, the tree and route stages
-# the views of the channel with its tree, and the hand-off the routed channel's. The abstracts
-# must be the same, because the database keeps the first.
+# the views of the channel with its tree, and the ECO round and hand-off the routed channel's.
+# The abstracts must be the same, because the database keeps the first.
 set channel_views [file join [file dirname $build_dir] remap_channel]
 set placed_views $channel_views/place
 set flow_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
-if {$flow_stage in {floorplan scan pdn global_place block_pins scan_stitch detail_place}} {
+if {$flow_stage in {floorplan scan pdn global_place block_pins scan_stitch scan_heads detail_place}} {
   set channel_views $placed_views
-} elseif {$flow_stage ne "" && $flow_stage ne "handoff"} {
+} elseif {$flow_stage in {cts cts_repair hold global_route detail_route}} {
   set channel_views $channel_views/tree
 }
 if {$flow_stage ne "" && [file exists $placed_views/remap_channel.lef]} {
@@ -77,6 +77,10 @@ set pin_edges {
 set tap_distance 25
 
 # Placement
+# test_mode is free while the ports are buffered and repaired, because the resizer leaves every
+# net under case analysis as it stands. Unbuffered, it reached the channels at 5.3 ns (SS).
+set repair_held_ports {test_mode 0}
+
 # The timing-driven mode rebuffers the nets into the channels' scan and media pins, which have
 # no timing in the channel's view, and stops there (RSZ-2008). The engine places by wire length
 # and routability alone, and repair follows.
@@ -91,5 +95,6 @@ set scan_chains 4
 set scan_pin_edge west
 set scan_port_offset 16
 set scan_end_excludes {*u_reset_pipeline.*}
+set scan_chain_heads {scan_head_q*}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 

@@ -17,6 +17,13 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
+# Free the held ports that the settings name
+if {[info exists repair_held_ports]} {
+  foreach {port value} $repair_held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 # Buffer the ports
 # The clock port keeps its own driver, the tree's root.
 buffer_ports -inputs -outputs
@@ -52,6 +59,13 @@ global_placement {*}$placement_modes -density $place_density
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Hold the freed ports again
+if {[info exists repair_held_ports]} {
+  foreach {port value} $repair_held_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 
 report_stage global_place
 write_stage global_place

@@ -19,6 +19,12 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose
+
+# Repair slew again after the timing repair
+# Setup repair unbuffers and clones the scan_en tree to chase its max_delay path to the channels'
+# scan_en pins, which left single buffers driving over 100 SE pins at 1.4 ns (SS).
+repair_design
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
