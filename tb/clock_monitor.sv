@@ -29,6 +29,12 @@ module clock_monitor (
   int      stop_delay;
   int      restart_lead;
 
+  // start of judging
+  bit      settled;
+  bit      reset_seen;
+  bit      armed_before;
+  bit      judging;
+
   // steady-state spacing
   longint  last_dfi_rise;
   longint  last_ca_rise;
@@ -59,6 +65,10 @@ module clock_monitor (
     reset_count = 0;
     stop_delay = 0;
     restart_lead = 0;
+    settled = 0;
+    reset_seen = 0;
+    armed_before = 0;
+    judging = 0;
     last_dfi_rise = -1;
     last_ca_rise = -1;
     dfi_level = 0;
@@ -74,12 +84,12 @@ module clock_monitor (
   // check that divided clocks rise only on clk_core rising edges
   for (genvar n = 0; n < 4; n++) begin : g_edge
     always @(posedge dfi_clk[n]) begin
-      if (armed && $realtime != core_rise_time) begin
+      if (judging && $realtime != core_rise_time) begin
         report_error($sformatf("m%0d_dfi_clk rose away from a clk_core rising edge", n));
       end
     end
     always @(posedge ca_clk[n]) begin
-      if (armed && $realtime != core_rise_time) begin
+      if (judging && $realtime != core_rise_time) begin
         report_error($sformatf("m%0d_ca_clk rose away from a clk_core rising edge", n));
       end
     end
@@ -89,15 +99,44 @@ module clock_monitor (
     bit dfi_rose;
     bit ca_rose;
 
-    // compare the four channels
-    if (armed && (dfi_clk !== {4{dfi_clk[0]}} || ca_clk !== {4{ca_clk[0]}})) begin
-      report_error($sformatf("media clocks differ between channels (dfi %b, ca %b)", dfi_clk, ca_clk));
-    end
-
     dfi_rose = dfi_clk[0] === 1'b1 && !dfi_level;
     ca_rose = ca_clk[0] === 1'b1 && !ca_level;
     dfi_level = dfi_clk[0] === 1'b1;
     ca_level = ca_clk[0] === 1'b1;
+
+    // Start over whenever the checks rest, as in test mode
+    if (armed_before && !armed) begin
+      settled = 0;
+      reset_seen = 0;
+      in_reset = 0;
+      waiting_restart = 0;
+    end
+    armed_before = armed;
+
+    // Judge nothing before a reset has acted. From a random power-up state, or after test mode,
+    // the dividers run from whatever their registers hold until the reset stops them, so judging
+    // starts on the first rise of the restart that follows rst_n sampled high.
+    if (!settled) begin
+      if (rst_sampled === 1'b0) begin
+        reset_seen = 1;
+      end else if (rst_sampled === 1'b1 && reset_seen && dfi_rose) begin
+        settled = 1;
+        first_rise_cycle = cycle;
+        last_dfi_rise = cycle;
+        last_ca_rise = ca_rose ? cycle : -1;
+      end
+    end else begin
+      judge_edges(dfi_rose, ca_rose);
+    end
+    judging = armed && settled;
+  end
+
+  // Check the rates, the phases and the stop and restart around each reset
+  task automatic judge_edges(input bit dfi_rose, input bit ca_rose);
+    // compare the four channels
+    if (armed && (dfi_clk !== {4{dfi_clk[0]}} || ca_clk !== {4{ca_clk[0]}})) begin
+      report_error($sformatf("media clocks differ between channels (dfi %b, ca %b)", dfi_clk, ca_clk));
+    end
 
     if (armed && ca_rose && !dfi_rose) begin
       report_error("mN_ca_clk rose on no mN_dfi_clk rising edge");
@@ -162,7 +201,7 @@ module clock_monitor (
       waiting_restart = 0;
       check_reset();
     end
-  end
+  endtask
 
   // Judge one reset once the clocks have restarted. The reset pipeline is not visible at the
   // ports, so the stop must come at least 7 cycles after rst_n is sampled low (one register

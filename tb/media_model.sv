@@ -179,7 +179,15 @@ module media_model
                pin_cmd_valid, pin_cmd, pin_wdata_valid);
     end
 
-    if (dfi_rose) begin
+    // Ignore the pins while the checks rest. In test mode the forwarded clocks carry scan_clk and
+    // the scrambled registers issue random commands, which must not reach the stored lines.
+    if (!armed) begin
+      writing = 0;
+      reads.delete();
+      reading = 0;
+      rdata_valid = 0;
+      rdata = '0;
+    end else if (dfi_rose) begin
       dfi_edges++;
       if (armed && quiet && pin_wdata_valid !== 1'b0) begin
         report_error("mN_wdata_valid high during reset or table initialization");

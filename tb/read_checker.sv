@@ -6,6 +6,7 @@ module read_checker
   import remap_bench_pkg::*;
 (
   input  logic         clk,
+  input  logic         armed,
   input  logic         rst_n,
   input  logic         host_rdata_valid,
   output logic         host_rdata_ready,
@@ -128,7 +129,7 @@ module read_checker
 
   always @(negedge clk) begin
     // take the beat of the last rising edge
-    if (valid_seen === 1'b1 && host_rdata_ready && rst_n) begin
+    if (valid_seen === 1'b1 && host_rdata_ready && rst_n && armed) begin
       beats_accepted++;
       idle_cycles = 0;
       if (!have_first) begin
@@ -157,7 +158,7 @@ module read_checker
       idle_cycles = 0;
     end
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !armed) begin
       have_first = 0;
     end
 

@@ -139,6 +139,7 @@ module remap_engine_tb;
 
   read_checker reads (
     .clk              (clk_core),
+    .armed            (armed),
     .rst_n            (rst_n),
     .host_rdata_valid (host_rdata_valid),
     .host_rdata_ready (host_rdata_ready),
@@ -149,7 +150,7 @@ module remap_engine_tb;
 
   reset_monitor reset_check (
     .clk              (clk_core),
-    .armed            (1'b1),
+    .armed            (scan_en !== 1'b1 && test_mode !== 1'b1),
     .rst_n            (rst_n),
     .host_req_ready   (host_req_ready),
     .host_wdata_ready (host_wdata_ready),
@@ -491,10 +492,28 @@ module remap_engine_tb;
     $finish;
   end
 
-  // arm the media checks once the first reset has settled the dividers
+  // Arm the media checks and the RTL assertions once the first reset has settled the dividers
+  // The assertions rest from time 0, because a random or all-ones power-up state can break them
+  // before the reset reaches the registers. Shifting scrambles every register, so the checks and
+  // the assertions also rest from the moment test_mode or scan_en rises until the reset after it
+  // has finished table initialization.
   initial begin
+    $assertoff;
     wait (cycle >= 16);
     armed = 1'b1;
+    $asserton;
+    forever begin
+      @(posedge scan_en or posedge test_mode);
+      armed = 1'b0;
+      $assertoff;
+      $display("%0t ps checks rest in test mode", $time);
+      wait (scan_en === 1'b0 && test_mode === 1'b0);
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1 && resetting === 1'b0);
+      armed = 1'b1;
+      $asserton;
+      $display("%0t ps checks armed again after reset", $time);
+    end
   end
 
   // run selection
