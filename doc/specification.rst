@@ -239,7 +239,7 @@ The top's clock enters at the centre of the north edge, passes the test clock mu
 
 Skew is at most 100 ps for each clock over the whole block, and at most 80 ps between ``clk_core``, ``clk_dfi`` and ``clk_ca`` flip-flops on crossing paths within a partition. The divided clocks carry a divider stage that ``clk_core`` lacks, so the divided spines are kept shallow and the crossing registers are kept in one small cluster.
 
-The divider registers take ``clk_core`` from a buffer at the clock port, ahead of the partition's tree, and are sized up with the inverters after them. At the leaves of the core tree they put the divided clocks 240 ps (FF) to 400 ps (SS) behind ``clk_core`` at the crossing registers. The SRAM clock pins are taken off the tree while it is built and then joined to the leaf net of the nearest register of their clock, since the tree builder would otherwise clock them on a macro tree of their own, well ahead of their registers.
+The divider registers take ``clk_core`` from a buffer beside them, ahead of the partition's tree, and are sized up with the inverters after them, and the clock muxes are SLVT. At the leaves of the core tree they put the divided clocks 240 ps (FF) to 400 ps (SS) behind ``clk_core`` at the crossing registers. The muxes' test inputs take ``scan_clk`` from the same buffer through two buffers, which stand in for the divider register and its inverter, so the divided branches are not late in shift. The shallower divided tree and any divided register that the tree builder hangs high on a branch are padded with buffers to the depth of the deepest divided tree, and the tree builder's delay buffers are taken out, since they held back every ungated register. The forwarding clock gates, like the SRAMs, join the nearest leaf of their clock after the tree is built. The SRAM clock pins are taken off the tree while it is built and then joined to the leaf net of the nearest register of their clock, since the tree builder would otherwise clock them on a macro tree of their own, well ahead of their registers.
 
 Scan
 ~~~~

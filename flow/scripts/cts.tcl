@@ -35,8 +35,12 @@ puts "Clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 # divided root, behind a split buffer, so they join the nearest leaf of their clock instead.
 set test_inputs {}
 set forward_clocks {}
+# Only a partition has divided clock muxes. The top's test clock mux is left to the tree builder.
+proc is_divided_clock_mux {inst} {
+  return [string match *.u_divider.*_mux.u_cell [$inst getName]]
+}
 foreach inst [$block getInsts] {
-  if {[string match *_mux.u_cell [$inst getName]]} {
+  if {[is_divided_clock_mux $inst]} {
     set iterm [$inst findITerm A1]
     lappend test_inputs $iterm
     $iterm disconnect
@@ -60,11 +64,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Take out the tree builder's delay buffers
+# Take out the tree builder's delay buffers in a level with divided clocks
 # They balance the register tree against the clock gates' tree, but they held back every
-# ungated register, the clk_core crossings among them, by 23 ps at SS.
+# ungated register, the clk_core crossings among them, by 23 ps at SS. At the top they match
+# the top's registers to the partitions' latency and stay.
 foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
+  if {![llength $test_inputs] || ![string match delaybuf_* [$inst getName]]} continue
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set loads {}
@@ -164,7 +169,7 @@ set clock_entry [$clock_bterm getNet]
 set entry_buffer ""
 set clock_muxes {}
 foreach inst [$block getInsts] {
-  if {![string match *_mux.u_cell [$inst getName]]} continue
+  if {![is_divided_clock_mux $inst]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set driver [driver_of [$iterm getNet]]
@@ -212,64 +217,66 @@ proc buffer_loads {net loads name location} {
   return $output
 }
 
-# Feed the mux test inputs from the clock entry
-# Two buffers stand in for the divider register and its inverter, so that scan_clk reaches the
-# divided branches in shift about when the divided clocks reach them in func.
-set test_entry [buffer_loads $divider_clock {} test_clock_entry [$entry_buffer getLocation]]
-buffer_loads $test_entry $test_inputs test_clock [$entry_buffer getLocation]
-puts "Clock tree: [llength $test_inputs] mux test inputs on test_clock"
+if {[llength $clock_muxes]} {
+  # Feed the mux test inputs from the clock entry
+  # Two buffers stand in for the divider register and its inverter, so that scan_clk reaches the
+  # divided branches in shift about when the divided clocks reach them in func.
+  set test_entry [buffer_loads $divider_clock {} test_clock_entry [$entry_buffer getLocation]]
+  buffer_loads $test_entry $test_inputs test_clock [$entry_buffer getLocation]
+  puts "Clock tree: [llength $test_inputs] mux test inputs on test_clock"
 
-# Level the divided trees
-# Buffers go ahead of each divided root, and ahead of each divided register, until every one of
-# them sits at the depth of the deepest divided tree. The clk_ca tree is a level shallower than
-# the clk_dfi tree, and the tree builder hangs a stray register straight on a branch, so both
-# reached the crossings 35 to 60 ps ahead of the clk_dfi leaves at SS.
-proc clock_sinks {net depth} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend sinks [list $iterm $depth]
-    }
-  }
-  return $sinks
-}
-set divided_sinks {}
-set divided_depth 0
-foreach inst $clock_muxes {
-  set sinks [clock_sinks [[$inst findITerm Y] getNet] 0]
-  dict set divided_sinks $inst $sinks
-  foreach sink $sinks {
-    set divided_depth [expr {max($divided_depth, [lindex $sink 1])}]
-  }
-}
-set padded 0
-dict for {inst sinks} $divided_sinks {
-  set root [[$inst findITerm Y] getNet]
-  set depth [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-  for {set level $depth} {$level < $divided_depth} {incr level} {
-    set loads {}
-    foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+  # Level the divided trees
+  # Buffers go ahead of each divided root, and ahead of each divided register, until every one of
+  # them sits at the depth of the deepest divided tree. The clk_ca tree is a level shallower than
+  # the clk_dfi tree, and the tree builder hangs a stray register straight on a branch, so both
+  # reached the crossings 35 to 60 ps ahead of the clk_dfi leaves at SS.
+  proc clock_sinks {net depth} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend sinks [list $iterm $depth]
       }
     }
-    set root [buffer_loads $root $loads [$root getName]_level_$level [$inst getLocation]]
-    incr padded
+    return $sinks
   }
-  foreach sink $sinks {
-    lassign $sink iterm sink_depth
-    set net [$iterm getNet]
-    for {set level $sink_depth} {$level < $depth} {incr level} {
-      incr padded
-      set net [buffer_loads $net [list $iterm] divided_clock_$padded [[$iterm getInst] getLocation]]
+  set divided_sinks {}
+  set divided_depth 0
+  foreach inst $clock_muxes {
+    set sinks [clock_sinks [[$inst findITerm Y] getNet] 0]
+    dict set divided_sinks $inst $sinks
+    foreach sink $sinks {
+      set divided_depth [expr {max($divided_depth, [lindex $sink 1])}]
     }
   }
+  set padded 0
+  dict for {inst sinks} $divided_sinks {
+    set root [[$inst findITerm Y] getNet]
+    set depth [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    for {set level $depth} {$level < $divided_depth} {incr level} {
+      set loads {}
+      foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set root [buffer_loads $root $loads [$root getName]_level_$level [$inst getLocation]]
+      incr padded
+    }
+    foreach sink $sinks {
+      lassign $sink iterm sink_depth
+      set net [$iterm getNet]
+      for {set level $sink_depth} {$level < $depth} {incr level} {
+        incr padded
+        set net [buffer_loads $net [list $iterm] divided_clock_$padded [[$iterm getInst] getLocation]]
+      }
+    }
+  }
+  puts "Clock tree: $padded buffers level the divided trees at depth $divided_depth"
 }
-puts "Clock tree: $padded buffers level the divided trees at depth $divided_depth"
 global_connect
 
 # Regroup each chain by clock leaf
