@@ -228,17 +228,21 @@ check-cases: $(FLOW_BUILD)/remap_channel/$(CHECK_STAGE).odb
 	  openroad -exit -no_init -no_splash tests/cases/channel_unmatched_port.tcl
 	@echo "Every bad case failed, as it must"
 
-# Placement pictures for runs/
+# Layout pictures for runs/
+# PICTURE_STAGE=final draws the routed database into runs/LEVEL_final.png.
 PYTHON_EXE ?= python3
+PICTURE_STAGE ?= detail_place
+PICTURE_NAME = $(if $(filter detail_place,$(PICTURE_STAGE)),place,$(PICTURE_STAGE))
 define picture
-	cd $(PROJECT_ROOT) && PICTURE_ODB=$(FLOW_BUILD)/$(1)/detail_place.odb PICTURE_BOXES=$(FLOW_BUILD)/$(1)/picture.boxes \
+	cd $(PROJECT_ROOT) && PICTURE_ODB=$(FLOW_BUILD)/$(1)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_BUILD)/$(1)/picture.boxes \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/scripts/picture.tcl
-	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/scripts/picture.py $(FLOW_BUILD)/$(1)/picture.boxes $(PROJECT_ROOT)/runs/$(1)_place.png
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/scripts/picture.py $(FLOW_BUILD)/$(1)/picture.boxes \
+	  $(PROJECT_ROOT)/runs/$(1)_$(PICTURE_NAME).png
 endef
 
-channel-picture: $(FLOW_BUILD)/remap_channel/detail_place.odb
+channel-picture: $(FLOW_BUILD)/remap_channel/$(PICTURE_STAGE).odb
 	$(call picture,remap_channel)
-engine-picture: $(FLOW_BUILD)/remap_engine/detail_place.odb
+engine-picture: $(FLOW_BUILD)/remap_engine/$(PICTURE_STAGE).odb
 	$(call picture,remap_engine)
 
 flow-clean:
