@@ -50,13 +50,13 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R8
      - The divider stage costs 130 to 170 ps at SS, so divided-clock registers landed that far after the ``clk_core`` registers that feed them, against the 80 ps crossing-skew limit.
      - medium
-     - The ``clk_dfi`` and ``clk_ca`` trees are shallow spines, and the last ``clk_core`` stage for the outgoing data and command sits beside the media registers. The divider registers take ``clk_core`` ahead of the partition's tree, which cut the lag of the divided clocks at the crossings from 240 to 400 ps to about 120 ps (run ``channel_clock_tree``).
-     - ``make clock-report`` (crossing skew at WC and BC, flat) on both routed levels: 167 to 170 ps at WC and 83 to 85 ps at BC in every partition, against 80 ps, so the fix falls short and the row stays open (run ``second_pass``), so this row is still open
+     - The ``clk_dfi`` and ``clk_ca`` trees are shallow spines, and the last ``clk_core`` stage for the outgoing data and command sits beside the media registers. The divider registers take ``clk_core`` ahead of the partition's tree, which cut the lag of the divided clocks at the crossings from 240 to 400 ps to about 120 ps (run ``channel_clock_tree``). The tree stage then pads the divided branches to the crossing registers and keeps the clock muxes' test inputs and the forwarding gates off the tree.
+     - ``make clock-report`` (crossing skew at WC and BC, flat) on both routed levels: 60.9 to 61.7 ps at WC and 50.5 ps at BC in every partition, against 80 ps (run ``third_pass``). The second pass gave 167 to 170 ps at WC, before the divided branches were padded and the test inputs of the clock muxes were taken off the tree.
    * - R9
      - The partition's cell area was set at 4,700 um2, but the queue's 8,192 scan flip-flops alone take about 3,000 um2, which gave 58% utilization in the first outline.
      - medium
      - The first partition outline is about 102 x 204 um and the top about 454 x 284 um, with hold and port buffers counted. The outline is fixed from the trial's placed area at RTL freeze.
-     - trial placement utilization from ``scripts/check_floorplan.tcl`` (run ``channel_qd12``: 54.4% on the outline that the trial fixed)
+     - trial placement utilization from ``scripts/check_floorplan.tcl`` (run ``channel_qd12``: 54.4% on the outline that the trial fixed); at RTL freeze the placed area of run ``third_pass`` gives 116.64 x 233.28 um at 53.8% (README, RTL freeze)
    * - S1
      - Firmware cleared ``swap_enable`` and saved the table while a swap was half done. The swap then finished, or power failed, and the restored table no longer matched the media.
      - high

@@ -200,7 +200,7 @@ The partition is a tall 1:2 rectangle routed on M1 to M6. The plan's first outli
    * - core at 54% utilization, from the trial
      - 26,211 um2
 
-Utilization here is the area of standard cells, taps and macros over the core area, with fill and decap left out. The queue alone holds ``QUEUE_DEPTH`` x 512 data flip-flops, about 3,000 um2 at 16 entries in scan flip-flops. The outline is fixed from the trial's placed area at RTL freeze.
+Utilization here is the area of standard cells, taps and macros over the core area, with fill and decap left out. The queue alone holds ``QUEUE_DEPTH`` x 512 data flip-flops, about 3,000 um2 at 16 entries in scan flip-flops. At RTL freeze the placed area was 14,246.8 um2, which at 54% gives a die of 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8%) on whole sites and rows. The next placement takes that outline.
 
 Requests enter at the north edge and media leave at the south. The two table macros sit at the north end of the west column, mirrored so that their pins face east, with two counter banks below them. The other two counter banks face them from the east column at the same height, so the increment logic sits between the four banks. The copy buffer sits between the two columns at the south end, above the media registers, with its pins toward the queue. The queue's flip-flops fill the centre, between the lookup logic in the north and the ``clk_dfi`` and ``clk_ca`` registers along the south edge. The queue's last ``clk_core`` stage for the outgoing quarter-line and command sits beside those registers, so only that small cluster is on crossing paths.
 

@@ -254,10 +254,33 @@ it includes the four channels, and the top has no utilization target.
      - 0
      - 0 router violations; DRC in the record
      - 66.7% with partitions
+   * - ``third_pass.rst``
+     - 2026-12-21
+     - f00125c
+     - ``remap_channel``
+     - GDS and whole sign-off run
+     - -33.5 ps (SS, func)
+     - -0.33 ns
+     - +7.7 ps (SS), -7.0 ps (FF)
+     - 0
+     - 0 router violations, DRC clean
+     - 56.0%, 8,812 um2 of cells
+   * - ``third_pass.rst``
+     - 2026-12-21
+     - f00125c
+     - ``remap_engine``
+     - GDS and whole sign-off run
+     - -96.9 ps (SS, func)
+     - -14.7 ns
+     - -6.0 ps (SS), -44.3 ps (FF)
+     - 0
+     - 0 router violations; DRC in the record
+     - 66.6% with partitions
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
-show the detailed placements of ``channel_qd12`` and ``engine_qd12``, and
-``remap_channel_final.png`` and ``remap_engine_final.png`` the routed levels of ``second_pass``: macros
+show the detailed placements of ``third_pass`` (``make channel-picture``,
+``make engine-picture``), and ``remap_channel_final.png`` and
+``remap_engine_final.png`` its routed levels (``PICTURE_STAGE=final``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

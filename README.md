@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed partition](runs/remap_channel_final.png) ![Routed top](runs/remap_engine_final.png)
 
-**Status: not signed off.** Both levels are routed with 0 router violations, streamed to GDS and judged by a whole `signoff run` each (run `second_pass`). The partition `remap_channel` passes 22 checks, among them DRC, LVS, equivalence, RTL comparison, IR drop, crossings, coverage and mutants, and slack, clocks, electrical and gatesim stay open. The top `remap_engine` passes lock, size, design, bench, coverage, mutants, constraints and exceptions, and placement, grid, routing, power, IR drop, DRC, corners and parasitics have nothing left to fail (their verdict is FAIL only because pending rows of the last pass remained). Structure and crossings pass in a later partial run with the corrected configuration. Slack, electrical, clocks, LVS (5 shorts at partition pins), the partition abstract, gatesim, equivalence and RTL comparison stay open. Every open item is in `signoff/pending` with its figure and cause. The layout figures come from the flow of commit df76b46 (RTL of commit 7b2856b for the top and 3be7a10 for the partition) and `signoff run` on that commit. Commit 11aefa1 has since changed the top's read pin registers, which has been judged only at the clock tree stage.
+**Status: not signed off.** Both levels are routed with 0 router violations, streamed to GDS and judged by a whole `signoff run` each (run `third_pass`). The partition `remap_channel` is SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, equivalence, RTL comparison, crossings, IR drop, gatesim, coverage and mutants, and only slack (-33.5 ps setup, -7.0 ps hold), electrical (26 slew pins) and clocks (6 clock pins over 60 ps) stay open. The top `remap_engine` now passes equivalence, RTL comparison, LVS, macro views, gatesim and bench as well, and stays open on slack (-96.9 ps setup, -44.3 ps hold at FF), electrical, clocks and levels. Every open item is in `signoff/pending` with its figure and cause. The figures come from the flow and RTL of commit f00125c (RTL of commit 4e0c16d), built from an empty build folder, and the sign-off runs of that build.
 
 ## Targets and results
 
@@ -16,49 +16,54 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | divider phase after reset | identical in all four partitions | identical after every reset | bench run `test=reset` |
 | no unknown control output after reset | none | none | `make four-state` |
-| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,211 synthesized, 53,743 routed | signoff `size`; `scripts/outline.tcl` |
-| top cells, own | about 14,000 (ceiling 28,000) | 30,429 synthesized, 45,898 routed | `build/remap_engine/synth_stat.txt`; `scripts/outline.tcl` |
-| partition utilization | 54% | 56.4% routed on a 116.64 x 231.12 um die | `scripts/outline.tcl` |
+| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,218 synthesized, 52,470 routed | signoff `size`; `scripts/outline.tcl` |
+| top cells, own | about 14,000 (ceiling 28,000) | 29,841 synthesized, 44,496 routed | `build/remap_engine/synth_stat.txt`; `scripts/outline.tcl` |
+| partition utilization | 54% | 54.4% placed, 56.0% routed on a 116.64 x 231.12 um die | `scripts/outline.tcl` |
 | partition channels at the top | at most 12 um | 10.08 um | `scripts/outline.tcl` |
-| setup at SS, partition | WNS 0 | -73.7 ps in func (11 endpoints); shift +48.8 ps | signoff `slack` |
-| hold, partition | 0 at SS and FF | func -0.2 ps (SS), -12.5 ps (FF, 18 scan inputs); shift -387 ps (292, media inputs and divided branches) | signoff `slack` |
-| setup at SS, top | WNS 0 | -194.3 ps (1,185 endpoints); -23.1 ps at the tree stage with commit 11aefa1 | signoff `slack`; run `engine_read_paths` |
-| hold, top | 0 at SS and FF | -53.6 ps (SS), -41.4 ps (FF), partition read data into the landing registers | signoff `slack` |
-| SLVT share | at most 35% of cells | 5.9% (partition), 11.6% (top) | `make slvt-share` |
-| IR drop, partition | 1% of the supply | 0.63% (VSS), after the grid change of commit 7ba43e2 (was 2.10%) | signoff `ir` |
-| IR drop, summed over the levels | 3% | 2.00% (0.63% partition, 1.37% top) | `make ir-total` |
-| clock-pin slew at TT | 60 ps | 91.8 ps on 2 partition pins; 222 ps on 12 top pins | signoff `clocks` |
-| clock insertion and skew, flat | 595 / 714 / 100 / 80 ps | WC: `clk_core` 716 ps and 404 ps of skew, `clk_dfi` 748 ps and 110 ps, crossing skew 167 to 170 ps; BC: crossing skew 83 to 85 ps | `make clock-report` |
+| setup at SS, partition | WNS 0 | -33.5 ps in func (27 endpoints); shift +101.7 ps | signoff `slack` |
+| hold, partition | 0 at SS and FF | -7.0 ps at FF in func and shift (20 endpoints); +7.7 ps at SS | signoff `slack` |
+| setup at SS, top | WNS 0 | -96.9 ps (706 endpoints, TNS -14.7 ns) | signoff `slack` |
+| hold, top | 0 at SS and FF | -6.0 ps (SS), -44.3 ps (FF, 1,546 endpoints), host inputs into the write beat registers | signoff `slack` |
+| SLVT share | at most 35% of cells | 5.9% (partition), 10.5% (top) | `make slvt-share` |
+| IR drop, partition | 1% of the supply | 0.59% | signoff `ir` |
+| IR drop, summed over the levels | 3% | see run `third_pass` | `make ir-total` |
+| clock-pin slew at TT | 60 ps | 98.3 ps on 6 partition pins; 283 ps on 49 top pins | signoff `clocks` |
+| clock insertion and skew, flat | 595 / 714 / 100 / 80 ps | WC: `clk_core` 775.9 ps and 426.1 ps of skew, `clk_dfi` 644.2 ps and 69.9 ps, `clk_ca` 633.1 ps and 78.3 ps, crossing skew 60.9 to 61.7 ps; BC: crossing skew 50.5 ps | `make clock-report` |
 | DRC, LVS, equivalence, partition | clean | clean | signoff `drc`, `lvs`, `equiv` |
+| LVS, equivalence, RTL comparison, top | clean | clean | signoff `lvs`, `equiv`, `rtl` |
 | coverage, both levels | 90% of lines and branches | 99.8% lines, 99.8% branches (partition); 99.9% and 99.9% (top) | signoff `coverage` |
-| mutants, partition | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 | signoff `mutants` |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | signoff `mutants` |
-| DRC, top | clean | 0 violations on 375 of 1,872 windows (the command's sample) | signoff `drc` |
-| scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition (9 lockups), each 3,445 long from the top's ports with its head and tail flops; the top's own 2,181 to 2,193 | `make scan-shift` on both routed netlists |
+| mutants, partition | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 17 of 20 | signoff `mutants` |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | see run `third_pass` | signoff `mutants` |
+| DRC, top | clean | see run `third_pass` | signoff `drc` |
+| scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition (9 lockups), each 3,445 long from the top's ports with its head and tail flops; the top's own 2,259 to 2,260 | scan stitching reports; `make scan-shift` |
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (twelve runs, all passing at both levels), constraints by mode, scan stitching with head and tail flops at the top, both levels through routing and GDS with their whole sign-off runs, the partition's power grid (IR 0.63%), the floorplan check in CI, the four-state check, the scan shift simulation on both routed netlists, and coverage and mutants in CI.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (twelve runs, all passing at both levels and on both routed netlists), constraints by mode, scan stitching with head flops in the top's RTL and tail flops in the layout, both levels through routing and GDS with their whole sign-off runs, the partition's power grid, crossing skew within each partition (R8), the top's LVS, equivalence and RTL comparison, the floorplan check in CI, the four-state check, the scan shift simulation, and coverage and mutants in CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup. The routed top misses by up to 194 ps on the return buffer's SRAM data paths and the read pin registers. Commit 11aefa1 clocks the read pin registers in gated groups and keeps the ready pin off every D pin, which took the tree stage from -104.4 to -23.1 ps (TNS -33.8 ns to -0.58 ns) in a separate build; the top has not been routed with it yet.
-- Top hold (-53.6 ps at SS, -41.4 ps at FF) from the partitions' read data into the landing registers. The top leaves fast-corner hold after global route to the ECO round, which has no working run yet: on this pass's partition its first step stopped with EST-0104 after splitting the slow clock leaves.
-- Top slew: the `test_mode` nets to the partitions are unbuffered (5.27 ns), because case analysis keeps the flow's repair off them, and the `scan_en` tree to the landing registers reaches 1.41 ns.
-- Top LVS: 5 shorts where the top's wires meet partition pins (`req_offset[39]` to VSS, `req_region[11,13,14]`, `req_offset[46]`), and the partition's routed abstract differs from the placed one in 12 obstruction layers.
-- Gate simulation. At the top every run fails from every start, and at the partition from start 3, because the bench's clock monitor judges the divided clocks 47 ns into reset, before reset has acted. At the partition `test=scan` fails too: the bench expects `scan_out` low, as the RTL ties it, but the netlist's chains are stitched, and the dispatch check fires while the partition shifts. These are faults of the bench and of the checks' arming, not of the netlists.
-- Top equivalence and RTL comparison: the 16 partition `scan_in` pins are driven by the top's head flops in the layout and by ports in the RTL. `[[inserted]]` names ports only, so the head flops belong in the RTL.
-- Clock tree: at WC the top's `clk_core` reaches 716 ps of insertion (limit 595) with 404 ps of skew, and the crossing registers of each partition lie 167 to 170 ps apart against 80 ps (R8), so the divided-clock spines and the top's trunk need rework.
-- Partition setup -73.7 ps (11 endpoints) and hold -12.5 ps at FF, 17 slew pins and 2 clock pins at TT: the ECO round that repairs them exists but has not completed a run.
-- Shift mode: 128 `media_rdata` hold misses that the mode file cannot move onto the forwarded clock (the shared file can, at the next placement), and 164 D-pin hold paths into the delayed divided branches, which would also fail a capture cycle clocked by `scan_clk` (run `channel_shift_constraints`).
-- Six mutant survivors cannot be caught by a bench that follows the specification (the top's 0, 30 and 105, the partition's 9, 90 and 106); the bars are met.
+- Top setup, -96.9 ps on the return buffer's landing heads into the return SRAMs' write data. Each head bit fans out to 40 loads and the SRAM is clocked 92 ps before the head. The flow's estimate at global route saw these paths at no worse than -34.5 ps.
+- Top hold at FF, -44.3 ps on 1,546 endpoints, the worst host inputs into `u_host_port.write_beat`, whose clock leaf drives 86 fF and arrives about 100 ps late. The top has no fast-corner hold pass after global route.
+- Top slew (194 pins at up to 417 ps) and clock-pin slew (49 pins at up to 283 ps), and port-register clock skew (58 of 617 registers up to 102.8 ps from the mean).
+- Partition setup (-33.5 ps, the copy buffer SRAM's read data through an INVx1), hold (-7.0 ps at FF), 26 slew pins and 6 clock pins. The ECO round that would repair both levels on the routed database has not completed a run: its routing step still routes the whole level again.
+- Clock insertion of `clk_core` over the whole block, 775.9 ps at WC against 595 ps, with 426.1 ps of skew. The top's registers are balanced behind 18 delay buffers to the latency of the partition's view, while the partitions' divider registers take the clock ahead of their trees.
+- Flat timing: shift hold -102.7 ps on the media read data, which the top's shift file still times from the mean `scan_clk` arrival. The fix is the partition's form, a change of the shared file that the flow reads.
+- Six mutant survivors cannot be caught by a bench that follows the specification; the bars are met.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops.
 
 ## RTL freeze
 
-RTL freeze is not declared. The routed top still calls for RTL work on its read path (commit 11aefa1 is its first step, not yet routed), and the gate simulation calls for mending the bench and the checks' arming around scan.
+RTL freeze is declared at commit 4e0c16d. The third pass calls for no further RTL change: its open items are sizing, hold repair, slew and clock-tree work on the routed databases, and one constraint. Later RTL changes need a reason from a report, a review or a failing test.
 
-The partition's routed area in this pass (8,908.6 um2 of cells, 97.5 um2 of taps and 5,769.5 um2 of macros) gives a core of 27,361 um2 at 54%. A tall 1:2 outline on whole sites and rows is then a die of 119.232 x 237.60 um (core 117.07 x 235.44 um, 53.6%). With channels of 10.08 um and the 120 um north strip, which the top's global route has now confirmed (0 overflow), the top would be 523.296 x 365.04 um.
+The outline at 54% utilization, from the placed areas of the third pass:
+
+| Level | Placed area | Die | Core | Utilization |
+|---|---|---|---|---|
+| `remap_channel` | 14,246.8 um2 (8,379.8 of cells, 97.5 of taps, 5,769.5 of macros) | 116.64 x 233.28 um (27,209.8 um2), tall 1:2 | 114.48 x 231.12 um (26,458.6 um2) | 53.8% |
+| `remap_engine` | 12,503.6 um2 of its own (5,844.8 of cells, 434.4 of taps, 6,224.4 of macros), and the four partitions | 512.928 x 360.72 um (185,023.4 um2) | 510.768 x 358.56 um | partitions 10.08 um apart |
+
+The partition's die width stays at whole sites and M5 tracks of the top (a multiple of 0.432 um) and its height at whole rows (a multiple of 2.16 um), so 54% gives a die 2.16 um taller than the one routed in this pass (54.4% placed). The top's width follows from four partitions 10.08 um apart with margins of 8.064 um, and its height from the partition and the 120 um north strip, rounded to the row grid. The top's own area would fill a strip of 45.3 um at 54%, but a strip of 72 um overflowed in global route (run `engine_north_strip`), so routing, not area, sets the strip. The next placement uses this outline.
 
 ## Tools
 
