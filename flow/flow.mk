@@ -46,9 +46,9 @@ FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
 ROUTE_HOLD_LEVELS := remap_channel
 
 # Levels with an ECO round on the routed database
-# The round routes the level again in detail, which takes about as long as its first detailed
-# route. It has not yet completed a routing pass, so no level runs it by default. Name the levels
-# in ECO_LEVELS on make's command line to run it.
+# The round routes in detail only the nets that its repairs changed, each attempt in a session of
+# its own, because an attempt that stops on a pin without access cannot be resumed. No level runs
+# it by default. Name the levels in ECO_LEVELS on make's command line to run it.
 ECO_LEVELS ?=
 
 # Stages that run after global placement or stitching at one level only
@@ -75,6 +75,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/rtl.stamp
 $(FLOW_BUILD)/$(1)/%.stamp: FORCE
 	$(STAMP) $$@ $(FLOW_FILES) $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/$$*.tcl \
 	  $$(if $$(filter cts global_route eco,$$*),$(TIMING_SCRIPTS)) \
+	  $$(if $$(filter eco,$$*),$(PROJECT_ROOT)/flow/scripts/extract.tcl $(PROJECT_ROOT)/flow/scripts/eco_route.tcl) \
 	  $$(if $$(filter global_place,$$*),$$(foreach extra,$$($(1)_PLACE_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
 	  $$(if $$(filter scan_stitch,$$*),$$(foreach extra,$$($(1)_STITCH_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
 	  $$(if $$(filter views,$$*),$(PROJECT_ROOT)/constraints/$(1).view.sdc) \

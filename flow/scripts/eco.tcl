@@ -13,20 +13,19 @@ set reports $build_dir/reports
 # holding WC to the same figure keeps TT clear by that much.
 set clock_slew_limit 60
 
-# Extract the routed wires and annotate the timer
-# The timer picks up nothing from extract_parasitics in this session, so the parasitics go through a
-# SPEF file, as in sign-off. Every net is estimated from placement first, because the estimator
-# crashes on a single net until it has run once. Nets that the repair edits are estimated from
-# placement from then on.
-proc extract_routed {name} {
-  if {![info exists ::process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner X
-  }
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract a routed database in a session of its own and annotate the timer
+# extract_parasitics rewrites the wires that it reads, and the detailed router later found the
+# pins of untouched nets unconnected on such wires and crashed, so the wires of this session are
+# never extracted. The timer reads the extracted SPEF file, as in sign-off. Every net is estimated
+# from placement first, because the estimator crashes on a single net until it has run once. Nets
+# that the repair edits are estimated from placement from then on.
+proc extract_routed {odb name} {
   set spef $::build_dir/$name.spef
-  write_spef $spef
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -no_splash -threads 1 -log $::build_dir/logs/${name}_extract.log \
+    $::project_root/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  estimate_parasitics -placement
   read_spef $spef
   file delete $spef
   est::set_parasitics_src placement
@@ -136,6 +135,8 @@ proc write_reports {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
   report_worst_slack -max >> $prefix.setup.rpt
   report_worst_slack -min >> $prefix.hold.rpt
+  puts "eco_$stage slew violators: [sta::max_slew_violation_count]"
+  puts "eco_$stage capacitance violators: [sta::max_capacitance_violation_count]"
 }
 
 # Estimate nets from placement, since their extracted wires are stale or missing
@@ -160,37 +161,79 @@ proc write_net_list {file nets} {
 
 # Split the sinks over the limit onto a buffer placed among them
 # Most slow pins sit at the far end of a long leaf wire, where a stronger driver gains little. The
-# buffer takes the wire's slow edge at its input and drives the pins over a short net.
+# buffer takes the wire's slow edge at its input and drives the pins over a short net. The buffer
+# goes in through insert_buffer, because a netlist edit made directly in odb leaves the estimator
+# with stale nets, and the next repair then stops (EST-0104).
 proc split_slow_clock_nets {limit} {
-  set block [ord::get_db_block]
-  set index 0
   foreach pins [dict values [slow_clock_pins $limit]] {
     set x 0
     set y 0
     foreach pin $pins {
-      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      incr x [lindex $location 0]
-      incr y [lindex $location 1]
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
     }
+    set location [list [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]]
     set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
-    while {[$block findInst eco_clock_buffer_$index] ne "NULL" || [$block findNet eco_clock_net_$index] ne "NULL"} {
-      incr index
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_clock_buffer_$index]
-    set net [odb::dbNet_create $block eco_clock_net_$index]
-    $net setSigType CLOCK
-    set driven [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    [$buffer findITerm A] connect $driven
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
-    puts "Moved [llength $pins] pins of [$driven getName] onto [$buffer getName] ($master)"
+    set driven [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    set buffer [insert_buffer -buffer_cell [get_lib_cells $master] -load_pins $pins -location $location \
+      -buffer_name eco_clock_buffer_ -net_name eco_clock_net_]
+    puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master)"
   }
+}
+
+# Split the loads that a routed wire leaves over their slew limit onto a buffer
+# repair_design judges a net by its placement estimate, so it passes a net whose routed wire
+# detours and reaches its far loads too slowly. A buffer halfway between the driver and those
+# loads takes the slow end of the wire.
+proc split_slow_wires {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set slow [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict lappend slow [get_full_name $net] $pin
+  }
+  dict for {name pins} $slow {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+    set x [expr {$x * [llength $pins]}]
+    set y [expr {$y * [llength $pins]}]
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set location [list [microns [expr {$x / (2 * [llength $pins])}]] [microns [expr {$y / (2 * [llength $pins])}]]]
+    set buffer [insert_buffer -buffer_cell [get_lib_cells BUFx4_ASAP7_75t_L] -load_pins $pins -location $location \
+      -buffer_name eco_slew_buffer_ -net_name eco_slew_net_]
+    puts "Moved [llength $pins] slow loads of $name onto [get_full_name $buffer]"
+  }
+}
+
+# Delay the hold endpoints that repair leaves behind
+# repair_timing -hold gives up on a few endpoints (RSZ-0064). Each is mended with a hold buffer
+# on its own pin, the larger cells on later passes. insert_buffer crashes unless both names are given.
+proc mend_hold {cells} {
+  set count 0
+  foreach cell $cells {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} continue
+      set buffer [insert_buffer -buffer_cell [get_lib_cells $cell] -load_pins $pin \
+        -buffer_name eco_hold_buffer_ -net_name eco_hold_net_]
+      puts [format "Delayed %s (%.1f ps) with %s (%s)" [get_full_name $pin] [get_property $path slack] \
+        [get_full_name $buffer] $cell]
+      incr count
+    }
+  }
+  puts "$count hold buffers placed by hand"
 }
 
 proc read_net_list {file} {
@@ -202,37 +245,115 @@ proc read_net_list {file} {
 
 proc remove_wires {nets} {
   foreach net $nets {
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    $net clearGuides
   }
+}
+
+# Start an incremental global route from the routed guides
+# The router is loaded with every net's guides first, because the round ends by writing the
+# guides of every net it holds, and the unchanged nets would otherwise lose theirs.
+proc start_incremental_route {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+  set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.25
+  if {![grt::have_routes]} {
+    error "the routed database has no routing guides"
+  }
+  global_route -start_incremental
+}
+
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Remove the changed nets' wires and route those nets globally again
+# The router also removes the wires of every net that repair touched and then restored, such as
+# the nets of pins swapped back, so the nets left without wires are returned as the changed ones.
+proc end_incremental_route {nets stage} {
+  set block [ord::get_db_block]
+  remove_wires [lmap name $nets {$block findNet $name}]
+  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/eco_$stage.congestion.rpt
+  set unrouted [unrouted_nets]
+  puts "Routed [llength $unrouted] nets globally, [llength $nets] of them changed"
+  return $unrouted
+}
+
+# Route the unrouted nets in detail, each attempt in a session of its own
+# A pin of an untouched cell can lose every access point next to a new or moved cell, and the
+# router then stops (DRT-1231). The nets of those pins are unrouted as well and the route is run
+# again. A second route in the session that stopped kept 2,578 shorts and spacing markers through
+# all its passes, so every attempt starts afresh from a database.
+proc route_changed {} {
+  set block [ord::get_db_block]
+  set odb $::build_dir/eco_hold.odb
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    puts "Routing [llength [unrouted_nets]] unrouted nets in detail, attempt $attempt"
+    set log $::build_dir/logs/eco_route_$attempt.log
+    set ::env(ECO_ROUTE_DB) $odb
+    set ::env(PROJECT_ROOT) $::project_root
+    set failed [catch {
+      exec openroad -exit -no_init -no_splash -threads [ord::thread_count] -log $log \
+        $::project_root/flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+    } message]
+    if {!$failed} return
+    set channel [open $log]
+    set pins [dict create]
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)} [read $channel]] {
+      dict set pins $name 1
+    }
+    close $channel
+    if {![dict size $pins]} {
+      error "detailed route failed, see $log"
+    }
+    foreach name [dict keys $pins] {
+      set iterm [$block findITerm $name]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        error "DRT-1231 on $name, which has no net to route again"
+      }
+      remove_wires [list $net]
+      puts "Unrouted [$net getName] for its pin $name without access"
+    }
+    set odb $::build_dir/eco_unrouted.odb
+    write_db $odb
+  }
+  error "detailed route still stops on pins without access after [expr {$attempt - 1}] attempts"
 }
 
 if {$step eq "setup"} {
   read_db $build_dir/detail_route.odb
   read_corner WC
   read_tree_constraints
-  extract_routed eco_setup
+  remove_fillers
+  extract_routed $build_dir/detail_route.odb eco_setup
   report_slack eco_setup_before
   write_reports setup_before
-
-  # Split the slow clock leaves
   report_clock_slew $reports/eco_setup_before.clock_slew.rpt $clock_slew_limit
   set before [layout_state]
+  start_incremental_route
+
+  # Split the slow clock leaves
   split_slow_clock_nets $clock_slew_limit
 
   # Repair slew, capacitance and fanout with margin, then setup and hold
-  # Hold at WC keeps less in hand than the fast corner's 10 ps, because only crossings into the
-  # divided clocks come near it here.
+  # The changed nets are timed from placement here and came out 14 ps slower once routed, hence
+  # the 20 ps setup margin. Hold at WC keeps less in hand than the fast corner, because only
+  # crossings into the divided clocks come near it here.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  split_slow_wires
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   legalize_changed $before setup
 
-  # Time the changed nets on their legal places
-  set changed [changed_nets $before]
+  # Route the changed nets globally and time them on their legal places
+  set changed [end_incremental_route [changed_nets $before] setup]
   estimate_nets $changed
   report_clock_slew $reports/eco_setup.clock_slew.rpt $clock_slew_limit
   report_slack eco_setup_after
@@ -244,78 +365,35 @@ if {$step eq "setup"} {
   read_corner BC
   read_tree_constraints
 
-  # Remove the stale wires of the nets that the setup step changed, and estimate those nets
-  set block [ord::get_db_block]
+  # Time the routed nets from their wires and the setup step's nets from placement
   set setup_nets [read_net_list $build_dir/eco_setup.nets]
-  remove_wires [lmap name $setup_nets {$block findNet $name}]
-  extract_routed eco_hold
+  extract_routed $build_dir/eco_setup.odb eco_hold
   estimate_nets $setup_nets
   report_slack eco_hold_before
   write_reports hold_before
 
-  # Repair hold with the margin of the earlier hold stages
+  # Repair hold with 5 ps more margin than the earlier hold stages
+  # Hold at BC came out 11 ps worse than estimated once the changed nets were routed.
   set before [layout_state]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+  start_incremental_route
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+  mend_hold {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   legalize_changed $before hold
-  set changed [changed_nets $before]
+  set changed [end_incremental_route [changed_nets $before] hold]
   estimate_nets $changed
   report_slack eco_hold_after
   write_reports hold
-  write_net_list $build_dir/eco_hold.nets $changed
   write_stage eco_hold
 } else {
   read_db $build_dir/eco_hold.odb
   read_corner WC
   read_tree_constraints
-  set block [ord::get_db_block]
-
-  # Time the changed nets from placement, without their stale wires
-  set stale [dict create]
-  foreach file {eco_setup.nets eco_hold.nets} {
-    foreach name [read_net_list $build_dir/$file] {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        dict set stale $name $net
-      }
-    }
-  }
-  remove_wires [dict values $stale]
-  puts "Removed the wires of [dict size $stale] changed nets"
-  extract_routed eco_route
-  estimate_nets [dict keys $stale]
-  report_slack eco_route_before
-
-  # Route every signal and clock net again
-  # With only the changed nets unrouted, detailed_route kept the other wires and reported 2.5
-  # million violations in its first pass, then crashed. The block is routed afresh instead, with
-  # the settings of the global and detailed route stages.
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      remove_wires [list $net]
-    }
-  }
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  global_route -congestion_report_file $reports/eco.congestion.rpt -allow_congestion -verbose
-  detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-
-  # Stop on unrouted nets and on any violation left
-  if {![design_is_routed]} {
-    error "detailed route left nets unrouted"
-  }
-  set channel [open $reports/eco.drc.rpt]
-  set markers [string trim [read $channel]]
-  close $channel
-  if {$markers ne ""} {
-    set count [regexp -all -line {^\s*violation type:} $markers]
-    error "detailed route ended with violations ($count markers), see $reports/eco.drc.rpt"
-  }
-  puts "Detailed route clean"
+  route_changed
+  file delete $build_dir/eco_unrouted.odb
 
   # Time the routed result
-  extract_routed eco_route
+  extract_routed $build_dir/eco.odb eco_route
   report_slack eco_route_after
   write_reports route
   report_clock_slew $reports/eco_route.clock_slew.rpt $clock_slew_limit
-  write_stage eco
 }

@@ -1,0 +1,8 @@
+# Routed wires to SPEF
+
+source $::env(ORFS_VARS)
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
+puts "Wrote $::env(EXTRACT_SPEF)"
