@@ -19,16 +19,16 @@ remap_engine,bench_capture_to_media_cycles,15
 remap_engine,bench_host_bytes_per_cycle,32.755
 remap_engine,bench_read_bytes_per_cycle,31.997
 remap_engine,bench_write_bytes_per_cycle,31.997
-remap_engine,cell_area_um2,6870.64
+remap_engine,cell_area_um2,6809.5
 remap_engine,core_area_um2,182025
 remap_engine,die_area_um2,183915
 remap_engine,excepted_endpoints,1296
 remap_engine,exceptions,5
-remap_engine,hold_slack_ns,-0.05361
+remap_engine,hold_slack_ns,-0.057941
 remap_engine,max_delays_ns,11.5634
 remap_engine,period_ns,0.8333
-remap_engine,power_mw,64.5053
-remap_engine,setup_slack_ns,-0.194343
-remap_engine,synth_cells,30421
-remap_engine,timed_endpoints,43002
-remap_engine,wire_length_um,697977
+remap_engine,power_mw,65.6457
+remap_engine,setup_slack_ns,-0.096882
+remap_engine,synth_cells,29833
+remap_engine,timed_endpoints,43121
+remap_engine,wire_length_um,708981

@@ -74,11 +74,15 @@ Top sign-off
 ------------
 
 The top passes lock, size, structure, placement, crossings, design, grid,
-parasitics, corners, coverage (99.9%), mutants, power, IR drop, exceptions,
-bench, constraints, gatesim (24 of 24) and routing. Equivalence, RTL comparison,
+parasitics, corners, coverage (99.9% of lines and branches), mutants (28 of
+30, 19 of 20 in control logic), power, IR drop (11.0 mV, 1.58%), exceptions,
+bench, constraints, gatesim (24 of 24), routing and DRC (0 violations on the
+375 windows that the command drew). The run took 100 minutes.
+Equivalence, RTL comparison,
 LVS and the macro views fail only because their pending rows of the last pass
 found nothing left to fail: the head flops in the RTL and the widened
-obstructions closed them. Open:
+obstructions closed them. Its verdict is SIGNOFF FAIL for that reason alone.
+Open:
 
 ======================================  ======================  ========================
 Item                                     Second pass             Third pass
@@ -122,7 +126,9 @@ Own checks
 ========================  ===================================================
 Check                      Result
 ========================  ===================================================
+scan shift                 PASS at both levels, every chain
 SLVT share                 PASS: 5.9% (partition), 10.5% (top)
+IR drop, summed            PASS: 0.59% + 1.58% = 2.17% against 3%
 outline                    PASS at both levels; partition channels 10.08 um
 flat timing, func, WC      setup -96.9 ps, hold -63.8 ps (``scan_in[19]`` into
                            ``u_host_port.write_beat[71]``)

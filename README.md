@@ -26,15 +26,15 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | hold, top | 0 at SS and FF | -6.0 ps (SS), -44.3 ps (FF, 1,546 endpoints), host inputs into the write beat registers | signoff `slack` |
 | SLVT share | at most 35% of cells | 5.9% (partition), 10.5% (top) | `make slvt-share` |
 | IR drop, partition | 1% of the supply | 0.59% | signoff `ir` |
-| IR drop, summed over the levels | 3% | see run `third_pass` | `make ir-total` |
+| IR drop, summed over the levels | 3% | 2.17% (0.59% partition, 1.58% top) | `make ir-total` |
 | clock-pin slew at TT | 60 ps | 98.3 ps on 6 partition pins; 283 ps on 49 top pins | signoff `clocks` |
 | clock insertion and skew, flat | 595 / 714 / 100 / 80 ps | WC: `clk_core` 775.9 ps and 426.1 ps of skew, `clk_dfi` 644.2 ps and 69.9 ps, `clk_ca` 633.1 ps and 78.3 ps, crossing skew 60.9 to 61.7 ps; BC: crossing skew 50.5 ps | `make clock-report` |
 | DRC, LVS, equivalence, partition | clean | clean | signoff `drc`, `lvs`, `equiv` |
 | LVS, equivalence, RTL comparison, top | clean | clean | signoff `lvs`, `equiv`, `rtl` |
 | coverage, both levels | 90% of lines and branches | 99.8% lines, 99.8% branches (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 17 of 20 | signoff `mutants` |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | see run `third_pass` | signoff `mutants` |
-| DRC, top | clean | see run `third_pass` | signoff `drc` |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | signoff `mutants` |
+| DRC, top | clean | 0 violations on 375 of 1,872 windows (the command's sample) | signoff `drc` |
 | scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition (9 lockups), each 3,445 long from the top's ports with its head and tail flops; the top's own 2,259 to 2,260 | scan stitching reports; `make scan-shift` |
 
 ## Closed and open
