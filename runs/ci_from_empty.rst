@@ -85,3 +85,19 @@ machine::
 
 The top's mutant run kept the same three survivors (0, 30 and 105). The step
 times were again not measured alone.
+
+Fifth run
+---------
+
+Commit 7ef89fd, cloned into an empty folder and run with an empty ``HOME``,
+while the partition's ECO round (8 threads in detailed route) and the top's
+(4 threads) shared the machine::
+
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    19m9.269s
+
+This is the first run inside the 20-minute aim, still on a shared machine.

@@ -167,10 +167,47 @@ leaves. The earliest flops are the
 partitions' divider registers, which take ``clk_core`` ahead of the
 partition's tree by design.
 
+ECO round
+---------
+
+After the sign-off runs, the ECO round of commit 43c81c9 ran on a copy of the
+routed partition (``make BUILD=... ECO_LEVELS=remap_channel channel-final``).
+It splits slow clock leaves, repairs slew, setup and hold on the extracted
+wires, and routes only the changed nets. A trial of the same round with setup
+and hold margins of 5 and 10 ps, on another copy, had ended at -7.4 ps of setup
+at WC and -1.4 ps of hold at BC, with no slew miss and no clock pin over 60 ps.
+Commit 43c81c9 widened the margins to 20 and 15 ps. That run went as follows,
+each figure from the round's own extraction, not from sign-off:
+
+=================================  =============  =============  ================
+Figure                              Routed         After repair   After ECO route
+                                                   (estimated)    (extracted)
+=================================  =============  =============  ================
+setup WNS at WC                     -33.5 ps       +20.6 ps       -31.8 ps
+setup TNS at WC                     -334.6 ps      0              -32.7 ps
+hold WNS at BC                      -9.0 ps [1]    +15.0 ps       not timed
+hold WNS at WC                      +7.7 ps        +6.4 ps        +22.8 ps
+slew violators at WC                26             0              2
+clock pins over 60 ps at WC         58             1              10
+=================================  =============  =============  ================
+
+[1] after the setup step, with the changed nets estimated.
+
+The hold step inserted 999 buffers against the trial's 541, and the route step
+rerouted 3,885 nets. Its detailed route stopped three times on a pin without
+access point (DRT-1231), each time on a different untouched flop pin, and the
+fourth attempt routed with 0 violations after 55 minutes in all. The stage
+then stopped in its closing report with ``invalid command name "_slack"``, and
+make removed its output, so the ECO result could not be streamed or judged.
+The margins are back at 5 and 10 ps.
+
+On a copy of the routed top, the round's setup step stopped with GRT-0703
+after repair_timing had removed six buffers under incremental global route.
+The setup repair now keeps every buffer (``-skip_buffer_removal``).
+
 Not done
 --------
 
-No ECO round ran on either level: the stage's routing step still routes the
-whole level again, as long as the first detailed route. The partition's hold
-pass after global route is left as it was, because the routed database's ECO
-round is the place for its last misses.
+Neither level was streamed or judged after an ECO round. The partition's hold
+pass after global route is left as it was, because the ECO round is the place
+for its last misses.

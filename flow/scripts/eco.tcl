@@ -343,12 +343,13 @@ if {$step eq "setup"} {
   split_slow_clock_nets $clock_slew_limit
 
   # Repair slew, capacitance and fanout with margin, then setup and hold
-  # The changed nets are timed from placement here and came out 14 ps slower once routed, hence
-  # the 20 ps setup margin. Hold at WC keeps less in hand than the fast corner, because only
-  # crossings into the divided clocks come near it here.
+  # Hold at WC keeps less in hand than the fast corner, because only crossings into the divided
+  # clocks come near it here. Wider margins (20 ps setup, 15 ps hold) nearly doubled the partition's
+  # hold buffers and left setup 24 ps worse after routing, so the margins stay small.
+  # Keep every buffer: removing one under incremental global route stopped the top with GRT-0703.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   split_slow_wires
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   legalize_changed $before setup
 
@@ -372,11 +373,10 @@ if {$step eq "setup"} {
   report_slack eco_hold_before
   write_reports hold_before
 
-  # Repair hold with 5 ps more margin than the earlier hold stages
-  # Hold at BC came out 11 ps worse than estimated once the changed nets were routed.
+  # Repair hold with the margin of the earlier hold stages
   set before [layout_state]
   start_incremental_route
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
   mend_hold {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   legalize_changed $before hold
   set changed [end_incremental_route [changed_nets $before] hold]
