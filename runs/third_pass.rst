@@ -197,9 +197,13 @@ The hold step inserted 999 buffers against the trial's 541, and the route step
 rerouted 3,885 nets. Its detailed route stopped three times on a pin without
 access point (DRT-1231), each time on a different untouched flop pin, and the
 fourth attempt routed with 0 violations after 55 minutes in all. The stage
-then stopped in its closing report with ``invalid command name "_slack"``, and
-make removed its output, so the ECO result could not be streamed or judged.
-The margins are back at 5 and 10 ps.
+then stopped after its closing report with ``invalid command name "_slack"``,
+and make removed its output, so the ECO result could not be streamed or
+judged. The cause was an edit of ``eco.tcl`` while the stage ran: openroad
+reads its script a command at a time, and after the last command it read the
+tail of the longer, edited file from the old end, in the middle of a line. The
+margins are back at 5 and 10 ps, and the round is being run again on the
+partition with them.
 
 On a copy of the routed top, the round's setup step stopped with GRT-0703
 after repair_timing had removed six buffers under incremental global route.

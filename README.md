@@ -46,7 +46,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Top setup, -96.9 ps on the return buffer's landing heads into the return SRAMs' write data. Each head bit fans out to 40 loads and the SRAM is clocked 92 ps before the head. The flow's estimate at global route saw these paths at no worse than -34.5 ps.
 - Top hold at FF, -44.3 ps on 1,546 endpoints, the worst host inputs into `u_host_port.write_beat`, whose clock leaf drives 86 fF and arrives about 100 ps late. The top has no fast-corner hold pass after global route.
 - Top slew (194 pins at up to 417 ps) and clock-pin slew (49 pins at up to 283 ps), and port-register clock skew (58 of 617 registers up to 102.8 ps from the mean).
-- Partition setup (-33.5 ps, the copy buffer SRAM's read data through an INVx1), hold (-7.0 ps at FF), 26 slew pins and 6 clock pins. The ECO round now repairs on the extracted wires and routes only the changed nets. On a copy of this pass's partition it routed with 0 violations, but its result (-31.8 ps setup at WC by its own extraction) was lost when the stage stopped in its closing report (`invalid command name "_slack"`), and at the top its setup step stopped with GRT-0703, since mended. No level runs the round by default (run `third_pass`).
+- Partition setup (-33.5 ps, the copy buffer SRAM's read data through an INVx1), hold (-7.0 ps at FF), 26 slew pins and 6 clock pins. The ECO round now repairs on the extracted wires and routes only the changed nets. On a copy of this pass's partition it routed with 0 violations, but its result (-31.8 ps setup at WC by its own extraction) was lost when the stage stopped at its end, because its script was edited while it ran. At the top its setup step stopped with GRT-0703, since mended. No level runs the round by default (run `third_pass`).
 - Clock insertion of `clk_core` over the whole block, 775.9 ps at WC against 595 ps, with 426.1 ps of skew. The top's registers are balanced behind 18 delay buffers to the latency of the partition's view, while the partitions' divider registers take the clock ahead of their trees.
 - Flat timing: shift hold -102.7 ps on the media read data, which the top's shift file still times from the mean `scan_clk` arrival. The fix is the partition's form, a change of the shared file that the flow reads.
 - Six mutant survivors cannot be caught by a bench that follows the specification; the bars are met.
