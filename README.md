@@ -50,6 +50,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Clock insertion of `clk_core` over the whole block, 775.9 ps at WC against 595 ps, with 426.1 ps of skew. The top's registers are balanced behind 18 delay buffers to the latency of the partition's view, while the partitions' divider registers take the clock ahead of their trees.
 - Flat timing: shift hold -102.7 ps on the media read data, which the top's shift file still times from the mean `scan_clk` arrival. The fix is the partition's form, a change of the shared file that the flow reads.
 - Six mutant survivors cannot be caught by a bench that follows the specification; the bars are met.
+- Bench weaknesses. `test=scan` flushes the chains with zeros and then only checks that `scan_out` is known and steady, which a chain stuck at a constant also passes; the chains themselves are walked by `make scan-shift` alone. The bench turns every RTL assertion off for the first 16 cycles and from the rise of `test_mode` or `scan_en` until the reset after it, so no assertion watches those windows.
+- Flow weaknesses. The partition's hold pass after global route times the nets from placement, where the copy buffer's write data paths looked met, and found them at -18.0 ps once routed globally. The top's `clk_core` latency includes its head flops at the west edge (825 ps at the tree stage), which only the shift mode uses.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops.
 
 ## RTL freeze
