@@ -47,9 +47,10 @@ ROUTE_HOLD_LEVELS := remap_channel
 
 # Levels with an ECO round on the routed database
 # The round routes in detail only the nets that its repairs changed, each attempt in a session of
-# its own, because an attempt that stops on a pin without access cannot be resumed. No level runs
-# it by default. Name the levels in ECO_LEVELS on make's command line to run it.
-ECO_LEVELS ?=
+# its own, because an attempt that stops on a pin without access cannot be resumed. At the
+# partition it takes about half an hour, and its first attempt stops on two flop pins. The top's
+# round has not completed, so the top leaves it out.
+ECO_LEVELS ?= remap_channel
 
 # Stages that run after global placement or stitching at one level only
 remap_engine_PLACE_EXTRA := block_pins

@@ -276,6 +276,17 @@ it includes the four channels, and the top has no utilization target.
      - 0
      - 0 router violations; DRC in the record
      - 66.6% with partitions
+   * - ``third_pass.rst``, ECO round
+     - 2026-12-21
+     - 150cabe
+     - ``remap_channel``
+     - ECO round, GDS and whole sign-off run
+     - -7.4 ps (SS, func)
+     - -0.02 ns
+     - +23.9 ps (SS), -1.4 ps (FF)
+     - 0
+     - 0 router violations, DRC clean
+     - 56.2%, 8,857 um2 of cells
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``

@@ -170,48 +170,75 @@ partition's tree by design.
 ECO round
 ---------
 
-After the sign-off runs, the ECO round of commit 43c81c9 ran on a copy of the
-routed partition (``make BUILD=... ECO_LEVELS=remap_channel channel-final``).
-It splits slow clock leaves, repairs slew, setup and hold on the extracted
-wires, and routes only the changed nets. A trial of the same round with setup
-and hold margins of 5 and 10 ps, on another copy, had ended at -7.4 ps of setup
-at WC and -1.4 ps of hold at BC, with no slew miss and no clock pin over 60 ps.
-Commit 43c81c9 widened the margins to 20 and 15 ps. That run went as follows,
-each figure from the round's own extraction, not from sign-off:
+After the sign-off runs, the ECO round ran twice on a copy of the routed
+partition (``make BUILD=... ECO_LEVELS=remap_channel channel-final
+channel-views``). It splits slow clock leaves, repairs slew, setup and hold on
+the extracted wires, and routes only the changed nets. The first run used the
+setup and hold margins of commit 43c81c9 (20 and 15 ps), the second the 5 and
+10 ps of commit 150cabe. Each figure is from the round's own extraction after
+its route, not from sign-off:
 
-=================================  =============  =============  ================
-Figure                              Routed         After repair   After ECO route
-                                                   (estimated)    (extracted)
-=================================  =============  =============  ================
-setup WNS at WC                     -33.5 ps       +20.6 ps       -31.8 ps
-setup TNS at WC                     -334.6 ps      0              -32.7 ps
-hold WNS at BC                      -9.0 ps [1]    +15.0 ps       not timed
-hold WNS at WC                      +7.7 ps        +6.4 ps        +22.8 ps
-slew violators at WC                26             0              2
-clock pins over 60 ps at WC         58             1              10
-=================================  =============  =============  ================
+=================================  =============  =============  =============
+Figure                              Routed         First run      Second run
+=================================  =============  =============  =============
+setup WNS at WC                     -33.5 ps       -31.8 ps       -7.4 ps
+setup TNS at WC                     -334.6 ps      -32.7 ps       -15.3 ps
+hold WNS at WC                      +7.7 ps        +22.8 ps       +23.9 ps
+slew violators at WC                26             2              0
+clock pins over 60 ps at WC         58             10             0
+hold buffers added                                 999            541
+nets routed again                                  3,885          1,185
+route attempts                                     4              2
+=================================  =============  =============  =============
 
-[1] after the setup step, with the changed nets estimated.
+Each detailed route attempt that stops on a pin without access point
+(DRT-1231), always on an untouched flop pin, leaves that pin's net to the next
+attempt. The first attempt of both runs stopped on the same two pins
+(``u_entries.wr_data[13]`` and ``[253]``). The second run took 34 minutes, 29
+of them in its route step.
 
-The hold step inserted 999 buffers against the trial's 541, and the route step
-rerouted 3,885 nets. Its detailed route stopped three times on a pin without
-access point (DRT-1231), each time on a different untouched flop pin, and the
-fourth attempt routed with 0 violations after 55 minutes in all. The stage
-then stopped after its closing report with ``invalid command name "_slack"``,
-and make removed its output, so the ECO result could not be streamed or
-judged. The cause was an edit of ``eco.tcl`` while the stage ran: openroad
-reads its script a command at a time, and after the last command it read the
-tail of the longer, edited file from the old end, in the middle of a line. The
-margins are back at 5 and 10 ps, and the round is being run again on the
-partition with them.
+The first run routed clean but stopped after its closing report with
+``invalid command name "_slack"``, and make removed its output. The cause was
+an edit of ``eco.tcl`` while the stage ran: openroad reads its script a
+command at a time, and after the last command it read the tail of the longer,
+edited file from the old end, in the middle of a line.
 
 On a copy of the routed top, the round's setup step stopped with GRT-0703
 after repair_timing had removed six buffers under incremental global route.
-The setup repair now keeps every buffer (``-skip_buffer_removal``).
+The setup repair now keeps every buffer (``-skip_buffer_removal``). The top's
+second try, with the margins of the first partition run, added or changed
+7,132 cells in its hold step and had not finished when this record was
+written.
+
+Partition sign-off after the ECO round
+--------------------------------------
+
+The second run's partition, streamed and with its views written, was judged
+by a whole ``signoff run`` from a clean work tree of commit 28dd86e, with
+``--record``. Its verdict is SIGNOFF FAIL only because the pending rows for
+electrical and clocks found nothing left to fail. 24 checks pass, and slack
+alone stays open:
+
+==================================  =====================  ======================
+Item                                 Before the round       After the round
+==================================  =====================  ======================
+setup, func, SS                      -33.5 ps (27)          -7.4 ps (3)
+hold, func and shift, FF             -7.0 ps (20)           -1.4 ps (1)
+pins over the slew limit             26 (SS)                none
+clock pins over 60 ps at TT          6 (98.3 ps)            none (52.2 ps worst)
+cells routed, utilization            52,470, 56.0%          53,045, 56.2%
+IR drop                              0.59%                  0.55%
+==================================  =====================  ======================
+
+The three setup misses are the enables of ``u_return``'s beat clock gates 3,
+5 and 7 behind ``wire11887``, a BUFx24 that drives 98 loads. The hold miss is
+one scan path into ``u_return.gen_beat[4].data_q[188]``, whose clock comes
+from a leaf buffer that the round added.
 
 Not done
 --------
 
-Neither level was streamed or judged after an ECO round. The partition's hold
-pass after global route is left as it was, because the ECO round is the place
-for its last misses.
+The top was not routed or judged after an ECO round, and it was not laid out
+again against the partition's views after the partition's round. The
+partition's hold pass after global route is left as it was, because the ECO
+round is the place for its last misses.
