@@ -172,8 +172,10 @@ if {$sdc_mode eq "flow"} {
 # Every data port, shift
 # In shift mode only the chains switch, so every port gets half the scan_clk period. The
 # forwarded clock ports carry scan_clk then, and their delays only keep check_setup clean.
+# The media inputs are left to the mode file, which counts them from the forwarded clk_dfi.
 if {$sdc_mode eq "shift"} {
-  set shift_inputs [all_inputs -no_clocks]
+  set shift_inputs [get_ports {clk_core rst_n test_mode scan_en scan_in* host_req_valid host_req[*]
+    host_req_tag* host_wdata_valid host_wdata[*] host_rdata_ready}]
   set shift_outputs [all_outputs]
   set half [expr {$scan_period / 2}]
   set outside [at_mean_arrival scan_clk]

@@ -16,13 +16,15 @@ foreach channel $channels {
   }
 }
 
-# Media outputs on the forwarded clocks
+# Media ports on the forwarded clocks
 # Data counts from the forwarded clock's pin, with half the scan_clk period, as at the channel.
-# The media inputs keep the shared delays against the mean scan_clk arrival, because
-# /opt/signoff/sdc.tcl refuses to move an input delay with a reference pin to another clock.
-# The channel's view has no check at its media inputs, so they time no path here either way.
+# The media registers sit on the channels' clk_dfi and clk_ca branches, which can arrive well
+# after the mean scan_clk arrival.
 set shift_half [expr {$scan_period / 2}]
 foreach channel $channels {
+  set data_inputs [get_ports "m${channel}_rdata*"]
+  set_input_delay -clock clk_dfi_$channel -max $shift_half $data_inputs
+  set_input_delay -clock clk_dfi_$channel -min 0 $data_inputs
   set data_outputs [get_ports m${channel}_wdata*]
   set command [get_ports m${channel}_cmd*]
   set_output_delay -clock clk_dfi_$channel -max $shift_half $data_outputs

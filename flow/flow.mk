@@ -40,17 +40,14 @@ STAMP := $(PROJECT_ROOT)/flow/stamp.sh
 FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
 
 # Fast-corner hold repair after global route
-# It routes the whole level again in a session of its own, which takes 40 minutes at the top and
-# found 5 hold buffers in the partition. The top leaves that corner's hold to the ECO stage, which
-# times the routed and extracted wires.
-ROUTE_HOLD_LEVELS := remap_channel
+# It routes the whole level globally again in a session of its own and times the routed wires.
+ROUTE_HOLD_LEVELS := remap_channel remap_engine
 
 # Levels with an ECO round on the routed database
 # The round routes in detail only the nets that its repairs changed, each attempt in a session of
 # its own, because an attempt that stops on a pin without access cannot be resumed. At the
-# partition it takes about half an hour, and its first attempt stops on two flop pins. The top's
-# round has not completed, so the top leaves it out.
-ECO_LEVELS ?= remap_channel
+# partition it takes about half an hour, and its first attempt stops on two flop pins.
+ECO_LEVELS ?= remap_channel remap_engine
 
 # Stages that run after global placement or stitching at one level only
 remap_engine_PLACE_EXTRA := block_pins
@@ -184,21 +181,58 @@ engine-route: $(FLOW_BUILD)/remap_engine/detail_route.odb
 engine-eco: $(FLOW_BUILD)/remap_engine/eco.odb
 engine-final: $(FLOW_BUILD)/remap_engine/final.gds
 
-# Hand-off views of each level: GDS, abstract, netlist, SDC, and Liberty and SPEF at each corner
+# Hand-off views of each level: GDS, abstract, netlist, SDC by mode, and Liberty and SPEF at each corner
+# Each corner and each mode gets a session of its own. The mode sessions read the slow corner's
+# SPEF, and the check of the top reads the partition's hand-off Liberty.
 HANDOFF_DIR := $(FLOW_BUILD)/views
+HANDOFF_BLOCKS_remap_engine := $(HANDOFF_DIR)/remap_channel
+define check_views
+	openroad -python -exit $(PROJECT_ROOT)/scripts/check_views.py $(1) $(2) $(FLOW_BUILD)/$(1)/final.odb \
+	  $(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl $(HANDOFF_BLOCKS_$(1))
+endef
 define handoff
 	rm -rf $(HANDOFF_DIR)/$(1)
 	$(call run_stage,$(1),handoff,_WC,VIEW_CORNER=WC VIEW_DIR=$(HANDOFF_DIR)/$(1))
 	$(call run_stage,$(1),handoff,_TC,VIEW_CORNER=TC VIEW_DIR=$(HANDOFF_DIR)/$(1))
 	$(call run_stage,$(1),handoff,_BC,VIEW_CORNER=BC VIEW_DIR=$(HANDOFF_DIR)/$(1))
-	cp $(PROJECT_ROOT)/constraints/$(1).*.sdc $(HANDOFF_DIR)/$(1)/
+	$(call run_stage,$(1),handoff,_func,VIEW_MODE=func VIEW_DIR=$(HANDOFF_DIR)/$(1))
+	$(call run_stage,$(1),handoff,_shift,VIEW_MODE=shift VIEW_DIR=$(HANDOFF_DIR)/$(1))
+	$(call check_views,$(1),$(HANDOFF_DIR)/$(1))
 	@echo "Hand-off views of $(1) in $(HANDOFF_DIR)/$(1)"
 endef
 
+.PHONY: views-check views-check-cases
 channel-handoff: $(FLOW_BUILD)/remap_channel/final.gds
 	$(call handoff,remap_channel)
-engine-handoff: $(FLOW_BUILD)/remap_engine/final.gds $(CHANNEL_VIEWS)
+engine-handoff: $(FLOW_BUILD)/remap_engine/final.gds $(CHANNEL_VIEWS) channel-handoff
 	$(call handoff,remap_engine)
+
+# Check the written views again without writing them
+views-check:
+	$(call check_views,remap_channel,$(HANDOFF_DIR)/remap_channel)
+	$(call check_views,remap_engine,$(HANDOFF_DIR)/remap_engine)
+
+# The check must fail on each bad view of tests/cases/
+# Each case links the partition's written views into a folder of its own and spoils one file with
+# the case's sed script.
+VIEW_CASES := $(FLOW_BUILD)/cases/views
+define view_case
+	@echo "Case: $(1), $(2)"
+	rm -rf $(VIEW_CASES)/$(1) && mkdir -p $(VIEW_CASES)/$(1)
+	ln -s $(HANDOFF_DIR)/remap_channel/* $(VIEW_CASES)/$(1)/
+	rm $(VIEW_CASES)/$(1)/$(2)
+	sed -f $(PROJECT_ROOT)/tests/cases/views_$(1).sed $(HANDOFF_DIR)/remap_channel/$(2) > $(VIEW_CASES)/$(1)/$(2)
+	! cmp -s $(HANDOFF_DIR)/remap_channel/$(2) $(VIEW_CASES)/$(1)/$(2)
+	! $(call check_views,remap_channel,$(VIEW_CASES)/$(1))
+endef
+
+views-check-cases:
+	$(call view_case,lef_pin_removed,remap_channel.lef)
+	$(call view_case,lef_obstruction_removed,remap_channel.lef)
+	$(call view_case,lib_direction_flipped,remap_channel_BC.lib)
+	$(call view_case,lib_bus_narrowed,remap_channel_TC.lib)
+	$(call view_case,sdc_missing_port,remap_channel.shift.sdc)
+	@echo "Every bad view failed the check, as it must"
 
 # Floorplan and scan checks of the placed levels
 # CI places and stitches the partition, so the check reads that stage by default.

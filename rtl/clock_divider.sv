@@ -10,11 +10,25 @@ module clock_divider (
 
   logic dfi_q;
   logic ca_q;
+  logic register_clk;
+
+  // Clock the divider registers through a mux of their own
+  // In func they take clk where it enters, because they are the roots of the
+  // divided trees. In shift they are plain scan flops of the test clock, and
+  // the layout feeds the mux's test input from a leaf of the clk_core tree, so
+  // that they land with the other registers of that clock. Both inputs carry
+  // clk here; only the layout tells them apart.
+  clock_mux u_register_clock (
+    .clk0    (clk),
+    .clk1    (clk),
+    .select  (test_mode),
+    .clk_out (register_clk)
+  );
 
   // Divide while running, park both outputs low when stopped.
   // clk_ca toggles with each rising edge of clk_dfi, so every rising edge
   // of clk_ca is also a rising edge of clk_dfi.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (!run) begin
       dfi_q <= 1'b0;
       ca_q <= 1'b0;

@@ -42,6 +42,7 @@ module host_port (
   input  logic [255:0] read_beat_data,
   input  logic [5:0]   read_beat_tag,
   input  logic         read_beat_last,
+  input  logic         read_granted,
   output logic         read_space
 );
 
@@ -56,7 +57,7 @@ module host_port (
   end
 
   localparam int REQUEST_SKID = 2;
-  localparam int READ_SKID = 4;
+  localparam int READ_SKID = 6;
 
   // Register the request pins
   logic        req_valid_pin_q;
@@ -175,8 +176,8 @@ module host_port (
   logic [255:0] read_skid_data [READ_SKID];
   logic [5:0]   read_skid_tag [READ_SKID];
   logic         read_skid_last [READ_SKID];
-  logic [1:0]   read_skid_head_q;
-  logic [1:0]   read_skid_tail_q;
+  logic [2:0]   read_skid_head_q;
+  logic [2:0]   read_skid_tail_q;
   logic [2:0]   read_skid_count_q;
   logic         read_space_q;
   logic         rdata_ready_toggle_q;
@@ -184,10 +185,16 @@ module host_port (
   logic         rdata_ready_seen;
   logic         rdata_valid_q;
   logic         read_advance;
-  logic [1:0]   read_head_next;
+  logic [2:0]   read_head_next;
   logic [2:0]   read_left;
   logic [2:0]   read_count_next;
+  logic [1:0]   read_flight_q;
+  logic [1:0]   read_flight_next;
   logic         read_offer;
+
+  function automatic logic [2:0] next_entry(input logic [2:0] entry);
+    return (entry == 3'(READ_SKID - 1)) ? 3'd0 : entry + 3'd1;
+  endfunction
 
   // Learn one cycle late whether the pin register was taken
   // The ready pin drives only the pin register gates, so that hold repair
@@ -196,29 +203,33 @@ module host_port (
   // ready was high at the last edge.
   assign rdata_ready_seen = rdata_ready_toggle_q ^ rdata_ready_copy_q;
   assign read_advance = rdata_ready_seen && rdata_valid_q;
-  assign read_head_next = read_skid_head_q + {1'b0, read_advance};
+  assign read_head_next = read_advance ? next_entry(read_skid_head_q) : read_skid_head_q;
   assign read_left = read_skid_count_q - {2'd0, read_advance};
   assign read_offer = (read_left != 3'd0);
   assign read_count_next = read_left + {2'd0, read_beat_valid};
+  assign read_flight_next = read_flight_q + {1'b0, read_granted} - {1'b0, read_beat_valid};
 
-  // Grant the return buffer a drain from a register. With at most two
-  // beats held, the beat it drains still fits after one more arrives, and
-  // two beats is the level that a full-rate stream keeps.
+  // Grant the return buffer a drain from a register. A drained beat arrives
+  // two cycles after its grant, so the beats on their way are counted with
+  // the ones held, and one more grant must still fit. A full-rate stream
+  // keeps three beats held and two on their way, hence six entries.
   always_ff @(posedge clk) begin
     if (reset) begin
       rdata_ready_copy_q <= 1'b0;
-      read_skid_head_q <= 2'd0;
-      read_skid_tail_q <= 2'd0;
+      read_skid_head_q <= 3'd0;
+      read_skid_tail_q <= 3'd0;
       read_skid_count_q <= 3'd0;
+      read_flight_q <= 2'd0;
       read_space_q <= 1'b0;
     end else begin
       rdata_ready_copy_q <= rdata_ready_toggle_q;
       read_skid_head_q <= read_head_next;
       if (read_beat_valid) begin
-        read_skid_tail_q <= read_skid_tail_q + 2'd1;
+        read_skid_tail_q <= next_entry(read_skid_tail_q);
       end
       read_skid_count_q <= read_count_next;
-      read_space_q <= read_count_next <= 3'd2;
+      read_flight_q <= read_flight_next;
+      read_space_q <= {1'b0, read_count_next} + {2'b0, read_flight_next} <= 4'(READ_SKID - 1);
     end
   end
 
@@ -232,7 +243,7 @@ module host_port (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (read_beat_valid && read_skid_tail_q == 2'(i)),
+      .enable      (read_beat_valid && read_skid_tail_q == 3'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );

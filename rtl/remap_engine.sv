@@ -108,6 +108,7 @@ module remap_engine
   logic [5:0]   read_beat_tag;
   logic         read_beat_last;
   logic         read_space;
+  logic         read_granted;
 
   host_port u_host_port (
     .clk              (core_clock),
@@ -139,6 +140,7 @@ module remap_engine
     .read_beat_data   (read_beat_data),
     .read_beat_tag    (read_beat_tag),
     .read_beat_last   (read_beat_last),
+    .read_granted     (read_granted),
     .read_space       (read_space)
   );
 
@@ -292,6 +294,7 @@ module remap_engine
     .synth_value (synth_value),
     .synth_busy  (synth_busy),
     .read_space  (read_space),
+    .beat_granted (read_granted),
     .beat_valid  (read_beat_valid),
     .beat_data   (read_beat_data),
     .beat_tag    (read_beat_tag),

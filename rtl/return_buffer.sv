@@ -23,6 +23,7 @@ module return_buffer (
 
   // drain to the host port
   input  logic              read_space,
+  output logic              beat_granted,
   output logic              beat_valid,
   output logic [255:0]      beat_data,
   output logic [5:0]        beat_tag,
@@ -198,6 +199,7 @@ module return_buffer (
   assign drain_want_a = drain_read && !drain_beat_q;
   assign drain_want_b = drain_read && drain_beat_q;
   assign slot_free = drain_want_b;
+  assign beat_granted = drain_read;
 
   // Hold a line written by the decoder
   logic        synth_a_q;
@@ -262,21 +264,79 @@ module return_buffer (
   logic [255:0] a_read_data;
   logic [255:0] b_read_data;
 
+  // Register each macro's inputs beside it
+  // The landing heads reach both macros through the channel select, which
+  // fans each head bit out to tens of loads, so the macros take their
+  // enable, address and write data from a register stage one cycle later.
+  // Writes and drain reads pass the stage in the order decided here, so a
+  // slot is still written before its drain reads it.
+  logic         a_enable_q;
+  logic         a_write_q;
+  logic [5:0]   a_address_q;
+  logic [255:0] a_write_data_q;
+  logic         b_enable_q;
+  logic         b_write_q;
+  logic [5:0]   b_address_q;
+  logic [255:0] b_write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_enable_q <= 1'b0;
+      b_enable_q <= 1'b0;
+    end else begin
+      a_enable_q <= write_a || drain_want_a;
+      b_enable_q <= write_b || drain_want_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_write_q <= write_a;
+    a_address_q <= drain_want_a ? drain_slot_q : write_slot_a;
+    b_write_q <= write_b;
+    b_address_q <= drain_want_b ? drain_slot_q : write_slot_b;
+  end
+
+  // Load the write data only for a write, so that idle cycles leave it still
+  logic a_data_clock;
+  logic b_data_clock;
+
+  clock_gate u_a_data_gate (
+    .clk         (clk),
+    .enable      (write_a),
+    .test_enable (scan_en),
+    .gated_clk   (a_data_clock)
+  );
+
+  clock_gate u_b_data_gate (
+    .clk         (clk),
+    .enable      (write_b),
+    .test_enable (scan_en),
+    .gated_clk   (b_data_clock)
+  );
+
+  always_ff @(posedge a_data_clock) begin
+    a_write_data_q <= write_data_a;
+  end
+
+  always_ff @(posedge b_data_clock) begin
+    b_write_data_q <= write_data_b;
+  end
+
   sram_64x256 u_return_a (
     .clk        (clk),
-    .enable     (write_a || drain_want_a),
-    .write      (write_a),
-    .address    (drain_want_a ? drain_slot_q : write_slot_a),
-    .write_data (write_data_a),
+    .enable     (a_enable_q),
+    .write      (a_write_q),
+    .address    (a_address_q),
+    .write_data (a_write_data_q),
     .read_data  (a_read_data)
   );
 
   sram_64x256 u_return_b (
     .clk        (clk),
-    .enable     (write_b || drain_want_b),
-    .write      (write_b),
-    .address    (drain_want_b ? drain_slot_q : write_slot_b),
-    .write_data (write_data_b),
+    .enable     (b_enable_q),
+    .write      (b_write_q),
+    .address    (b_address_q),
+    .write_data (b_write_data_q),
     .read_data  (b_read_data)
   );
 
@@ -337,22 +397,33 @@ module return_buffer (
   end
 
   // Send the read beat to the host port
+  // The beat leaves two cycles after its drain: one in the macros' register
+  // stage and one in the macro.
+  logic       drain_read_q;
+  logic       drain_b_q;
+  logic [5:0] drain_tag_q;
   logic       beat_valid_q;
   logic       beat_b_q;
   logic [5:0] beat_tag_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      drain_read_q <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= drain_read;
+      drain_read_q <= drain_read;
+      beat_valid_q <= drain_read_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (drain_read) begin
-      beat_b_q <= drain_beat_q;
-      beat_tag_q <= tag_q[drain_slot_q];
+      drain_b_q <= drain_beat_q;
+      drain_tag_q <= tag_q[drain_slot_q];
+    end
+    if (drain_read_q) begin
+      beat_b_q <= drain_b_q;
+      beat_tag_q <= drain_tag_q;
     end
   end
 

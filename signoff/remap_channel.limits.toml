@@ -44,3 +44,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: 116.64 x 233.28 um, 54% utilization, tall 1:2
+[[goal]]
+figure = "die_area_um2"
+max = 27210.0

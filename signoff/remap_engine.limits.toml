@@ -83,3 +83,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_host_bytes_per_cycle"
 min = 32.0
+
+# outline at RTL freeze: 512.928 x 360.72 um, four partitions 10.08 um apart
+[[goal]]
+figure = "die_area_um2"
+max = 185024.0

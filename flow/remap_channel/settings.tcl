@@ -1,18 +1,16 @@
 # Channel partition settings
 
 # Outline
-# The core is sized for 54% utilization from the synthesized netlist at a queue depth of 12:
-#   standard cells after synthesis     7,140 um2 (13,771 flops)
-#   scan swap, SDFHx1 for DFFHQNx1     +1,004 um2
-#   placement and repair, +2.2%          +178 um2 (as in the trial at depth 16)
-#   taps                                 about 100 um2
-#   macros, 6 x 702 + 1 x 1,556        5,770 um2
-#   total                             14,190 um2, over 0.54 gives 26,280 um2 of core
-# The core is 114.48 x 228.96 um (26,211 um2). The die width is a multiple of 0.432 um, which is
+# The outline was fixed at RTL freeze from the third pass's placed area at 54% utilization:
+#   standard cells                     8,379.8 um2
+#   taps                                  97.5 um2
+#   macros, 6 x 702 + 1 x 1,556        5,769.5 um2
+#   total                             14,246.8 um2, over 0.54 gives 26,383 um2 of core
+# The core is 114.48 x 231.12 um (26,459 um2). The die width is a multiple of 0.432 um, which is
 # whole sites and whole M5 tracks of the engine, and its height a multiple of 2.16 um, which is
 # whole rows and M4 tracks.
 set die_width 116.64
-set die_height 231.12
+set die_height 233.28
 set core_margin 1.08
 set target_utilization 54.0
 set utilization_tolerance 4.0

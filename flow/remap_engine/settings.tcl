@@ -28,9 +28,9 @@ set block_libs [list WC $channel_views/remap_channel_WC.lib TC $channel_views/re
 # Outline
 # Four channels stand in a row 8 um above the south edge with 10 um channels between
 # them, and a strip of about 120 um along the north holds the top's own logic and its four
-# SRAMs. The die follows the channel's abstract. With the 116.64 x 231.12 um channel:
+# SRAMs. The die follows the channel's abstract. With the 116.64 x 233.28 um channel:
 #   width   2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.928 um
-#   height  8.064 + 231.12 + 120 = 359.18, rounded to 2.16 um rows and tracks = 358.56 um
+#   height  8.064 + 233.28 + 120 = 361.34, rounded to 2.16 um rows and tracks = 360.72 um
 # A strip of 72 um overflowed in global route (116,546, horizontal, at its centre): only M7
 # passes over the partitions, so the buses to and from all four cross the strip on M2, M4, M6.
 # The gap and margin are multiples of 48 nm, so each channel's M5 pins fall on this level's tracks.

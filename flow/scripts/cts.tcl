@@ -28,6 +28,19 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# Take the partitions' clock pins off the tree
+# The tree builder would delay the top's registers to the latency in the partitions' views and
+# hang the partitions on uneven taps. The top builds its own trunk to them after the tree.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+  set iterm [$inst findITerm $clock_port]
+  lappend partition_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+puts "Clock tree: [llength $partition_clocks] partition clock pins held off the tree"
+
 # Take the clock mux test inputs and the forwarding gates off the tree
 # The tree builder balances a mux's test input as a leaf of clk_core and delays it to the
 # register latency, which put the divided branches 400 ps late in shift. The test inputs are fed
@@ -39,11 +52,16 @@ set forward_clocks {}
 proc is_divided_clock_mux {inst} {
   return [string match *.u_divider.*_mux.u_cell [$inst getName]]
 }
+set register_muxes {}
 foreach inst [$block getInsts] {
   if {[is_divided_clock_mux $inst]} {
     set iterm [$inst findITerm A1]
     lappend test_inputs $iterm
     $iterm disconnect
+  } elseif {[string match *.u_divider.u_register_clock.u_cell [$inst getName]]} {
+    lappend register_muxes $inst
+    [$inst findITerm A1] disconnect
+    [$inst findITerm B1] disconnect
   } elseif {[string match *_forward.u_cell [$inst getName]]} {
     set iterm [$inst findITerm CLK]
     lappend forward_clocks [list $inst [$iterm getNet]]
@@ -51,6 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: [llength $test_inputs] mux test inputs and [llength $forward_clocks] forwarding gates held off the tree"
+puts "Clock tree: [llength $register_muxes] divider register clock muxes held off the tree"
 
 # Build the trees
 # SLVT buffers keep the insertion delay inside its budget at the top, where a partition's tree
@@ -66,8 +85,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 
 # Take out the tree builder's delay buffers in a level with divided clocks
 # They balance the register tree against the clock gates' tree, but they held back every
-# ungated register, the clk_core crossings among them, by 23 ps at SS. At the top they match
-# the top's registers to the partitions' latency and stay.
+# ungated register, the clk_core crossings among them, by 23 ps at SS.
 foreach inst [$block getInsts] {
   if {![llength $test_inputs] || ![string match delaybuf_* [$inst getName]]} continue
   set input [[$inst findITerm A] getNet]
@@ -112,6 +130,8 @@ set sram_roots {}
 foreach entry [concat $sram_clocks $forward_clocks] {
   dict set sram_roots [[lindex $entry 1] getName] 1
 }
+set port_net [[$block findBTerm $clock_port] getNet]
+dict set sram_roots [$port_net getName] 1
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
@@ -189,14 +209,20 @@ foreach inst [$block getInsts] {
       $divider_clock setSigType CLOCK
       [$entry_buffer findITerm Y] connect $divider_clock
     }
-    [$divider findITerm CLK] disconnect
-    [$divider findITerm CLK] connect $divider_clock
+    set register_mux [[driver_of [[$divider findITerm CLK] getNet]] getInst]
+    if {[lsearch -exact $register_muxes $register_mux] < 0} {
+      error "[$divider getName] is not clocked through a divider register clock mux"
+    }
+    if {[[$register_mux findITerm B1] getNet] eq "NULL"} {
+      [$register_mux findITerm B1] connect $divider_clock
+      $register_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+    }
     $divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
     foreach inverter $inverters {
       regsub {x[0-9p]+_ASAP7_75t_\w+$} [[$inverter getMaster] getName] {x4_ASAP7_75t_SL} stronger
       $inverter swapMaster [$db findMaster $stronger]
     }
-    puts "Clock tree: [$divider getName] on [$divider_clock getName], ahead of the tree"
+    puts "Clock tree: [$divider getName] on [$divider_clock getName] through [$register_mux getName], ahead of the tree"
   }
   $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
   lappend clock_muxes $inst
@@ -219,11 +245,24 @@ proc buffer_loads {net loads name location} {
 
 if {[llength $clock_muxes]} {
   # Feed the mux test inputs from the clock entry
-  # Two buffers stand in for the divider register and its inverter, so that scan_clk reaches the
-  # divided branches in shift about when the divided clocks reach them in func.
+  # Three buffers stand in for the divider register's clock mux, the register and its inverter,
+  # so that scan_clk reaches the divided branches in shift about when the divided clocks reach
+  # them in func.
   set test_entry [buffer_loads $divider_clock {} test_clock_entry [$entry_buffer getLocation]]
-  buffer_loads $test_entry $test_inputs test_clock [$entry_buffer getLocation]
+  set test_register [buffer_loads $test_entry {} test_clock_register [$entry_buffer getLocation]]
+  buffer_loads $test_register $test_inputs test_clock [$entry_buffer getLocation]
   puts "Clock tree: [llength $test_inputs] mux test inputs on test_clock"
+
+  # Clock the divider registers from a clk_core leaf in shift
+  # They are plain scan flops then, and would lead the other registers by the tree's latency.
+  foreach inst $register_muxes {
+    if {[[$inst findITerm B1] getNet] eq "NULL"} {
+      error "[$inst getName] drives no divider register"
+    }
+    set leaf [clock_leaf_near $inst [$port_net getName]]
+    [$inst findITerm A1] connect $leaf
+    puts "Clock tree: test input of [$inst getName] on [$leaf getName]"
+  }
 
   # Level the divided trees
   # Buffers go ahead of each divided root, and ahead of each divided register, until every one of
@@ -276,6 +315,222 @@ if {[llength $clock_muxes]} {
     }
   }
   puts "Clock tree: $padded buffers level the divided trees at depth $divided_depth"
+}
+
+# Build the top's trunk and delay its own registers
+# An H-shaped trunk of equal branches runs from the test clock mux to the four partition clock
+# pins. The top's registers sit near the root, so their tree hangs behind one shared delay at
+# its root, sized so that their mean arrival meets the partitions' registers: the trunk's
+# arrival at the partition pins plus the register latency that the partition's view carries.
+if {[llength $partition_clocks]} {
+  set dbu [$block getDbUnitsPerMicron]
+  proc clock_buffer {master name x y} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
+  }
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$box yMax]]
+  }
+
+  # Find the root and the tree that hangs on it
+  # The test clock mux moves next to the clock pin, made SLVT, because the placer left it 60 um
+  # inside the core, 90 ps from the pin at SS.
+  set clock_root [lindex $partition_clocks 0 1]
+  set mux [[driver_of $clock_root] getInst]
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  set core [$block getCoreArea]
+  $mux setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMax] - 2 * round(2.16 * $dbu)}]
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  lassign [centre $mux] mux_x mux_y
+  set tree_loads {}
+  foreach iterm [$clock_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_loads $iterm
+    }
+  }
+
+  # Place the trunk
+  set pins {}
+  foreach entry $partition_clocks {
+    lassign [centre [lindex $entry 0]] x y top
+    lappend pins [list [lindex $entry 0] $x $top]
+  }
+  set pins [lsort -integer -index 1 $pins]
+  if {[llength $pins] != 4} {
+    error "the trunk expects four partitions, found [llength $pins]"
+  }
+  set branch_y [expr {[lindex $pins 0 2] + 5 * $dbu}]
+  set left_x [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
+  set right_x [expr {([lindex $pins 2 1] + [lindex $pins 3 1]) / 2}]
+  set centre_x [expr {($left_x + $right_x) / 2}]
+  set trunk_master BUFx12_ASAP7_75t_SL
+  set trunk_root [clock_buffer $trunk_master trunk_root $mux_x [expr {$mux_y - 3 * $dbu}]]
+  set trunk_centre [clock_buffer $trunk_master trunk_centre $centre_x $branch_y]
+  [$trunk_root findITerm A] connect $clock_root
+  [$trunk_centre findITerm A] connect [[$trunk_root findITerm Y] getNet]
+  foreach side {left right} side_x [list $left_x $right_x] {
+    set middle [clock_buffer $trunk_master trunk_${side}_middle [expr {($centre_x + $side_x) / 2}] $branch_y]
+    set end [clock_buffer $trunk_master trunk_$side $side_x $branch_y]
+    [$middle findITerm A] connect [[$trunk_centre findITerm Y] getNet]
+    [$end findITerm A] connect [[$middle findITerm Y] getNet]
+    foreach pin [lrange $pins [expr {$side eq "left" ? 0 : 2}] [expr {$side eq "left" ? 1 : 3}]] {
+      lassign $pin inst pin_x pin_y
+      set tap [clock_buffer $trunk_master trunk_[$inst getName] $pin_x [expr {$pin_y + 2 * round(2.16 * $dbu)}]]
+      [$tap findITerm A] connect [[$end findITerm Y] getNet]
+      [$inst findITerm $clock_port] connect [[$tap findITerm Y] getNet]
+    }
+  }
+  puts "Clock tree: trunk from [$mux getName] to [llength $pins] partition pins, branches at y [expr {$branch_y / $dbu}] um"
+
+  # Give the scan head flops a branch of their own
+  # They sit at the west edge, 120 um from the nearest leaf buffer, where the tree builder left
+  # them about 120 ps late. A branch of two strong buffers, from the net two levels above that
+  # leaf, drives the long wire and a leaf beside them.
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_head_q* [$inst getName]]} {
+      lappend heads $inst
+    }
+  }
+  set root_name [$clock_root getName]
+  set others {}
+  foreach flop $flops_by_root($root_name) {
+    if {[lsearch -exact $heads $flop] < 0} {
+      lappend others $flop
+    }
+  }
+  set flops_by_root($root_name) $others
+  set old_leaves {}
+  set head_x 0
+  set head_y 0
+  foreach inst $heads {
+    lassign [centre $inst] x y
+    set head_x [expr {$head_x + $x / [llength $heads]}]
+    set head_y [expr {$head_y + $y / [llength $heads]}]
+  }
+  set leaf [clock_leaf_near [lindex $heads [expr {[llength $heads] / 2}]] $root_name]
+  set leaf_buffer [[driver_of $leaf] getInst]
+  set upper_buffer [[driver_of [[$leaf_buffer findITerm A] getNet]] getInst]
+  lassign [centre $upper_buffer] upper_x upper_y
+  set head_driver [clock_buffer BUFx12_ASAP7_75t_SL scan_head_clock_driver $upper_x $upper_y]
+  [$head_driver findITerm A] connect [[$upper_buffer findITerm A] getNet]
+  set head_buffer [clock_buffer BUFx12_ASAP7_75t_SL scan_head_clock $head_x $head_y]
+  [$head_buffer findITerm A] connect [[$head_driver findITerm Y] getNet]
+  foreach inst $heads {
+    lappend old_leaves [[$inst findITerm CLK] getNet]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[$head_buffer findITerm Y] getNet]
+  }
+  foreach net [lsort -unique $old_leaves] {
+    while {$net ne "NULL" && $net ne $clock_root} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      set driver [driver_of $net]
+      if {$loads || $driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} break
+      set input [[[$driver getInst] findITerm A] getNet]
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+  puts "Clock tree: [llength $heads] scan head flops on scan_head_clock, from the input of [$upper_buffer getName]"
+
+  # Set the length of the shared delay
+  set delay_master BUFx4_ASAP7_75t_SL
+  set delay_chain {}
+  proc set_delay_length {count} {
+    foreach inst $::delay_chain {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    set ::delay_chain {}
+    set net $::clock_root
+    for {set i 1} {$i <= $count} {incr i} {
+      set x [expr {$::mux_x - (($i - 1) % 8 + 1) * $::dbu}]
+      set y [expr {$::mux_y - (($i - 1) / 8 + 2) * 2.16 * $::dbu}]
+      set buffer [clock_buffer $::delay_master top_clock_delay_$i $x $y]
+      [$buffer findITerm A] connect $net
+      set net [[$buffer findITerm Y] getNet]
+      lappend ::delay_chain $buffer
+    }
+    foreach iterm $::tree_loads {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+
+  # Measure the mean arrival at the partition pins and at the top's registers
+  set_propagated_clock [all_clocks]
+  proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  proc trunk_arrivals {} {
+    estimate_parasitics -placement
+    set pin_arrivals {}
+    foreach entry $::partition_clocks {
+      lappend pin_arrivals [get_property [get_pins [[lindex $entry 0] getName]/$::clock_port] arrival_max_rise]
+    }
+    set register_arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    return [list $pin_arrivals [mean $register_arrivals] [tcl::mathfunc::min {*}$register_arrivals] \
+      [tcl::mathfunc::max {*}$register_arrivals]]
+  }
+  # The centre of the top's spread meets the centre of the partitions' spread, which keeps the
+  # skew over the block lowest.
+  set latency_file [file join [file dirname [lindex $block_lefs 0]] remap_channel_WC.latency]
+  set stream [open $latency_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {min ([0-9.]+)} $text -> partition_min] || ![regexp {max ([0-9.]+)} $text -> partition_max]} {
+    error "no latency range in $latency_file"
+  }
+  set report [open $build_dir/reports/cts.trunk.rpt w]
+  puts $report "Partition register latency at WC from $latency_file: $partition_min to $partition_max ps"
+  lassign [trunk_arrivals] pin_arrivals top_mean top_min top_max
+  set target [expr {[mean $pin_arrivals] + ($partition_min + $partition_max) / 2}]
+  set top_centre [expr {($top_min + $top_max) / 2}]
+  puts $report [format "Trunk arrival at the partition pins: %s ps" [lmap a $pin_arrivals {format %.1f $a}]]
+  puts $report [format "Target centre for the top's registers: %.1f ps, without delay: %.1f ps (%.1f to %.1f)" \
+    $target $top_centre $top_min $top_max]
+  set trial 8
+  set_delay_length $trial
+  lassign [trunk_arrivals] pin_arrivals trial_mean
+  set step [expr {($trial_mean - $top_mean) / $trial}]
+  set length [expr {max(0, round(($target - $top_centre) / $step))}]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set_delay_length $length
+    lassign [trunk_arrivals] pin_arrivals top_mean top_min top_max
+    set top_centre [expr {($top_min + $top_max) / 2}]
+    puts $report [format "Delay of %d x %s (%.1f ps each): top registers %.1f to %.1f ps, mean %.1f ps" \
+      $length $delay_master $step $top_min $top_max $top_mean]
+    set correction [expr {round(($target - $top_centre) / $step)}]
+    if {$correction == 0} break
+    set length [expr {max(0, $length + $correction)}]
+  }
+  puts $report [format "Partition pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$pin_arrivals] \
+    [tcl::mathfunc::max {*}$pin_arrivals]]
+  close $report
+  puts "Clock tree: [llength $delay_chain] delay buffers ahead of the top's register tree"
+  set stream [open $build_dir/reports/cts.trunk.rpt]
+  puts [read $stream]
+  close $stream
 }
 global_connect
 

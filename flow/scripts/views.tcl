@@ -44,6 +44,29 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
+# Measure the register latency that the view carries
+# The top balances its own registers to this figure. The divider registers take clk_core ahead
+# of the tree, as the roots of the divided clocks, and are left out.
+if {$with_tree} {
+  set latencies {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} continue
+    if {[string match *u_divider.* [get_full_name $pin]]} continue
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  if {![llength $latencies]} {
+    error "no clk_core register found for the latency"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set stream [open $view_dir/${level}_$corner.latency w]
+  puts $stream [format "registers %d\nmin %.1f\nmax %.1f\nmean %.1f" [llength $latencies] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $mean]
+  close $stream
+  puts [format "clk_core register latency at %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $corner \
+    [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $mean]
+}
+
 # Write the model
 set view $view_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
