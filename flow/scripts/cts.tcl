@@ -105,7 +105,9 @@ foreach inst [$block getInsts] {
   puts "Clock tree: delay buffer taken out of [$input getName]"
 }
 
-# Hang each SRAM and forwarding gate on the leaf net of the nearest register of its clock
+# Hang each SRAM and forwarding gate on the tree near the nearest register of its clock
+# An SRAM's clock pin on a leaf slowed that leaf's registers by 40 ps at the top, so each SRAM
+# gets a leaf buffer of its own on the net that feeds that leaf.
 proc clock_leaf_near {inst root} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -158,8 +160,22 @@ foreach entry $sram_clocks {
     error "no register shares the clock of [$inst getName]"
   }
   set leaf [clock_leaf_near $inst [$root getName]]
-  [$inst findITerm clk] connect $leaf
-  puts "Clock tree: [$inst getName] on [$leaf getName]"
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] [$inst getName]_clock]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$inst getName]_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  puts "Clock tree: [$inst getName] on a buffer of its own, beside [$leaf_buffer getName]"
 }
 foreach entry $forward_clocks {
   lassign $entry inst root
@@ -390,23 +406,14 @@ if {[llength $partition_clocks]} {
 
   # Give the scan head flops a branch of their own
   # They sit at the west edge, 120 um from the nearest leaf buffer, where the tree builder left
-  # them about 120 ps late. A branch of two strong buffers, from the net two levels above that
-  # leaf, drives the long wire and a leaf beside them.
+  # them 80 to 120 ps late. Their branch starts at the tree's root with a delay of its own, and
+  # two strong buffers carry it across the strip to a leaf buffer beside them.
   set heads {}
   foreach inst [$block getInsts] {
     if {[string match scan_head_q* [$inst getName]]} {
       lappend heads $inst
     }
   }
-  set root_name [$clock_root getName]
-  set others {}
-  foreach flop $flops_by_root($root_name) {
-    if {[lsearch -exact $heads $flop] < 0} {
-      lappend others $flop
-    }
-  }
-  set flops_by_root($root_name) $others
-  set old_leaves {}
   set head_x 0
   set head_y 0
   foreach inst $heads {
@@ -414,14 +421,14 @@ if {[llength $partition_clocks]} {
     set head_x [expr {$head_x + $x / [llength $heads]}]
     set head_y [expr {$head_y + $y / [llength $heads]}]
   }
-  set leaf [clock_leaf_near [lindex $heads [expr {[llength $heads] / 2}]] $root_name]
-  set leaf_buffer [[driver_of $leaf] getInst]
-  set upper_buffer [[driver_of [[$leaf_buffer findITerm A] getNet]] getInst]
-  lassign [centre $upper_buffer] upper_x upper_y
-  set head_driver [clock_buffer BUFx12_ASAP7_75t_SL scan_head_clock_driver $upper_x $upper_y]
-  [$head_driver findITerm A] connect [[$upper_buffer findITerm A] getNet]
+  set head_driver [clock_buffer BUFx12_ASAP7_75t_SL scan_head_clock_driver $mux_x [expr {$mux_y - 4 * round(2.16 * $dbu)}]]
+  set head_middle [clock_buffer BUFx12_ASAP7_75t_SL scan_head_clock_middle [expr {($mux_x + $head_x) / 2}] \
+    [expr {($mux_y + $head_y) / 2}]]
   set head_buffer [clock_buffer BUFx12_ASAP7_75t_SL scan_head_clock $head_x $head_y]
-  [$head_buffer findITerm A] connect [[$head_driver findITerm Y] getNet]
+  [$head_buffer findITerm A] connect [[$head_middle findITerm Y] getNet]
+  [$head_driver findITerm A] connect $clock_root
+  lappend tree_loads [$head_driver findITerm A]
+  set old_leaves {}
   foreach inst $heads {
     lappend old_leaves [[$inst findITerm CLK] getNet]
     [$inst findITerm CLK] disconnect
@@ -443,36 +450,43 @@ if {[llength $partition_clocks]} {
       set net $input
     }
   }
-  puts "Clock tree: [llength $heads] scan head flops on scan_head_clock, from the input of [$upper_buffer getName]"
+  puts "Clock tree: [llength $heads] scan head flops on a branch of their own"
 
-  # Set the length of the shared delay
+  # Set the length of a delay chain
   set delay_master BUFx4_ASAP7_75t_SL
-  set delay_chain {}
-  proc set_delay_length {count} {
-    foreach inst $::delay_chain {
+  array set chains {top_clock_delay {} scan_head_delay {}}
+  proc set_chain {name source loads count x y} {
+    foreach inst $::chains($name) {
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
     }
-    set ::delay_chain {}
-    set net $::clock_root
+    set ::chains($name) {}
+    set net $source
     for {set i 1} {$i <= $count} {incr i} {
-      set x [expr {$::mux_x - (($i - 1) % 8 + 1) * $::dbu}]
-      set y [expr {$::mux_y - (($i - 1) / 8 + 2) * 2.16 * $::dbu}]
-      set buffer [clock_buffer $::delay_master top_clock_delay_$i $x $y]
+      set buffer [clock_buffer $::delay_master ${name}_$i [expr {$x - (($i - 1) % 8 + 1) * $::dbu}] \
+        [expr {$y - (($i - 1) / 8) * round(2.16 * $::dbu)}]]
       [$buffer findITerm A] connect $net
       set net [[$buffer findITerm Y] getNet]
-      lappend ::delay_chain $buffer
+      lappend ::chains($name) $buffer
     }
-    foreach iterm $::tree_loads {
+    foreach iterm $loads {
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
       }
       $iterm connect $net
     }
   }
+  proc set_delay_length {count} {
+    set_chain top_clock_delay $::clock_root $::tree_loads $count $::mux_x [expr {$::mux_y - 2 * round(2.16 * $::dbu)}]
+  }
+  proc set_head_length {count} {
+    set_chain scan_head_delay [[$::head_driver findITerm Y] getNet] [list [$::head_middle findITerm A]] $count \
+      $::mux_x [expr {$::mux_y - 6 * round(2.16 * $::dbu)}]
+  }
+  set_head_length 0
 
-  # Measure the mean arrival at the partition pins and at the top's registers
+  # Measure the mean arrival at the partition pins, the top's registers and the scan heads
   set_propagated_clock [all_clocks]
   proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -484,16 +498,21 @@ if {[llength $partition_clocks]} {
       lappend pin_arrivals [get_property [get_pins [[lindex $entry 0] getName]/$::clock_port] arrival_max_rise]
     }
     set register_arrivals {}
+    set head_arrivals {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-      if {[regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      if {![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      if {[string match scan_head_q* [get_full_name $pin]]} {
+        lappend head_arrivals [get_property $pin arrival_max_rise]
+      } else {
         lappend register_arrivals [get_property $pin arrival_max_rise]
       }
     }
     return [list $pin_arrivals [mean $register_arrivals] [tcl::mathfunc::min {*}$register_arrivals] \
-      [tcl::mathfunc::max {*}$register_arrivals]]
+      [tcl::mathfunc::max {*}$register_arrivals] [mean $head_arrivals]]
   }
+
   # The centre of the top's spread meets the centre of the partitions' spread, which keeps the
-  # skew over the block lowest.
+  # skew over the block lowest, and the scan heads meet the top's mean.
   set latency_file [file join [file dirname [lindex $block_lefs 0]] remap_channel_WC.latency]
   set stream [open $latency_file]
   set text [read $stream]
@@ -503,7 +522,7 @@ if {[llength $partition_clocks]} {
   }
   set report [open $build_dir/reports/cts.trunk.rpt w]
   puts $report "Partition register latency at WC from $latency_file: $partition_min to $partition_max ps"
-  lassign [trunk_arrivals] pin_arrivals top_mean top_min top_max
+  lassign [trunk_arrivals] pin_arrivals top_mean top_min top_max head_mean
   set target [expr {[mean $pin_arrivals] + ($partition_min + $partition_max) / 2}]
   set top_centre [expr {($top_min + $top_max) / 2}]
   puts $report [format "Trunk arrival at the partition pins: %s ps" [lmap a $pin_arrivals {format %.1f $a}]]
@@ -513,21 +532,28 @@ if {[llength $partition_clocks]} {
   set_delay_length $trial
   lassign [trunk_arrivals] pin_arrivals trial_mean
   set step [expr {($trial_mean - $top_mean) / $trial}]
+  set target [expr {[mean $pin_arrivals] + ($partition_min + $partition_max) / 2}]
   set length [expr {max(0, round(($target - $top_centre) / $step))}]
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set head_length [expr {max(0, round(($top_mean - $head_mean) / $step))}]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
     set_delay_length $length
-    lassign [trunk_arrivals] pin_arrivals top_mean top_min top_max
+    set_head_length $head_length
+    lassign [trunk_arrivals] pin_arrivals top_mean top_min top_max head_mean
     set top_centre [expr {($top_min + $top_max) / 2}]
-    puts $report [format "Delay of %d x %s (%.1f ps each): top registers %.1f to %.1f ps, mean %.1f ps" \
-      $length $delay_master $step $top_min $top_max $top_mean]
-    set correction [expr {round(($target - $top_centre) / $step)}]
-    if {$correction == 0} break
+    set target [expr {[mean $pin_arrivals] + ($partition_min + $partition_max) / 2}]
+    puts $report [format "Delay of %d x %s (%.1f ps each): top registers %.1f to %.1f ps, mean %.1f ps, target centre %.1f ps" \
+      $length $delay_master $step $top_min $top_max $top_mean $target]
+    puts $report [format "Scan head delay of %d: scan heads at %.1f ps" $head_length $head_mean]
+    set correction [expr {int(($target - $top_centre) / $step)}]
+    set head_correction [expr {int(($top_mean - $head_mean) / $step)}]
+    if {$correction == 0 && $head_correction == 0} break
     set length [expr {max(0, $length + $correction)}]
+    set head_length [expr {max(0, $head_length + $head_correction)}]
   }
   puts $report [format "Partition pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$pin_arrivals] \
     [tcl::mathfunc::max {*}$pin_arrivals]]
   close $report
-  puts "Clock tree: [llength $delay_chain] delay buffers ahead of the top's register tree"
+  puts "Clock tree: [llength $chains(top_clock_delay)] delay buffers ahead of the top's register tree"
   set stream [open $build_dir/reports/cts.trunk.rpt]
   puts [read $stream]
   close $stream
