@@ -35,8 +35,9 @@ IR_LIMIT_PCT := 3.0
 
 .PHONY: own-checks own-check-cases flat-timing clock-report slvt-share outline ir-total placed-parasitics
 
-FLAT_ENV = cd $(CHECK_ROOT) && FLOW_HOME=$(FLOW_HOME) CHANNEL_NETLIST=$(CHANNEL_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
-  CHANNEL_SPEF=$(CHANNEL_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE)
+FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) CHANNEL_NETLIST=$(abspath $(CHANNEL_NETLIST)) ENGINE_NETLIST=$(abspath $(ENGINE_NETLIST)) \
+  CHANNEL_SPEF=$(abspath $(CHANNEL_SPEF)) ENGINE_SPEF=$(abspath $(ENGINE_SPEF)) CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE)
+FLAT_ENV = cd $(CHECK_ROOT) && $(FLAT_INPUTS)
 CLOCK_LIMITS = CLOCK_CORE_INSERTION_PS=$(CLOCK_CORE_INSERTION_PS) CLOCK_DIVIDED_INSERTION_PS=$(CLOCK_DIVIDED_INSERTION_PS) \
   CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_CROSSING_SKEW_PS=$(CLOCK_CROSSING_SKEW_PS)
 FLAT_TIMING = $(STA) -no_init -exit scripts/flat_timing.tcl
@@ -44,13 +45,14 @@ CLOCK_REPORT = $(STA) -no_init -exit scripts/clock_report.tcl
 OUTLINE = $(OPENROAD_CHECK) scripts/outline.tcl
 IR_TOTAL = cd $(CHECK_ROOT) && $(PYTHON_EXE) scripts/ir_total.py --limit $(IR_LIMIT_PCT)
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,WC BC,flat-timing-$(mode)-$(corner)))
-CLOCK_RUNS := clock-report-WC clock-report-BC
+CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,WC BC,clock-report-$(mode)-$(corner)))
 
 own-checks:
 	$(CHECK_MAKE) -k flat-timing clock-report slvt-share outline ir-total
 
 # Flat timing of both levels, a session for each mode and corner
-# A session holds one corner, because with several a divided clock's latency mixes them.
+# A session holds one corner, because with several a divided clock's latency mixes them. Each
+# session also writes the table of the media ports against the forwarded clocks.
 flat-timing:
 	@rm -f $(CHECK_BUILD)/flat_timing/*.summary
 	@$(CHECK_MAKE) -k -j$(THREADS) --output-sync=target $(FLAT_RUNS); status=$$?; \
@@ -59,21 +61,25 @@ flat-timing:
 
 $(FLAT_RUNS): flat-timing-%:
 	@mkdir -p $(CHECK_BUILD)/flat_timing
+	@rm -f $(CHECK_BUILD)/flat_timing/$(subst -,_,$*).media.rpt
 	$(FLAT_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	  CHECK_REPORTS=$(CHECK_BUILD)/flat_timing $(FLAT_TIMING) > $(CHECK_BUILD)/flat_timing_$*.log 2>&1 \
-	  || { tail -n 30 $(CHECK_BUILD)/flat_timing_$*.log; exit 1; }
-	@grep -E "^(pass|FAIL|flat_timing)" $(CHECK_BUILD)/flat_timing_$*.log
+	  CHECK_REPORTS=$(CHECK_BUILD)/flat_timing $(FLAT_TIMING) > $(CHECK_BUILD)/flat_timing_$*.log 2>&1; status=$$?; \
+	  cat $(CHECK_BUILD)/flat_timing/$(subst -,_,$*).media.rpt 2>/dev/null; \
+	  grep -E "^(pass|FAIL|flat_timing)" $(CHECK_BUILD)/flat_timing_$*.log; \
+	  grep -q "^flat_timing:" $(CHECK_BUILD)/flat_timing_$*.log || tail -n 30 $(CHECK_BUILD)/flat_timing_$*.log; \
+	  exit $$status
 
-# Clock insertion and skew, flat, at both corners
+# Clock insertion and skew, flat, in both modes at both corners
 clock-report:
 	@$(CHECK_MAKE) -k -j$(THREADS) --output-sync=target $(CLOCK_RUNS); status=$$?; \
 	  cat $(CHECK_BUILD)/clocks/clock_report_*.txt 2>/dev/null; exit $$status
 
 $(CLOCK_RUNS): clock-report-%:
 	@mkdir -p $(CHECK_BUILD)/clocks
-	@rm -f $(CHECK_BUILD)/clocks/clock_report_$*.txt
-	$(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CORNER=$* CHECK_REPORTS=$(CHECK_BUILD)/clocks $(CLOCK_REPORT) \
-	  > $(CHECK_BUILD)/clock_report_$*.log 2>&1 || { tail -n 30 $(CHECK_BUILD)/clock_report_$*.log; exit 1; }
+	@rm -f $(CHECK_BUILD)/clocks/clock_report_$(subst -,_,$*).txt
+	$(FLAT_ENV) $(CLOCK_LIMITS) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_REPORTS=$(CHECK_BUILD)/clocks $(CLOCK_REPORT) > $(CHECK_BUILD)/clock_report_$*.log 2>&1 \
+	  || { tail -n 30 $(CHECK_BUILD)/clock_report_$*.log; exit 1; }
 
 # SLVT share of each level's standard cells
 CELL_LEFS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -123,10 +129,40 @@ own-check-cases:
 	  $(FLAT_ENV) CHECK_CASE=tests/cases/flat_table_read_slow.tcl CHECK_MODE=func CHECK_CORNER=WC \
 	  CHECK_REPORTS=$(CASES)/flat_table_read_slow $(FLAT_TIMING), \
 	  flat_table_read_slow, FAIL setup)
+	$(call expect_failure, the top's m2_cmd wires 2 ns long, \
+	  $(FLAT_ENV) CHECK_CASE=tests/cases/media_cmd_wires_slow.tcl CHECK_MODE=func CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/media_cmd_wires_slow $(FLAT_TIMING), \
+	  media_cmd_wires_slow, FAIL media setup m2_cmd)
+	$(call expect_failure, the m1_wdata ports made false paths, \
+	  $(FLAT_ENV) CHECK_CASE=tests/cases/media_wdata_false_path.tcl CHECK_MODE=func CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/media_wdata_false_path $(FLAT_TIMING), \
+	  media_wdata_false_path, FAIL media setup m1_wdata.*: no timed path)
+	rm -rf $(CASES)/media_wdata_delay_700 && mkdir -p $(CASES)/media_wdata_delay_700/constraints
+	cp $(CHECK_ROOT)/constraints/remap_engine.*.sdc $(CASES)/media_wdata_delay_700/constraints
+	sed -f $(CHECK_ROOT)/tests/cases/media_wdata_delay_700.sed $(CHECK_ROOT)/constraints/remap_engine.shared.sdc \
+	  > $(CASES)/media_wdata_delay_700/constraints/remap_engine.shared.sdc
+	ln -s $(CHECK_ROOT)/scripts $(CASES)/media_wdata_delay_700/scripts
+	$(call expect_failure, the top's constraints with 700 ps on the media data outputs, \
+	  cd $(CASES)/media_wdata_delay_700 && $(FLAT_INPUTS) CHECK_MODE=func CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/media_wdata_delay_700/reports $(FLAT_TIMING), \
+	  media_wdata_delay_700, FAIL media delay m0_wdata.*: 129 of 129 ports are not held to 750 ps)
 	$(call expect_failure, the clk_dfi mux of u_channel2 twenty times slower, \
-	  $(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CASE=tests/cases/clock_dfi_mux_slow.tcl CHECK_CORNER=WC \
+	  $(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CASE=tests/cases/clock_dfi_mux_slow.tcl CHECK_MODE=func CHECK_CORNER=WC \
 	  CHECK_REPORTS=$(CASES)/clock_dfi_mux_slow $(CLOCK_REPORT), \
 	  clock_dfi_mux_slow, FAIL skew clk_dfi)
+	$(call expect_failure, the divider registers of u_channel3 clocked 1 ns late in shift, \
+	  $(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CASE=tests/cases/clock_divider_late.tcl CHECK_MODE=shift CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/clock_divider_late $(CLOCK_REPORT), \
+	  clock_divider_late, FAIL skew scan_clk: .* to u_channel3/u_clocks.u_divider)
+	cd $(CHECK_ROOT) && sed -f tests/cases/channel_divider_renamed.sed $(CHANNEL_NETLIST) \
+	  > $(CASES)/channel_divider_renamed.v
+	cd $(CHECK_ROOT) && sed -f tests/cases/channel_divider_renamed.sed $(subst %,SS,$(CHANNEL_SPEF)) \
+	  > $(CASES)/channel_divider_renamed.SS.spef
+	$(call expect_failure, the channel with its divider registers renamed, \
+	  $(FLAT_ENV) $(CLOCK_LIMITS) CHANNEL_NETLIST=$(CASES)/channel_divider_renamed.v \
+	  CHANNEL_SPEF=$(CASES)/channel_divider_renamed.%.spef CHECK_MODE=func CHECK_CORNER=WC \
+	  CHECK_REPORTS=$(CASES)/channel_divider_renamed $(CLOCK_REPORT), \
+	  channel_divider_renamed, no divider register found in u_channel0)
 	cd $(CHECK_ROOT) && sed -f tests/cases/channel_rvt_to_slvt.sed $(CHANNEL_NETLIST) > $(CASES)/channel_rvt_to_slvt.v
 	$(call expect_failure, the channel with its RVT cells swapped to SLVT, \
 	  $(CELL_SHARE) --netlist $(CASES)/channel_rvt_to_slvt.v --top remap_channel, \
