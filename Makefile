@@ -59,7 +59,7 @@ signoff: channel-final channel-views engine-final
 	-$(MAKE) --no-print-directory -k own-checks scan-shift four-state || touch $(SIGNOFF_STATUS)/own_checks
 	@if ls $(SIGNOFF_STATUS)/* > /dev/null 2>&1; then echo "signoff: failed: $$(ls $(SIGNOFF_STATUS))"; exit 1; fi
 
-# Hand-off views of both levels in build/views
+# Hand-off views of both levels in build/views, each level checked once written
 views: channel-handoff engine-handoff
 
 # Floorplan and scan targets of the placed partition, and the bad cases that the check must fail

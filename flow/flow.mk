@@ -187,7 +187,7 @@ engine-final: $(FLOW_BUILD)/remap_engine/final.gds
 HANDOFF_DIR := $(FLOW_BUILD)/views
 HANDOFF_BLOCKS_remap_engine := $(HANDOFF_DIR)/remap_channel
 define check_views
-	openroad -python -exit $(PROJECT_ROOT)/scripts/check_views.py $(1) $(2) $(FLOW_BUILD)/$(1)/final.odb \
+openroad -python -exit $(PROJECT_ROOT)/scripts/check_views.py $(1) $(2) $(FLOW_BUILD)/$(1)/final.odb \
 	  $(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl $(HANDOFF_BLOCKS_$(1))
 endef
 define handoff
@@ -232,6 +232,7 @@ views-check-cases:
 	$(call view_case,lib_direction_flipped,remap_channel_BC.lib)
 	$(call view_case,lib_bus_narrowed,remap_channel_TC.lib)
 	$(call view_case,sdc_missing_port,remap_channel.shift.sdc)
+	$(call view_case,sdc_inner_start_point,remap_channel.func.sdc)
 	@echo "Every bad view failed the check, as it must"
 
 # Floorplan and scan checks of the placed levels

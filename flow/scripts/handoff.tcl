@@ -54,7 +54,7 @@ if {[file exists $sdc]} {
 } else {
   rename ::set_driving_cell ::sdc_set_driving_cell
   proc ::set_driving_cell {args} {
-    puts "Timing view: left out set_driving_cell $args"
+    puts "Timing view: left out set_driving_cell [lrange $args 0 end-1] on [llength [lindex $args end]] ports"
   }
   set failed [catch {read_constraints $project_root/constraints/$level.func.sdc} message]
   rename ::set_driving_cell {}
@@ -102,8 +102,35 @@ regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$voltage_maps" text
 
 # Close the area attribute, which write_timing_model leaves without its semicolon
 regsub {(\n\s*area : [0-9.]+)\s*\n} $text "\\1;\n" text
+
+# Drop the arcs that relate a port to itself
+# write_timing_model writes them for an output that carries a generated clock (the top's
+# forwarded media clocks), and a timer reads them as timing from an output (STA-1212).
+set lines {}
+set pin ""
+set depth 0
+set dropped 0
+foreach line [split $text \n] {
+  if {$depth == 0} {
+    regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin
+    if {![regexp {^\s*timing\(\) \{} $line]} {
+      lappend lines $line
+      continue
+    }
+    set group {}
+  }
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth == 0} {
+    if {[string first "related_pin : \"$pin\";" [join $group \n]] >= 0} {
+      incr dropped
+    } else {
+      lappend lines {*}$group
+    }
+  }
+}
 set file [open $view w]
-puts -nonewline $file $text
+puts -nonewline $file [join $lines \n]
 close $file
-puts "Wrote $view with [dict size $supplies] supply pins as pg_pins"
+puts "Wrote $view with [dict size $supplies] supply pins as pg_pins and $dropped arcs from a port to itself dropped"
 puts "Wrote the $corner views of $level in $view_dir"
