@@ -14,20 +14,28 @@ Levels
    * - Level
      - Module
      - Placed
-     - Own cells (estimate)
+     - Own cells, first estimate
+     - Own cells, synthesized
+     - Own cells, routed
      - Macros
    * - top
      - ``remap_engine``
      - once
      - 14,000
+     - 30,000
+     - about 45,000
      - 4 x ``fakeram7_64x256``
    * - partition
      - ``remap_channel``
      - 4 times, ``u_channel0`` to ``u_channel3``, all R0
      - 22,000
+     - 48,000
+     - about 53,000
      - 6 x ``fakeram_256x64``, 1 x ``fakeram7_64x256``
 
-The partition is hardened once and placed four times. The queue depth ``QUEUE_DEPTH`` (in ``rtl/remap_pkg.sv``) sets most of its size. It is 12, the accepted depth (12 to 24) nearest the planned 22,000 cells: the trial synthesis at 16 gave about 43,000 cells a partition. The top reads it from the same package, so the partition is never instantiated with an override.
+The partition is hardened once and placed four times. The queue depth ``QUEUE_DEPTH`` (in ``rtl/remap_pkg.sv``) sets most of its size. It is 12, the bottom of the accepted range of 12 to 24, because the trial synthesis at 16 already gave about 43,000 cells a partition. The top reads it from the same package, so the partition is never instantiated with an override.
+
+At a depth of 12 the whole block routes at about 257,000 cells, against a first estimate of 102,000. The difference is flip-flop storage that the estimate did not count. Each queue entry holds a whole 512-bit line, the partition's return beats are held in flip-flops, and so are the top's landing and skid registers. No function has been cut to reach these figures and no logic is padded. If the top's staging buffer kept each line's write data until its media write issues, most of the queue's data flip-flops would go. That change is left to a later area-recovery release, which needs its own review.
 
 Clocks
 ------
@@ -76,7 +84,7 @@ The divided clocks are synchronous to ``clk_core``, and every path between them 
 Modes
 ~~~~~
 
-In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both are 1: the top's clock mux passes ``scan_clk`` to every register and to the partitions' ``clk_core`` ports, and each partition's clock muxes pass ``clk_core`` in place of the divided clocks. Clock gates are ASAP7 integrated clock gates behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both are 1: the top's clock mux passes ``scan_clk`` to every register and to the partitions' ``clk_core`` ports, and each partition's clock muxes pass ``clk_core`` in place of the divided clocks. The divider registers have a clock mux of their own (``u_register_clock`` in ``clock_divider``), which selects its test input in shift mode. Clock gates are ASAP7 integrated clock gates behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
 Reset
 ~~~~~
@@ -120,6 +128,8 @@ The latency limit of 8 core cycles from capture to the channel queue therefore h
 
 Write data lands in the write staging buffer in write-request order, two beats a line. Once a write's header has reached its partition and both beats are staged, the top sends the line over the shared 256-bit write bus into that write's queue entry. Read data leaves the media at 128 bits per ``clk_dfi`` cycle, is paired into 256-bit beats on ``clk_core`` and returns on the partition's own read bus with its return slot. The top writes it into the read return buffer and drains the buffer to the host in request order.
 
+Each return macro takes its enable, address and write data from a register stage placed beside it, one cycle after the top decides which beat lands or drains. Without that stage each landing head bit reached the write data of both macros through the channel select, 40 loads in all, and the path missed setup by 96.9 ps at SS (run ``third_pass``). A read beat therefore leaves the return buffer two cycles after its drain is granted. The grant comes from a register in the host port, which counts the beats held in its read skid buffer together with the beats granted and still on their way, and grants another drain only while that sum leaves room for one more. A full-rate read stream keeps three beats held and two on their way, so the skid buffer has six entries.
+
 Each channel issues its commands in the order of their issue places, one per ``clk_ca`` cycle at most, with two reads at least two ``clk_ca`` cycles apart and two writes likewise, so read data never overlaps on the media bus. A read holds its entry until its last data beat has been captured, and a write until its last data beat has left.
 
 Covered latency
@@ -144,7 +154,7 @@ Memories
    * - return A, B (top)
      - ``fakeram7_64x256`` x 2
      - the same split, for 64 return slots
-     - returns write beats and the host drain reads them; the drain has priority
+     - returns write beats and the host drain reads them; the drain has priority, and each macro's inputs are registered beside it
    * - table 0, 1 (partition)
      - ``fakeram_256x64`` x 2
      - 2,048 entries of 16 bits, 1,024 in each macro, 4 to a word
@@ -182,9 +192,9 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a tall 1:2 rectangle routed on M1 to M6. The plan's first outline was about 102 x 204 um, from the cell estimate below. The trial synthesis gave about twice the planned cells, so the outline now follows the trial's placed area at 54% utilization: a die of 116.64 x 231.12 um with a core of 114.48 x 228.96 um at a queue depth of 12.
+The partition is a tall 1:2 rectangle routed on M1 to M6. The plan's first outline was about 102 x 204 um, from the cell estimate below. Synthesis gave about twice the planned cells, so the outline follows the placed area of the third pass at 54% utilization. The die is 116.64 x 233.28 um (27,209.8 um2, and at most 27,210 um2 at sign-off) with a core of 114.48 x 231.12 um.
 
-.. list-table:: Partition area estimate
+.. list-table:: Partition area
    :header-rows: 1
 
    * - Item
@@ -195,19 +205,19 @@ The partition is a tall 1:2 rectangle routed on M1 to M6. The plan's first outli
      - 1,556 um2
    * - standard cells after scan, hold and port buffers, clock tree and repair (plan)
      - about 5,400 um2
-   * - standard cells and taps at the trial's placement, queue depth 12
-     - 8,479 um2
-   * - core at 54% utilization, from the trial
-     - 26,211 um2
+   * - standard cells and taps placed in the third pass, queue depth 12
+     - 8,477 um2
+   * - core at 53.8% utilization
+     - 26,459 um2
 
-Utilization here is the area of standard cells, taps and macros over the core area, with fill and decap left out. The queue alone holds ``QUEUE_DEPTH`` x 512 data flip-flops, about 3,000 um2 at 16 entries in scan flip-flops. At RTL freeze the placed area was 14,246.8 um2, which at 54% gives a die of 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8%) on whole sites and rows. The next placement takes that outline.
+Utilization here is the area of standard cells, taps and macros over the core area, with fill and decap left out. The queue alone holds ``QUEUE_DEPTH`` x 512 data flip-flops, about 3,000 um2 at 16 entries in scan flip-flops. The die's width is a whole number of sites and of the top's M5 tracks (a multiple of 0.432 um) and its height a whole number of rows (a multiple of 2.16 um). On that grid the outline nearest 54% gives 53.8%.
 
 Requests enter at the north edge and media leave at the south. The two table macros sit at the north end of the west column, mirrored so that their pins face east, with two counter banks below them. The other two counter banks face them from the east column at the same height, so the increment logic sits between the four banks. The copy buffer sits between the two columns at the south end, above the media registers, with its pins toward the queue. The queue's flip-flops fill the centre, between the lookup logic in the north and the ``clk_dfi`` and ``clk_ca`` registers along the south edge. The queue's last ``clk_core`` stage for the outgoing quarter-line and command sits beside those registers, so only that small cluster is on crossing paths.
 
 Top
 ~~~
 
-The top is a rectangle routed on M1 to M7. The four partitions stand in a row along the south edge, in channel order from west to east, 10.08 um apart (at most 12 um) and 8.064 um above the south edge, which leaves room for the media port buffers. This takes 2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.93 um of width. A strip of 120 um along the north holds the top's logic and its four macros, so the height is 8.064 + 231.12 + 120 = 359.18 um, rounded to 358.56 um on the row grid. Only M7 passes over the partitions, and it runs vertically, so every bus between the top's logic and the four partitions crosses the strip on M2, M4 and M6. A strip of 72 um overflowed in global route (run ``engine_north_strip``). The plan's first outline, 454 x 284 um, followed from the planned partition. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
+The top is a rectangle routed on M1 to M7. The four partitions stand in a row along the south edge, in channel order from west to east, 10.08 um apart (at most 12 um) and 8.064 um above the south edge, which leaves room for the media port buffers. This takes 2 x 8.064 + 4 x 116.64 + 3 x 10.08 = 512.928 um of width. A strip of 120 um along the north holds the top's logic and its four macros, so the height is 8.064 + 233.28 + 120 = 361.34 um, rounded down to 360.72 um on the row grid. The die is 512.928 x 360.72 um (185,023.4 um2, and at most 185,024 um2 at sign-off). Only M7 passes over the partitions, and it runs vertically, so every bus between the top's logic and the four partitions crosses the strip on M2, M4 and M6. A strip of 72 um overflowed in global route (run ``engine_north_strip``). The plan's first outline, 454 x 284 um, followed from the planned partition. Host pins are grouped at the centre of the north edge, write data to the west of the request pins and read data to the east. The staging pair sits under the write-data pins, mirrored to face east, and the return pair under the read-data pins, facing west. Decode and dispatch sit between them.
 
 Power
 ~~~~~
@@ -217,29 +227,38 @@ The partition has M1 and M2 rails under M5 and M6 straps, and its supply pins ar
 Clock tree
 ~~~~~~~~~~
 
-The top's clock enters at the centre of the north edge, passes the test clock mux and drives a balanced trunk to the four partition clock pins, each at the centre of its partition's north edge, and to the top's own leaf clusters. Their latency is matched to the partitions' internal latency from the partitions' timing views. In each partition the dividers sit where ``clk_core`` enters, and the ``clk_dfi`` and ``clk_ca`` trees run from them to the media registers in the south.
+The top's clock enters at the centre of the north edge and passes the test clock mux. From there an H-shaped trunk of equal branches reaches the four partition clock pins, each at the centre of its partition's north edge, and the four pins must arrive within 15 ps of each other. In each partition the dividers sit where ``clk_core`` enters, and the ``clk_dfi`` and ``clk_ca`` trees run from them to the media registers in the south.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
 
    * - Part
      - Budget
-   * - top trunk, ``clk_core``
-     - about 250 ps
-   * - partition tree, ``clk_core``
-     - about 300 ps
+   * - top trunk, ``clk_core``, to the partition clock pins
+     - at most 230 ps
+   * - partition tree, ``clk_core``, from the clock pin to the registers
+     - at most 330 ps
    * - total ``clk_core`` insertion
-     - 550 ps (limit 595 ps)
-   * - divider stage (clock-to-output, the mux on which the clock is defined)
+     - about 560 ps (limit 595 ps)
+   * - divider stage (the divider register's clock-to-output, then the clock mux that selects the shift clock and on which the divided clock is defined)
      - 130 to 170 ps
    * - ``clk_dfi`` and ``clk_ca`` spines
      - about 150 ps
    * - total divided-clock insertion
-     - 530 to 570 ps (limit 714 ps)
+     - about 510 to 550 ps (limit 714 ps)
 
-Skew is at most 100 ps for each clock over the whole block, and at most 80 ps between ``clk_core``, ``clk_dfi`` and ``clk_ca`` flip-flops on crossing paths within a partition. The divided clocks carry a divider stage that ``clk_core`` lacks, so the divided spines are kept shallow and the crossing registers are kept in one small cluster.
+Skew is at most 100 ps for each clock over the whole block, and at most 80 ps between ``clk_core``, ``clk_dfi`` and ``clk_ca`` flip-flops on crossing paths within a partition. The divided clocks carry a divider stage that ``clk_core`` lacks, so their spines are kept shallow and land near the ``clk_core`` latency at the crossing registers, which sit in one small cluster.
 
-The divider registers take ``clk_core`` from a buffer beside them, ahead of the partition's tree, and are sized up with the inverters after them, and the clock muxes are SLVT. At the leaves of the core tree they put the divided clocks 240 ps (FF) to 400 ps (SS) behind ``clk_core`` at the crossing registers. The muxes' test inputs take ``scan_clk`` from the same buffer through two buffers, which stand in for the divider register and its inverter, so the divided branches are not late in shift. The shallower divided tree and any divided register that the tree builder hangs high on a branch are padded with buffers to the depth of the deepest divided tree, and the tree builder's delay buffers are taken out, since they held back every ungated register. The forwarding clock gates, like the SRAMs, join the nearest leaf of their clock after the tree is built. The SRAM clock pins are taken off the tree while it is built and then joined to the leaf net of the nearest register of their clock, since the tree builder would otherwise clock them on a macro tree of their own, well ahead of their registers.
+The partition's timing view carries the latency from its clock pin to its ``clk_core`` registers as measured on the routed partition, minimum and maximum, at both corners. The top's own registers sit near the root of the trunk and need about 250 to 400 ps of added delay to land with the partitions' registers. They take their clock from a branch that has one shared delay at its root, ahead of any fan-out, followed by short equal leaves. That delay is sized to the partitions' measured register latency at both corners, and the top is balanced again after every change of the partition's tree. The host port registers (about 617) hang on a few short equal leaves after the delay along the north edge. They must arrive within 41.7 ps (5% of the period) of their mean at every corner, because the port budgets count from that mean.
+
+The divider registers are the roots of ``clk_dfi`` and ``clk_ca`` in ``func`` mode and must lead the ``clk_core`` registers by the latency of the divided trees. The ``clk_core`` skew is therefore taken over every other register that ``clk_core`` clocks, at both levels together, and the divider registers' arrival and lead are reported on a line of their own. In ``shift`` mode no divided clock exists, and every register, the divider registers included, is a sink of ``scan_clk``, which must also meet 100 ps of skew over the block. Two measures keep the shift tree balanced:
+
+* The shift input of each divided clock's mux carries a delay matched to the divider stage that it bypasses.
+* The divider registers' own clock mux (``u_register_clock``) passes ``clk`` where it enters in ``func`` mode. In ``shift`` mode its test input is fed from a leaf of the ``clk_core`` tree, so the divider registers land with the other ``clk_core`` registers.
+
+The insertion limits apply to ``clk_core`` and the divided clocks in ``func`` mode. ``scan_clk`` has no insertion limit of its own. It enters on the west edge and reaches the test mux at the north-centre pin, which puts its insertion about 190 ps above the ``func`` insertion.
+
+In the partition the divider registers are sized up with the inverters after them, and the clock muxes are SLVT. The tree stage pads the shallower divided tree, and any divided register that the tree builder hangs high on a branch, with buffers to the depth of the deepest divided tree. The tree builder's delay buffers are taken out, since they held back every ungated register. The forwarding clock gates, like the SRAMs, join the nearest leaf of their clock after the tree is built. The SRAM clock pins are taken off the tree while it is built and then joined to the leaf net of the nearest register of their clock, since the tree builder would otherwise clock them on a macro tree of their own, well ahead of their registers.
 
 Scan
 ~~~~
