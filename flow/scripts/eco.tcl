@@ -236,6 +236,66 @@ proc mend_hold {cells} {
   puts "$count hold buffers placed by hand"
 }
 
+# Balance the top's registers again on the routed partition
+# The shared delay ahead of the top's register tree was sized at the tree stage, against the
+# partition's latency at that stage. The routed partition's view carries its final latency, so the
+# delay grows by whole buffers until the centre of the top's registers meets the centre of the
+# partitions' registers. It never shrinks here, since a removed buffer stops incremental routing.
+proc top_register_range {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[string match scan_head_q* [get_full_name $pin]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc partition_target {} {
+  set file [file join [file dirname [lindex $::block_lefs 0]] remap_channel_WC.latency]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {min ([0-9.]+)} $text -> low] || ![regexp {max ([0-9.]+)} $text -> high]} {
+    error "no latency range in $file"
+  }
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "Partition pins at %.1f ps on average, registers %s to %s ps behind them (%s)" $mean $low $high $file]
+  return [expr {$mean + ($low + $high) / 2}]
+}
+
+proc rebalance_top_delay {step} {
+  set block [ord::get_db_block]
+  set last ""
+  for {set i 1} {[$block findInst top_clock_delay_$i] ne "NULL"} {incr i} {
+    set last [$block findInst top_clock_delay_$i]
+  }
+  set target [partition_target]
+  lassign [top_register_range] low high
+  set count [expr {int(($target - ($low + $high) / 2) / $step)}]
+  puts [format "Top registers %.1f to %.1f ps against a centre of %.1f ps: %d more delay buffers" \
+    $low $high $target $count]
+  set net [get_nets [[[$last findITerm Y] getNet] getName]]
+  lassign [$last getLocation] x y
+  for {set i 1} {$i <= $count} {incr i} {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set buffer [insert_buffer -buffer_cell [get_lib_cells BUFx4_ASAP7_75t_SL] -load_pins $loads \
+      -location [list [microns [expr {$x - $i * [dbu 1.0]}]] [microns $y]] \
+      -buffer_name top_clock_delay_eco_ -net_name top_clock_delay_eco_net_]
+    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  }
+  if {$count > 0} {
+    lassign [top_register_range] low high
+    puts [format "Top registers now %.1f to %.1f ps" $low $high]
+  }
+}
+
 proc read_net_list {file} {
   set channel [open $file]
   set nets [split [string trim [read $channel]] \n]
@@ -338,6 +398,11 @@ if {$step eq "setup"} {
   report_clock_slew $reports/eco_setup_before.clock_slew.rpt $clock_slew_limit
   set before [layout_state]
   start_incremental_route
+
+  # Balance the top's registers on the routed partition
+  if {[[ord::get_db_block] findInst top_clock_delay_1] ne "NULL"} {
+    rebalance_top_delay 19.4
+  }
 
   # Split the slow clock leaves
   split_slow_clock_nets $clock_slew_limit
