@@ -4,6 +4,21 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build_dir/eco.odb
 
+# Rename each net that shares its name with a cell
+# A Verilog netlist cannot hold a wire and a cell of one name, and the clock tree stage names the
+# output nets of its own buffers after the buffers.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  if {[$block findNet [$net getName]_net] ne "NULL"} {
+    error "cannot rename [$net getName]: [$net getName]_net exists"
+  }
+  $net rename [$net getName]_net
+  incr renamed
+}
+puts "Renamed $renamed nets that shared a cell's name"
+
 # Fill the rows and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
