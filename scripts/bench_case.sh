@@ -21,6 +21,12 @@ if [ -z "$plusargs" ]; then
   exit 2
 fi
 echo "bench case $name: $(sed -n 2p "$patch_file")"
+
+# Each 'expect:' line ahead of the diff names text that the failing run must print
+expected=()
+while IFS= read -r line; do
+  expected+=("$line")
+done < <(sed -n '/^--- /q; s/^expect: //p' "$patch_file")
 (cd "$work" && patch -s -p1 < "$patch_file")
 
 # Take the file lists from design.json
@@ -45,8 +51,22 @@ echo "bench case $name: running $plusargs"
 (cd "$work" && timeout 600 obj/bench $plusargs +period_ns=0.8333 > run.log 2>&1) || true
 grep -E "ERROR|Assertion failed|watchdog" "$work/run.log" | head -n 3 || true
 
-# Exit 1 when the run fails, 0 on a pass, 2 with no verdict (a crash or a time-out)
+# Exit 1 when the run fails with every expected text, 3 when it fails without one of them,
+# 0 on a pass, 2 with no verdict (a crash or a time-out)
 if grep -qE "^BENCH FAIL|Assertion failed" "$work/run.log"; then
+  missing=0
+  for text in "${expected[@]}"; do
+    if grep -qF -- "$text" "$work/run.log"; then
+      echo "bench case $name: found '$text'"
+    else
+      echo "bench case $name: no '$text' in $work/run.log"
+      missing=1
+    fi
+  done
+  if [ $missing -ne 0 ]; then
+    echo "bench case $name: BENCH FAIL, but not from the expected check"
+    exit 3
+  fi
   echo "bench case $name: BENCH FAIL"
   exit 1
 fi

@@ -41,6 +41,20 @@ module clock_monitor (
   bit      dfi_level;
   bit      ca_level;
 
+  // divider phase after each reset, channel by channel
+  bit [3:0] phase_dfi_level;
+  bit [3:0] phase_ca_level;
+  int       low_edges;
+  bit       restarting;
+  longint   release_cycle;
+  longint   first_restart;
+  longint   restart_dfi [4];
+  longint   restart_ca [4];
+  int       dfi_lead;
+  int       ca_lead;
+  int       first_dfi_lead;
+  int       phase_checks;
+
   task automatic report_error(input string text);
     error_count++;
     if (error_count <= 20) begin
@@ -73,6 +87,20 @@ module clock_monitor (
     last_ca_rise = -1;
     dfi_level = 0;
     ca_level = 0;
+    phase_dfi_level = '0;
+    phase_ca_level = '0;
+    low_edges = 0;
+    restarting = 0;
+    release_cycle = 0;
+    first_restart = -1;
+    for (int n = 0; n < 4; n++) begin
+      restart_dfi[n] = -1;
+      restart_ca[n] = -1;
+    end
+    dfi_lead = 0;
+    ca_lead = 0;
+    first_dfi_lead = -1;
+    phase_checks = 0;
   end
 
   always @(posedge core_clk) begin
@@ -200,6 +228,92 @@ module clock_monitor (
     end else if (waiting_restart && cycle - high_cycle > 400) begin
       waiting_restart = 0;
       check_reset();
+    end
+  endtask
+
+  // Follow the restart of every channel after each reset of 32 cycles or more
+  // The reset stops all dividers, so the first rises after rst_n is sampled high are the
+  // restart, whatever the dividers held before (power-up, test mode). This needs no armed
+  // window and judges the power-up reset too.
+  always @(negedge core_clk) begin
+    bit [3:0] dfi_rose;
+    bit [3:0] ca_rose;
+    bit complete;
+
+    for (int n = 0; n < 4; n++) begin
+      dfi_rose[n] = dfi_clk[n] === 1'b1 && !phase_dfi_level[n];
+      ca_rose[n] = ca_clk[n] === 1'b1 && !phase_ca_level[n];
+      phase_dfi_level[n] = dfi_clk[n] === 1'b1;
+      phase_ca_level[n] = ca_clk[n] === 1'b1;
+    end
+
+    if (rst_sampled !== 1'b1) begin
+      low_edges++;
+      restarting = 0;
+    end else begin
+      if (low_edges >= 32) begin
+        restarting = 1;
+        release_cycle = cycle;
+        first_restart = -1;
+        for (int n = 0; n < 4; n++) begin
+          restart_dfi[n] = -1;
+          restart_ca[n] = -1;
+        end
+      end
+      low_edges = 0;
+    end
+
+    // Judge once all four have restarted, or 8 cycles after the first did (400 if none does)
+    if (restarting) begin
+      complete = 1;
+      for (int n = 0; n < 4; n++) begin
+        if (dfi_rose[n] && restart_dfi[n] < 0) restart_dfi[n] = cycle;
+        if (ca_rose[n] && restart_ca[n] < 0) restart_ca[n] = cycle;
+        if (restart_dfi[n] < 0 || restart_ca[n] < 0) begin
+          complete = 0;
+        end else if (first_restart < 0) begin
+          first_restart = cycle;
+        end
+      end
+      if (complete) begin
+        restarting = 0;
+        check_phase();
+      end else if ((first_restart >= 0 && cycle - first_restart >= 8) || cycle - release_cycle > 400) begin
+        restarting = 0;
+        for (int n = 0; n < 4; n++) begin
+          if (restart_dfi[n] < 0 || restart_ca[n] < 0) begin
+            report_error($sformatf("divider phase after reset: m%0d_dfi_clk or m%0d_ca_clk did not restart", n, n));
+          end
+        end
+      end
+    end
+  end
+
+  // Compare the restart of the four channels. All dividers leave reset on the same clk_core
+  // edge, and each forwarded clock gives its first rise one period of its own after the
+  // restart, so mN_ca_clk first rises one mN_dfi_clk period after mN_dfi_clk. The restart
+  // keeps its distance from the rise of rst_n from one reset to the next.
+  task automatic check_phase();
+    phase_checks++;
+    dfi_lead = int'(restart_dfi[0] - release_cycle);
+    ca_lead = int'(restart_ca[0] - release_cycle);
+    for (int n = 1; n < 4; n++) begin
+      if (restart_dfi[n] != restart_dfi[0] || restart_ca[n] != restart_ca[0]) begin
+        report_error($sformatf("divider phase after reset: m%0d_dfi_clk and m%0d_ca_clk first rose %0d and %0d cycles after rst_n rose, m0 %0d and %0d",
+                               n, n, restart_dfi[n] - release_cycle, restart_ca[n] - release_cycle, dfi_lead, ca_lead));
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (restart_ca[n] - restart_dfi[n] != 2) begin
+        report_error($sformatf("divider phase after reset: m%0d_ca_clk first rose %0d cycles after m%0d_dfi_clk, not 2",
+                               n, restart_ca[n] - restart_dfi[n], n));
+      end
+    end
+    if (first_dfi_lead < 0) begin
+      first_dfi_lead = dfi_lead;
+    end else if (dfi_lead != first_dfi_lead) begin
+      report_error($sformatf("divider phase after reset: mN_dfi_clk first rose %0d cycles after rst_n rose, %0d after the first reset",
+                             dfi_lead, first_dfi_lead));
     end
   endtask
 

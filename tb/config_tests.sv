@@ -374,6 +374,43 @@ module config_tests;
     remap_engine_tb.drain();
   endtask
 
+  // A swap starts only while the cold region's swept count is below the hot region's current
+  // count. The sweep that renormalizes leaves the last published count (above 2^31) in place
+  // until it ends, while the counters it has passed are already below 2^31, so a hot region
+  // that it has passed must wait. Region 30 takes its writes with swap_enable 0, and swapping is
+  // allowed once the first sweep after the counter writes has been published and the next one
+  // has passed region 30 (its 16th word).
+  task automatic stale_cold_count(input int ch);
+    logic [31:0] cold;
+    logic [31:0] swap_state;
+    logic [31:0] cold_count;
+    int start;
+    $display("config: hot region 30 past the threshold while the sweep renormalizes");
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 8);
+    write_region(ch, 30, 8);
+    start = int'(remap_engine_tb.cycle);
+    do begin
+      #0;
+      remap_engine_tb.config_peek(SPACE_STATUS, STATUS_COLD, ch, cold);
+    end while (!cold[31] && remap_engine_tb.cycle - start < SWAP_LIMIT);
+    remap_engine_tb.wait_cycles(100);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
+
+    // Give the sequencer time to read the hot region's count before swap_state is read
+    remap_engine_tb.drain();
+    remap_engine_tb.wait_cycles(200);
+    remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_STATE, ch, swap_state);
+    remap_engine_tb.config_peek(SPACE_STATUS, STATUS_COLD_COUNT, ch, cold_count);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+    $display("config: swap_state %h with the published cold count at %h, %0d cycles after region 30's writes",
+             swap_state, cold_count, remap_engine_tb.cycle - start);
+    if (!cold[31] || !cold_count[31]) begin
+      remap_engine_tb.fail("the renormalizing sweep was not caught in progress, so the start rule went unchecked");
+    end else if (swap_state[0]) begin
+      remap_engine_tb.fail("a swap started on a cold count above 2^31 while the hot region's current count was below it");
+    end
+  endtask
+
   // Counters saturate, and a sweep whose minimum reaches 2^31 is followed by one that
   // subtracts 2^31 from every counter.
   task automatic counter_limits();
@@ -404,6 +441,7 @@ module config_tests;
     check(SPACE_COUNTER, 7, ch);
     check(SPACE_COUNTER, 2047, ch);
     remap_engine_tb.settle();
+    stale_cold_count(ch);
 
     // wait for the sweep that renormalizes
     start = int'(remap_engine_tb.cycle);

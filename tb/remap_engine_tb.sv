@@ -492,26 +492,53 @@ module remap_engine_tb;
     $finish;
   end
 
-  // Arm the media checks and the RTL assertions once the first reset has settled the dividers
-  // The assertions rest from time 0, because a random or all-ones power-up state can break them
-  // before the reset reaches the registers. Shifting scrambles every register, so the checks and
-  // the assertions also rest from the moment test_mode or scan_en rises until the reset after it
-  // has finished table initialization.
+  // Rest the RTL assertions while registers hold values that no reset has cleared
+  // That is from power-up, and from the rise of test_mode or scan_en, because in a gate-level run
+  // the netlist's chains shift random values into the RTL of the other level. Each rest ends once
+  // rst_n has been sampled low long enough to pass the top's reset pipeline (four registers) and
+  // the partition's input register. From then on each assertion is held off by its own reset.
+  localparam int RESET_REACH_EDGES = 6;
+
+  task automatic wait_reset_reached();
+    int low_edges;
+    low_edges = 0;
+    while (low_edges < RESET_REACH_EDGES) begin
+      @(posedge clk_core);
+      low_edges = rst_n === 1'b0 ? low_edges + 1 : 0;
+    end
+  endtask
+
   initial begin
     $assertoff;
+    wait_reset_reached();
+    $asserton;
+    $display("%0t ps assertions on at cycle %0d, with the reset in every register", $time, cycle);
+    forever begin
+      @(posedge scan_en or posedge test_mode);
+      $assertoff;
+      $display("%0t ps assertions off in test mode", $time);
+      wait (scan_en === 1'b0 && test_mode === 1'b0);
+      wait_reset_reached();
+      $asserton;
+      $display("%0t ps assertions on at cycle %0d, with the reset in every register", $time, cycle);
+    end
+  end
+
+  // Arm the bench's own checks once the first reset has settled the dividers
+  // In test mode the media pins carry scan_clk and the engine's state is scrambled, so the
+  // checks also rest from the rise of test_mode or scan_en until the reset after it has
+  // finished table initialization.
+  initial begin
     wait (cycle >= 16);
     armed = 1'b1;
-    $asserton;
     forever begin
       @(posedge scan_en or posedge test_mode);
       armed = 1'b0;
-      $assertoff;
       $display("%0t ps checks rest in test mode", $time);
       wait (scan_en === 1'b0 && test_mode === 1'b0);
       wait (rst_n === 1'b0);
       wait (rst_n === 1'b1 && resetting === 1'b0);
       armed = 1'b1;
-      $asserton;
       $display("%0t ps checks armed again after reset", $time);
     end
   end

@@ -34,13 +34,21 @@ module reset_tests;
     $display("reset: media clocks stopped %0d cycles after rst_n fell and restarted %0d cycles after it rose, ready after %0d",
              remap_engine_tb.clocks.stop_delay, -remap_engine_tb.clocks.restart_lead,
              remap_engine_tb.reset_check.init_cycles);
+    $display("reset: divider phase judged after %0d resets, last first rises %0d (dfi) and %0d (ca) cycles after rst_n rose",
+             remap_engine_tb.clocks.phase_checks, remap_engine_tb.clocks.dfi_lead, remap_engine_tb.clocks.ca_lead);
   endtask
 
   task automatic run();
     mid_traffic();
     cut_bursts();
-    $display("reset: %0d resets, media clocks of the four channels in phase throughout",
-             remap_engine_tb.reset_check.reset_count);
+
+    // Require a divider phase verdict for every reset, the power-up one included
+    if (remap_engine_tb.clocks.phase_checks != remap_engine_tb.reset_check.reset_count) begin
+      remap_engine_tb.fail($sformatf("divider phase judged after %0d of %0d resets", remap_engine_tb.clocks.phase_checks,
+                                     remap_engine_tb.reset_check.reset_count));
+    end
+    $display("reset: %0d resets, divider phase of the four channels judged after %0d of them",
+             remap_engine_tb.reset_check.reset_count, remap_engine_tb.clocks.phase_checks);
   endtask
 
   // Reset with reads and writes in flight on every channel and registers away from reset values.
