@@ -3,7 +3,7 @@ Integration notes
 
 The remap engine is delivered as one hard block, ``remap_engine``, which you place once in the controller. It holds four copies of the hardened partition ``remap_channel`` (``u_channel0`` to ``u_channel3``, west to east along its south edge) and four ``fakeram7_64x256`` macros. The host side of the controller connects at the north edge, the four media channels at the south edge, and reset and test at the west edge. The port behaviour is in :doc:`interface`, and the structure and budgets behind it in :doc:`specification`.
 
-Figures that come from a layout run name that run. The current figures are those of run ``third_pass`` (``runs/third_pass.rst``), and each table that holds them says so in its caption.
+Figures that come from a layout run name that run. The current figures are those of run ``fourth_pass`` (``runs/fourth_pass.rst``) unless a table's caption names another run.
 
 Instantiation
 -------------
@@ -28,7 +28,7 @@ The block has no parameters. Instantiate it by its port names, as in the RTL (``
 
 The abstract is a block of class ``BLOCK`` with its origin at its lower left corner. It obstructs M1 to M7 over the whole die, so your routes can cross the block on M8 and M9 only.
 
-.. list-table:: Outline (run ``third_pass``)
+.. list-table:: Outline (run ``fourth_pass``)
    :header-rows: 1
 
    * - Level
@@ -36,11 +36,11 @@ The abstract is a block of class ``BLOCK`` with its origin at its lower left cor
      - Routing layers
      - Supply pins
    * - ``remap_engine``
-     - 512.928 x 358.56 um
+     - 512.928 x 360.72 um
      - M1 to M7
      - ``VDD``, ``VSS``, 48 M7 straps each
    * - ``remap_channel``, inside the top
-     - 116.64 x 231.12 um
+     - 116.64 x 233.28 um
      - M1 to M6
      - ``VDD``, ``VSS`` on M6 straps, fed by the top's M7
 
@@ -69,7 +69,7 @@ The signal pins are 24 nm wide and 0.36 um deep, on the die edge. The host pins 
      - 44
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk``, then ``scan_in[19:0]``, then ``scan_out[19:0]``, all in the strip above the partitions
 
-.. list-table:: Pin positions (run ``third_pass``)
+.. list-table:: Pin positions (run ``fourth_pass``)
    :header-rows: 1
 
    * - Group
@@ -85,9 +85,9 @@ The signal pins are 24 nm wide and 0.36 um deep, on the die edge. The host pins 
    * - ``m0_*``, ``m1_*``, ``m2_*``, ``m3_*``
      - x = 9.7 to 123.0, 136.5 to 249.7, 263.2 to 376.4 and 389.9 to 503.1 um
    * - reset and test
-     - y = 242.5 to 250.4 um
+     - y = 244.7 to 252.5 um
    * - ``scan_in``, ``scan_out``
-     - y = 253.0 to 302.8 um and 305.4 to 355.3 um
+     - y = 255.1 to 305.0 um and 307.6 to 357.4 um
 
 Port budgets
 ------------
@@ -158,23 +158,20 @@ Clocks
 
 Balance your ``clk_core`` tree against the block's insertion delay, which the Liberty views give as the clock tree path of the ``clk_core`` pin.
 
-.. list-table:: ``clk_core`` insertion from the pin (run ``third_pass``, hand-off Liberty)
+.. list-table:: ``clk_core`` insertion from the pin, over every register of the block (run ``fourth_pass``, ``make clock-report``)
    :header-rows: 1
 
    * - Corner
      - Earliest register
      - Latest register
    * - WC (SS, 0.63 V, 100 C)
-     - 258.2 ps
-     - 736.9 ps
-   * - TC (TT, 0.70 V, 25 C)
-     - 211.0 ps
-     - 588.0 ps
+     - 403.6 ps
+     - 670.5 ps
    * - BC (FF, 0.77 V, 0 C)
-     - 185.8 ps
-     - 506.3 ps
+     - 258.4 ps
+     - 477.8 ps
 
-In that run the spread is wide because the partitions' divider registers take ``clk_core`` ahead of their trees, while the top's own registers are balanced to the partitions' latency. The specification's limit of 595 ps for the whole ``clk_core`` insertion is not met (``runs/clock_report_WC.txt``).
+The divider registers are left out of these figures, because they take ``clk_core`` ahead of the partitions' trees by design. The specification's limits of 595 ps of insertion and 100 ps of skew are not met in that run, so expect the block's registers to spread over the range above. The Liberty views give the clock tree path of the ``clk_core`` pin as the timer writes it from the routed databases.
 
 The forwarded clocks of each channel leave with their data, as a source-synchronous interface. Route ``mN_dfi_clk`` and ``mN_ca_clk`` to the media PHY matched to their data and command. The shared rising edges of the two clocks leave the block within 100 ps of each other. In test mode both carry ``scan_clk``.
 
@@ -214,7 +211,7 @@ The test clock mux is a plain AND-OR gate. Change ``test_mode`` only while ``clk
 
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 run through the partitions, four each (chains 4N to 4N+3 in ``u_channelN``). Each starts on a head register and ends on a tail register of the top next to the west edge, so that no port budget carries the wire across the die. Chains 16 to 19 hold the top's own registers. Every clock gate opens while ``scan_en`` is high.
 
-.. list-table:: Scan chains (run ``third_pass``, ``make scan-shift``)
+.. list-table:: Scan chains (run ``fourth_pass``, ``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -227,14 +224,14 @@ The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
      - as shifted in
    * - 4N+2 (2, 6, 10, 14)
      - 3,445 (3,443 in the partition)
-     - 3
+     - 4
      - as shifted in
-   * - 16, 17, 18
-     - 2,259
+   * - 16
+     - 2,525
      - 0
      - inverted
-   * - 19
-     - 2,260
+   * - 17, 18, 19
+     - 2,526
      - 0
      - as shifted in
 
@@ -243,7 +240,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on the top's M7 straps. The IR drop of the block is limited to 3% of the supply on each rail, shared as 1% inside a partition and 2% in the top, because the drops of the two levels add. Sign-off feeds each rail at the block's M7 pins, so the drop in your grid up to those pins is not part of these figures.
 
-.. list-table:: IR drop and power at TT, 0.70 V (run ``third_pass``, sign-off)
+.. list-table:: IR drop and power at TT, 0.70 V (run ``fourth_pass``, sign-off)
    :header-rows: 1
 
    * - Level
@@ -252,18 +249,18 @@ The supply pins are ``VDD`` and ``VSS`` on the top's M7 straps. The IR drop of t
      - Power
    * - ``remap_channel``, each
      - 1%
-     - 0.59% (4.13 mV), 0.55% (3.85 mV) after its ECO round
-     - 85.9 mW
+     - 0.56% (3.93 mV)
+     - 86.1 mW
    * - ``remap_engine``, its own grid
      - 2%
-     - 1.58% (11.03 mV)
-     - 65.6 mW
+     - 1.51% (10.56 mV)
+     - 410.2 mW with the four partitions, 65.7 mW of its own
    * - sum of the levels
      - 3%
-     - 2.17%
+     - 2.07%
      -
 
-The top's power figure counts 46.0 mW for its macros, which is less than the four partitions' own figures, so add the partitions' power from their row when you size your grid. The sign-off power assumes 6 mW for each ``fakeram_256x64`` and 8 mW for each ``fakeram7_64x256``.
+The sign-off power assumes 6 mW for each ``fakeram_256x64`` and 8 mW for each ``fakeram7_64x256``.
 
 Hand-off views
 --------------

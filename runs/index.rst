@@ -287,11 +287,44 @@ it includes the four channels, and the top has no utilization target.
      - 0
      - 0 router violations, DRC clean
      - 56.2%, 8,857 um2 of cells
+   * - ``fourth_pass.rst``
+     - 2026-12-21
+     - 269dffd, final stage 7582293
+     - ``remap_channel``
+     - ECO round, GDS and whole sign-off run
+     - -0.8 ps (SS, func)
+     - -0.001 ns
+     - -6.7 ps (FF, func), -16.1 ps (FF, shift)
+     - 0
+     - 0 router violations, DRC clean
+     - 55.4%, 8,802 um2 of cells
+   * - ``fourth_pass.rst``
+     - 2026-12-21
+     - 269dffd, final stage 7582293
+     - ``remap_engine``
+     - ECO round, GDS and whole sign-off run
+     - -79.4 ps (SS, func)
+     - -7.2 ns
+     - -5.3 ps (TT), -34.1 ps (FF)
+     - 0
+     - 0 router violations; DRC clean on 385 of 1,924 windows
+     - 67.1% with partitions
+   * - ``mutants.rst``
+     - 2026-12-21
+     - d7f17a3
+     - both
+     - bench, mutants and coverage
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``third_pass`` (``make channel-picture``,
 ``make engine-picture``), and ``remap_channel_final.png`` and
-``remap_engine_final.png`` its routed levels (``PICTURE_STAGE=final``): macros
+``remap_engine_final.png`` the routed levels of ``fourth_pass`` (``PICTURE_STAGE=final``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

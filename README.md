@@ -2,70 +2,75 @@
 
 The remap engine is the wear-leveling stage of a DDR5-attached storage-class memory DIMM controller. It takes 64-byte line reads and writes from the host side, spreads them over four media channels by a fixed address interleave, and remaps each channel's 2,048 regions through an indirection table. Each channel counts the writes that every physical region receives and exchanges its most written region with its least written one, line by line, while traffic continues. The design is in SystemVerilog for ASAP7 at 1.2 GHz: one top (`remap_engine`) and one channel partition (`remap_channel`) that is hardened once and placed four times, with 32 SRAM macros in all.
 
-![Routed partition](runs/remap_channel_final.png) ![Routed top](runs/remap_engine_final.png)
+![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Both levels are routed with 0 router violations, streamed to GDS and judged by a whole `signoff run` each (run `third_pass`). The partition `remap_channel`, after its ECO round on the routed database, passes 24 checks, among them DRC, LVS, equivalence, RTL comparison, crossings, electrical, clocks, IR drop, gatesim, coverage and mutants, and only slack stays open (-7.4 ps setup on 3 endpoints, -1.4 ps hold on 1). Its verdict reads FAIL only because the pending rows for electrical and clocks found nothing left to fail, and those rows are now gone. The top `remap_engine` now passes equivalence, RTL comparison, LVS, macro views, gatesim and bench as well, and stays open on slack (-96.9 ps setup, -44.3 ps hold at FF), electrical, clocks and levels. Every open item is in `signoff/pending` with its figure and cause. The top's figures come from the flow of commit f00125c (RTL of commit 4e0c16d), built from an empty build folder, and its sign-off run on that build, with the partition as routed before its ECO round. The partition's figures come from the ECO round of commit 150cabe on that build and its sign-off run at commit 28dd86e. The top has not yet been laid out again against the partition after its round.
+**Status: not signed off.** Both levels were laid out again on the locked outline with the revised clock plan and judged by a whole `signoff run` each (run `fourth_pass`, `runs/fourth_pass.rst`). The partition `remap_channel` passes 25 checks, among them DRC, LVS, equivalence, RTL comparison, crossings, IR drop, gatesim, bench, coverage and mutants, and stays open on slack (-0.8 ps setup, -16.1 ps hold at FF in shift), electrical (6 pins up to 368.5 ps) and clocks (one port register 0.6 ps beyond its limit). The top `remap_engine` passes equivalence, RTL comparison, LVS, macro views, gatesim, bench, IR drop, coverage and mutants, and stays open on slack (-79.4 ps setup, -34.1 ps hold at FF), electrical (5 pins up to 340 ps), clocks (port-register skew 59.0 ps, clock-pin slew 95 ps) and levels. Its DRC passes on the command's sample of 385 of 1,924 windows. Its verdict reads OPEN, because `signoff/pending` listed its open checks at the time of the run, and the partition's reads FAIL, because its electrical and clocks misses were not yet listed. The project's own checks of clock insertion and skew and of flat timing fail, mainly on the clock tree's spread. Every figure below comes from the RTL of commit 30f3726 and the flow of commit 269dffd with the final stage of commit 7582293, built in one build folder, unless its row names another run.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| host throughput, mixed reads and writes | at least 32 bytes a cycle | 32.76, at the covered latency of 60 ns | bench run `test=workload`, signoff `bench` |
+| host throughput, mixed reads and writes | at least 32 bytes a cycle | 32.76, at the covered latency of 60 ns; reads alone 32.0, writes alone 32.0 | bench runs `test=workload`, `test=read_stream`, `test=write_stream`, signoff `bench` |
 | covered media read latency (queue depth 12) | 12 to 24 entries, latency scaling with depth | mixed 60 ns, reads 60 ns, writes 100 ns | bench runs `test=workload`, `test=read_stream`, `test=write_stream` |
-| latency, host capture to channel queue | at most 8 core cycles | 3 to the queue, 6 ready to issue (7 for a write); media command at 15 (read) and 16 (write) | RTL assertions; bench run `test=latency` |
+| latency, host capture to channel queue | at most 8 core cycles | 3 to the queue, 6 ready to issue (7 for a write); media command at 15 | RTL assertions; bench run `test=latency` |
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | divider phase after reset | identical in all four partitions | identical after every reset | bench run `test=reset` |
-| no unknown control output after reset | none | none | `make four-state` |
-| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,218 synthesized, 53,045 routed | signoff `size`; `scripts/outline.tcl` |
-| top cells, own | about 14,000 (ceiling 28,000) | 29,841 synthesized, 44,496 routed | `build/remap_engine/synth_stat.txt`; `scripts/outline.tcl` |
-| partition utilization | 54% | 54.4% placed, 56.2% routed on a 116.64 x 231.12 um die | `scripts/outline.tcl` |
-| partition channels at the top | at most 12 um | 10.08 um | `scripts/outline.tcl` |
-| setup at SS, partition | WNS 0 | -7.4 ps in func (3 endpoints); shift +102.4 ps | signoff `slack` |
-| hold, partition | 0 at SS and FF | -1.4 ps at FF in func and shift (1 endpoint); +23.9 ps at SS | signoff `slack` |
-| setup at SS, top | WNS 0 | -96.9 ps (706 endpoints, TNS -14.7 ns) | signoff `slack` |
-| hold, top | 0 at SS and FF | -6.0 ps (SS), -44.3 ps (FF, 1,546 endpoints), host inputs into the write beat registers | signoff `slack` |
-| SLVT share | at most 35% of cells | 5.9% (partition), 10.5% (top) | `make slvt-share` |
-| IR drop, partition | 1% of the supply | 0.55% | signoff `ir` |
-| IR drop, summed over the levels | 3% | 2.17% (0.59% partition before its ECO round, 1.58% top) | `make ir-total` |
-| clock-pin slew at TT | 60 ps | partition 52.2 ps at most; 283 ps on 49 top pins | signoff `clocks` |
-| clock insertion and skew, flat | 595 / 714 / 100 / 80 ps | WC: `clk_core` 775.9 ps and 426.1 ps of skew, `clk_dfi` 644.2 ps and 69.9 ps, `clk_ca` 633.1 ps and 78.3 ps, crossing skew 60.9 to 61.7 ps; BC: crossing skew 50.5 ps | `make clock-report` |
+| no unknown control output after reset | none | none, control outputs known from cycle 46 | `make four-state` |
+| partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,061 synthesized, 52,469 placed at the end | signoff `size` |
+| top cells, own | about 14,000 (ceiling 28,000) | 32,237 synthesized, 46,642 placed at the end | `build/remap_engine/synth_stat.txt`; `scripts/outline.tcl` |
+| outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals` |
+| partition utilization | 54% | 53.8% placed, 55.4% routed | flow reports |
+| setup at SS, partition | WNS 0 | -0.8 ps in func (2 endpoints); shift +89.1 ps | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | -6.7 ps at FF in func (4), -16.1 ps at FF in shift (24), -0.7 and -1.7 ps at TT | signoff `slack` |
+| setup at SS, top | WNS 0 | -79.4 ps (492 endpoints, TNS -7.2 ns), the landing heads into the return SRAMs' new write data registers | signoff `slack` |
+| hold, top | 0 at SS, TT and FF | -34.1 ps at FF (107 endpoints), the worst from the scan head flops into `u_channel0/scan_in[3]`; -5.3 ps at TT | signoff `slack` |
+| slew | 320 ps | partition 6 pins up to 368.5 ps; top 5 pins up to 340 ps (194 up to 417 ps in the third pass) | signoff `electrical` |
+| clock-pin slew at TT | 60 ps | partition 54.0 ps at most; top 15 pins up to 95.0 ps (49 up to 283 ps in the third pass) | signoff `clocks` |
+| port-register clock skew | 41.7 ps from the mean | partition 42.3 ps (1 of 603); top 59.0 ps at SS (30 of 617) | signoff `clocks` |
+| IR drop, partition | 1% of the supply | 0.56% (3.93 mV) | signoff `ir` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.51% (10.56 mV), summed 2.07% | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 6.2% (partition), 10.3% (top) | `make slvt-share` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 670.5 ps, `clk_dfi` 729.5 ps, `clk_ca` 774.4 ps (third pass: 775.9, 644.2, 633.1) | `make clock-report`, `runs/clock_report_func_WC.txt` |
+| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 266.9 ps, BC 219.4 ps; shift WC `scan_clk` 272.4 ps, BC 219.4 ps | `make clock-report` |
+| crossing skew in each partition | 80 ps | 294.9 to 296.0 ps at WC, 184.3 to 184.8 ps at BC, the divider registers among the crossing flops (third pass: 60.9 to 61.7 ps without them) | `make clock-report` |
+| top trunk | at most 230 ps at SS, pins within 15 ps | about 305 ps at WC to the partitions' tap buffers (flat timing) | `runs/fourth_pass/flat_summary_func_WC.txt` paths |
+| partition register latency | at most 330 ps at SS | 220.2 to 344.8 ps at WC (150.3 to 238.6 ps at BC) | partition views, `remap_channel_WC.latency` |
+| flat timing | passes in func and shift at WC and BC | func WC setup -183.7 ps, hold -20.7 ps; func BC setup -9.6 ps, hold -53.1 ps; shift WC setup -182.6 ps, hold -20.1 ps; shift BC hold -56.4 ps | `make flat-timing` |
+| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met: worst setup 576.3 ps (WC), worst hold 0.0 ps (BC, `m*_wdata`) | `make flat-timing`, `runs/fourth_pass/flat_media_*.txt` |
 | DRC, LVS, equivalence, partition | clean | clean | signoff `drc`, `lvs`, `equiv` |
 | LVS, equivalence, RTL comparison, top | clean | clean | signoff `lvs`, `equiv`, `rtl` |
-| coverage, both levels | 90% of lines and branches | 99.8% lines, 99.8% branches (partition); 99.9% and 99.9% (top) | signoff `coverage` |
-| mutants, partition | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 17 of 20 | signoff `mutants` |
+| DRC, top | clean | 0 violations on 385 of 1,924 windows (the command's sample) | signoff `drc` |
+| coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
+| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | signoff `mutants` |
 | mutants, top | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | signoff `mutants` |
-| DRC, top | clean | 0 violations on 375 of 1,872 windows (the command's sample) | signoff `drc` |
-| scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition (9 lockups), each 3,445 long from the top's ports with its head and tail flops; the top's own 2,259 to 2,260 | scan stitching reports; `make scan-shift` |
+| scan chains | 4 a partition, 4 at the top | 4 x 3,443 flops a partition, each 3,445 long from the top's ports with its head and tail flops; the top's own 2,525 to 2,526 | `make scan-shift` (pass at both levels) |
+| hand-off views | both levels, checked against their layouts | written and checked: LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode | `make views` |
+
+The clock figures follow one rule. The divider registers of each partition are the roots of `clk_dfi` and `clk_ca` in func and lead the `clk_core` registers by design, so the `clk_core` insertion and skew are taken over every other register that `clk_core` clocks at both levels, and the divider registers' arrival and lead are printed on a line of their own. In shift no divided clock exists, so every register, the divider registers included, counts in the `scan_clk` figures.
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench (twelve runs, all passing at both levels and on both routed netlists), constraints by mode, scan stitching with head flops in the top's RTL and tail flops in the layout, both levels through routing and GDS with their whole sign-off runs, the partition's power grid, its slew and clock-pin slew after the ECO round, crossing skew within each partition (R8), the top's LVS, equivalence and RTL comparison, the floorplan check in CI, the four-state check, the scan shift simulation, and coverage and mutants in CI.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching with head flops in the top's RTL and tail flops in the layout, both levels through routing and GDS on the locked outline with their whole sign-off runs, the ECO round at both levels, the top's LVS, equivalence and RTL comparison, the media port budgets at the top in flat timing, the hand-off views and their check, the four-state check, the scan shift simulation, and coverage and mutants.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top setup, -96.9 ps on the return buffer's landing heads into the return SRAMs' write data. Each head bit fans out to 40 loads and the SRAM is clocked 92 ps before the head. The flow's estimate at global route saw these paths at no worse than -34.5 ps.
-- Top hold at FF, -44.3 ps on 1,546 endpoints, the worst host inputs into `u_host_port.write_beat`, whose clock leaf drives 86 fF and arrives about 100 ps late. The top has no fast-corner hold pass after global route.
-- Top slew (194 pins at up to 417 ps) and clock-pin slew (49 pins at up to 283 ps), and port-register clock skew (58 of 617 registers up to 102.8 ps from the mean).
-- Partition setup, -7.4 ps on the enables of three beat clock gates behind a buffer with 98 loads, and hold, -1.4 ps on one scan input, both left by the ECO round. The round repairs on the extracted wires and routes only the changed nets, and the partition now runs it by default. At the top its setup step stopped with GRT-0703 after removing buffers, since mended, and its second try had not finished (run `third_pass`).
-- Clock insertion of `clk_core` over the whole block, 775.9 ps at WC against 595 ps, with 426.1 ps of skew. The top's registers are balanced behind 18 delay buffers to the latency of the partition's view, while the partitions' divider registers take the clock ahead of their trees.
-- Flat timing: shift hold -102.7 ps on the media read data, which the top's shift file still times from the mean `scan_clk` arrival. The fix is the partition's form, a change of the shared file that the flow reads.
-- Six mutant survivors cannot be caught by a bench that follows the specification; the bars are met.
-- Bench weaknesses. `test=scan` flushes the chains with zeros and then only checks that `scan_out` is known and steady, which a chain stuck at a constant also passes; the chains themselves are walked by `make scan-shift` alone. The bench turns every RTL assertion off for the first 16 cycles and from the rise of `test_mode` or `scan_en` until the reset after it, so no assertion watches those windows.
-- Flow weaknesses. The partition's hold pass after global route times the nets from placement, where the copy buffer's write data paths looked met, and found them at -18.0 ps once routed globally. The top's `clk_core` latency includes its head flops at the west edge (825 ps at the tree stage), which only the shift mode uses.
-- The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing buffers are flip-flops.
+- Clock spread. The top's registers spread over 165 ps (377.5 to 542.2 ps at the ECO round), among them gated branches that the tree builder leaves unbalanced against its free ones (the return SRAMs' write data registers 93 ps before the landing heads), and the partition's over 125 ps (220.2 to 344.8 ps), the latest behind the ECO round's clock split buffers on gated queue entries. The ECO round also put a buffer (47 ps) between the divider registers' clock mux and the divider registers and one (63 ps) on a `clk_ca` leaf, so the latest crossing flop (a `clk_ca` media register at 767.4 ps in `u_channel0`) comes 228 ps after the partition's earliest `clk_core` leaf, and the crossing skew, which met R8 in the third pass, now fails. The top's trunk to the partition pins reads about 305 ps in flat timing at WC against the 230 ps budget, and the ECO round's rebalancing read the partition pins at 141.6 ps and added no delay. A tree builder option that balances levels across clock gates (`-balance_levels`) left the partition's tree-stage spread unchanged (217.0 to 290.1 ps in both trials).
+- Top setup, -79.4 ps from the landing heads into the return SRAMs' new write data registers. The registers' gated clock branch reaches them 93 ps before the heads' leaf, and the routed wires detoured after the ECO round's estimate of -2.7 ps.
+- Top hold at FF, -34.1 ps on 107 endpoints, the worst from the scan head flops into the partitions' `scan_in` pins, and flat hold up to -56.4 ps from the host port's read pin registers into `host_rdata`.
+- Flat setup at the host inputs, -183.7 ps at WC. The flat constraints count the host input budget from a register near the mean `clk_core` arrival of both levels, a partition register at 574 ps, while the host port registers arrive about 460 ps, and the top's hold repair put ten buffers on `host_req_valid`.
+- Partition setup -0.8 ps on the beat clock gates' enables, whose logic still fans out from one net to all eight gates, hold at FF up to -16.1 ps in shift, which no flow stage repairs, the select pins of the divided clocks' muxes over the slew limit, because `test_mode` is held by case analysis in the flow, and one port register 0.6 ps beyond its skew limit.
+- The top's `levels` check fails because the partition's run is not PASS.
+- Flow weaknesses. A stage's stamp is taken when make starts the level, so a script changed during a run leaves a stamp that does not match its output (see the record). The tree stage sizes the top's trunk and shared delay on estimated clock wires.
+- Bench weaknesses. The RTL has no stitched chains, so the scan run cannot tell a netlist whose chains are all stuck low from the RTL, and gatesim runs the other level as RTL, so each level's chains are checked only in its own run. The assertions rest while `test_mode` or `scan_en` is high, because the netlist then shifts random values into the other level's RTL, and until `rst_n` has been low for 6 edges. Reading `rtl/cold_sweep.sv` suggests that a renormalization can still start when a sweep ends within the few cycles that a counter write waits for its bank, where the specification says that a counter write cancels a pending renormalization (mutant survivor 30, `runs/mutants.rst`). It has not been simulated. The top's sign-off run used the bench of commit 7582293; the new scan, reset and config checks of commit d7f17a3 passed bench, coverage and mutants in runs of their own.
+- The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs one `make signoff` from a clean checkout with an empty build folder, which this pass did not run: its levels were built in one build folder in which a stage was stopped and restarted (see the record), and the top was judged against the partition's final views. The block is not signed off, and the open items above stand with their figures. The hand-off views of this pass are in `build/views` after `make views`, built from the routed databases of run `fourth_pass`. The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 4e0c16d. The third pass calls for no further RTL change: its open items are sizing, hold repair, slew and clock-tree work on the routed databases, and one constraint. Later RTL changes need a reason from a report, a review or a failing test.
-
-The outline at 54% utilization, from the placed areas of the third pass:
-
-| Level | Placed area | Die | Core | Utilization |
-|---|---|---|---|---|
-| `remap_channel` | 14,246.8 um2 (8,379.8 of cells, 97.5 of taps, 5,769.5 of macros) | 116.64 x 233.28 um (27,209.8 um2), tall 1:2 | 114.48 x 231.12 um (26,458.6 um2) | 53.8% |
-| `remap_engine` | 12,503.6 um2 of its own (5,844.8 of cells, 434.4 of taps, 6,224.4 of macros), and the four partitions | 512.928 x 360.72 um (185,023.4 um2) | 510.768 x 358.56 um | partitions 10.08 um apart |
-
-The partition's die width stays at whole sites and M5 tracks of the top (a multiple of 0.432 um) and its height at whole rows (a multiple of 2.16 um), so 54% gives a die 2.16 um taller than the one routed in this pass (54.4% placed). The top's width follows from four partitions 10.08 um apart with margins of 8.064 um, and its height from the partition and the 120 um north strip, rounded to the row grid. The top's own area would fill a strip of 45.3 um at 54%, but a strip of 72 um overflowed in global route (run `engine_north_strip`), so routing, not area, sets the strip. The next placement uses this outline.
+RTL freeze was declared at commit 4e0c16d. Commit 30f3726 changed the RTL after it, with the third pass's reports as its reason: the register stage ahead of the return SRAMs, the host port's count of beats in flight with a six-entry read skid, and the divider registers' own clock mux (review finding C4). The outline is the one fixed at the freeze and now locked as goals: partition 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8% from the third pass's placed 14,246.8 um2), top 512.928 x 360.72 um with the partitions 10.08 um apart and a 120 um north strip, which routing, not area, sets (run `engine_north_strip`).
 
 ## Tools
 
@@ -78,10 +83,10 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 19 minutes on a shared machine (run `ci_from_empty`, fifth) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
 | `make signoff` | both levels to GDS, then `signoff run` in full at both levels, the own checks, the scan shift simulation and the four-state check; hours, outside CI |
-| `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default only the partition |
-| `make views` | hand-off views of both levels in `build/views`: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at WC, TC and BC |
+| `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
+| `make views`, `make views-check-cases` | hand-off views of both levels in `build/views`: GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF at WC, TC and BC, then their check against the layout; and the bad views that the check must reject |
 | `make scan-shift`, `make scan-shift-cases` | the scan shift simulation through every chain of each level's routed netlist, and its bad cases |
-| `make own-checks`, `make own-check-cases` | flat timing, clock insertion and skew (`make clock-report`), SLVT share, outline and summed IR drop, from the sign-off runs' outputs, and their bad cases |
+| `make own-checks`, `make own-check-cases` | flat timing with the media ports' table, clock insertion and skew in func and shift at WC and BC (`make clock-report`), SLVT share, outline and summed IR drop, from the sign-off runs' outputs, and their bad cases |
 | `make four-state` | the four-state simulation after reset (Icarus) |
 | `make bench-cases` | the bench on each fault case in `tests/cases/bench_*.patch` (Verilator), where the run that the case names must fail; about 25 minutes, outside CI |
 | `make model` | reference model tests and the Murphi models (outside CI) |
