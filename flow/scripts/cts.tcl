@@ -170,7 +170,7 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] [$inst getName]_clock]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block [$inst getName]_clock]
+  set net [odb::dbNet_create $block [$inst getName]_clock_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $net
@@ -344,7 +344,7 @@ if {[llength $partition_clocks]} {
     set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     return $buffer
