@@ -101,3 +101,20 @@ while the partition's ECO round (8 threads in detailed route) and the top's
     real    19m9.269s
 
 This is the first run inside the 20-minute aim, still on a shared machine.
+
+Sixth run
+---------
+
+Commit d7f17a3, cloned into an empty folder and run with an empty ``HOME``,
+while the top's whole sign-off run (``-j 4``, in its DRC step) shared the
+machine::
+
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    13m56.454s
+
+The function checks ran the new bench of that commit, with its scan pattern,
+reset and config checks, at both levels with mutants and coverage.

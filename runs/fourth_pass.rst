@@ -217,9 +217,22 @@ What failed or was not checked
   scripts that had produced their outputs (the ECO script's new steps apply to
   the top only), and their dates set before those outputs.
 * The ECO round's rebalancing at the top measured the partition pins at
-  141.6 ps on average and added no delay buffer, while flat timing puts the
-  trunk's tap buffers at about 305 ps at WC. That measurement was not traced
-  further.
+  141.6 ps on average and added no delay buffer, while the same database with
+  sign-off's extracted wires puts them at 313 to 328 ps at WC. The tree stage
+  named the output net of each buffer that it places after the buffer, so the
+  round's extracted SPEF wrote nodes such as ``trunk_centre:28`` that the
+  timer read as pins of the cell ``trunk_centre``::
+
+      [WARNING STA-1652] .../eco_setup.spef line 2879192, pin trunk_centre:28 not found.
+      Found 26 partially unannotated drivers.
+
+  The trunk, the shared delay, the scan heads' branch and the SRAM clock
+  buffers were therefore timed on partial wires throughout the top's round,
+  which also explains part of the gap between the round's setup estimate
+  (-2.7 ps) and its routed result (-77.2 ps). The partition's round had the
+  same fault on its 7 SRAM clock buffers. Commit 9f6f394 names those nets
+  apart from their buffers; it was tried on the third pass's placed top only
+  (the tree stage ran clean), and no level has been built with it.
 * The top's clock mux, trunk and shared delay were sized on the tree stage's
   estimate (clock nets at M5's resistance). No check compares that estimate
   with the routed trunk.

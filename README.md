@@ -54,7 +54,7 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Clock spread. The top's registers spread over 165 ps (377.5 to 542.2 ps at the ECO round), among them gated branches that the tree builder leaves unbalanced against its free ones (the return SRAMs' write data registers 93 ps before the landing heads), and the partition's over 125 ps (220.2 to 344.8 ps), the latest behind the ECO round's clock split buffers on gated queue entries. The ECO round also put a buffer (47 ps) between the divider registers' clock mux and the divider registers and one (63 ps) on a `clk_ca` leaf, so the latest crossing flop (a `clk_ca` media register at 767.4 ps in `u_channel0`) comes 228 ps after the partition's earliest `clk_core` leaf, and the crossing skew, which met R8 in the third pass, now fails. The top's trunk to the partition pins reads about 305 ps in flat timing at WC against the 230 ps budget, and the ECO round's rebalancing read the partition pins at 141.6 ps and added no delay. A tree builder option that balances levels across clock gates (`-balance_levels`) left the partition's tree-stage spread unchanged (217.0 to 290.1 ps in both trials).
+- Clock spread. The top's registers spread over 165 ps (377.5 to 542.2 ps at the ECO round), among them gated branches that the tree builder leaves unbalanced against its free ones (the return SRAMs' write data registers 93 ps before the landing heads), and the partition's over 125 ps (220.2 to 344.8 ps), the latest behind the ECO round's clock split buffers on gated queue entries. The ECO round also put a buffer (47 ps) between the divider registers' clock mux and the divider registers and one (63 ps) on a `clk_ca` leaf, so the latest crossing flop (a `clk_ca` media register at 767.4 ps in `u_channel0`) comes 228 ps after the partition's earliest `clk_core` leaf, and the crossing skew, which met R8 in the third pass, now fails. The top's trunk to the partition pins reads about 305 ps in flat timing at WC against the 230 ps budget, and the ECO round's rebalancing read the partition pins at 141.6 ps and added no delay, because the tree stage had named its own clock nets after their buffers and the round read the extracted wires of 26 of them only in part (fixed for the next build in commit 9f6f394). A tree builder option that balances levels across clock gates (`-balance_levels`) left the partition's tree-stage spread unchanged (217.0 to 290.1 ps in both trials).
 - Top setup, -79.4 ps from the landing heads into the return SRAMs' new write data registers. The registers' gated clock branch reaches them 93 ps before the heads' leaf, and the routed wires detoured after the ECO round's estimate of -2.7 ps.
 - Top hold at FF, -34.1 ps on 107 endpoints, the worst from the scan head flops into the partitions' `scan_in` pins, and flat hold up to -56.4 ps from the host port's read pin registers into `host_rdata`.
 - Flat setup at the host inputs, -183.7 ps at WC. The flat constraints count the host input budget from a register near the mean `clk_core` arrival of both levels, a partition register at 574 ps, while the host port registers arrive about 460 ps, and the top's hold repair put ten buffers on `host_req_valid`.
@@ -80,7 +80,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 19 minutes on a shared machine (run `ci_from_empty`, fifth) |
+| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 14 minutes on a shared machine (run `ci_from_empty`, sixth, commit d7f17a3) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
 | `make signoff` | both levels to GDS, then `signoff run` in full at both levels, the own checks, the scan shift simulation and the four-state check; hours, outside CI |
 | `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
