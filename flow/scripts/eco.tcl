@@ -161,9 +161,10 @@ proc write_net_list {file nets} {
 
 # Split the sinks over the limit onto a buffer placed among them
 # Most slow pins sit at the far end of a long leaf wire, where a stronger driver gains little. The
-# buffer takes the wire's slow edge at its input and drives the pins over a short net. The buffer
-# goes in through insert_buffer, because a netlist edit made directly in odb leaves the estimator
-# with stale nets, and the next repair then stops (EST-0104).
+# buffer goes in through insert_buffer, because a netlist edit made directly in odb leaves the
+# estimator with stale nets, and the next repair then stops (EST-0104). Where the leaf's driver is
+# a buffer, the new one then takes that driver's input net, so that the split pins keep the
+# leaf's depth: a buffer after the leaf put them 47 to 63 ps later than the rest of the tree.
 proc split_slow_clock_nets {limit} {
   foreach pins [dict values [slow_clock_pins $limit]] {
     set x 0
@@ -178,7 +179,17 @@ proc split_slow_clock_nets {limit} {
     set driven [get_full_name [get_nets -of_objects [lindex $pins 0]]]
     set buffer [insert_buffer -buffer_cell [get_lib_cells $master] -load_pins $pins -location $location \
       -buffer_name eco_clock_buffer_ -net_name eco_clock_net_]
-    puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master)"
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $driven] -filter "direction==output"]]
+    if {[llength $driver] == 1 && [regexp {^BUF} [get_property $driver ref_name]]} {
+      set parent [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+      disconnect_pin $driven [get_full_name $buffer]/A
+      connect_pin [get_full_name $parent] [get_full_name $buffer]/A
+      est::estimate_parasitic_net [get_nets $driven]
+      est::estimate_parasitic_net $parent
+      puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master), a sibling of [get_full_name $driver]"
+    } else {
+      puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master)"
+    }
   }
 }
 
