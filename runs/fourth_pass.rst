@@ -241,3 +241,24 @@ What failed or was not checked
   GDS, and their constraints read clean), but their bad cases were not run
   again on these views.
 * ``make bench-cases`` and ``make own-check-cases`` were not run on this pass.
+
+Changes made after the run
+--------------------------
+
+Two flow changes follow from this record. Neither has been through a whole
+build, so no figure above comes from them.
+
+* Commit 9f6f394 names the tree stage's own clock nets apart from their
+  buffers. The top's tree stage ran clean with it on the third pass's placed
+  top, with the same trunk and delay as before.
+* Commit e445135 makes the ECO round's clock slew split take the leaf
+  driver's input net where that driver is a buffer. Its setup step ran on
+  this pass's routed partition in a scratch folder: it moved the same pins,
+  left 3 clock pins over 60 ps and setup at +5.2 ps as before, and with
+  placement parasitics the latest ``clk_core`` register came at 168.1 ps
+  instead of 192.4 ps (the earliest stayed at 132.2 ps).
+
+A trial of the tree builder's ``-balance_levels`` option on the partition's
+placed database gave the same tree-stage latency (217.0 to 290.1 ps at WC) as
+the stock call, so it was not adopted.
+

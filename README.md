@@ -64,6 +64,15 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - Bench weaknesses. The RTL has no stitched chains, so the scan run cannot tell a netlist whose chains are all stuck low from the RTL, and gatesim runs the other level as RTL, so each level's chains are checked only in its own run. The assertions rest while `test_mode` or `scan_en` is high, because the netlist then shifts random values into the other level's RTL, and until `rst_n` has been low for 6 edges. Reading `rtl/cold_sweep.sv` suggests that a renormalization can still start when a sweep ends within the few cycles that a counter write waits for its bank, where the specification says that a counter write cancels a pending renormalization (mutant survivor 30, `runs/mutants.rst`). It has not been simulated. The top's sign-off run used the bench of commit 7582293; the new scan, reset and config checks of commit d7f17a3 passed bench, coverage and mutants in runs of their own.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 
+## Next pass
+
+The fourth pass leaves these steps, in this order, each with its reason in `runs/fourth_pass.rst`:
+
+1. Build both levels with commits 9f6f394 (clock nets named apart from their buffers, so the ECO round times the trunk on its whole extracted wires) and e445135 (clock slew splits beside the leaf driver), and size the top's shared delay on the routed trunk, not the tree stage's estimate.
+2. Balance the gated branches of both trees against the free ones, whose gap sets most of the top's spread and the partition's latest registers, and give the divider registers' clock mux a driver that needs no ECO buffer.
+3. Repair hold in shift, which no flow stage times now, buffer the partition's `test_mode` net to its divided clock muxes, and split the beat clock gates' enable logic in `u_return`.
+4. Count the flat host budgets from the host port registers' mean, as the top's own constraints do.
+
 ## Release 1.0
 
 Release 1.0 has not been made. It needs one `make signoff` from a clean checkout with an empty build folder, which this pass did not run: its levels were built in one build folder in which a stage was stopped and restarted (see the record), and the top was judged against the partition's final views. The block is not signed off, and the open items above stand with their figures. The hand-off views of this pass are in `build/views` after `make views`, built from the routed databases of run `fourth_pass`. The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
