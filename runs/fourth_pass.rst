@@ -256,7 +256,10 @@ build, so no figure above comes from them.
   this pass's routed partition in a scratch folder: it moved the same pins,
   left 3 clock pins over 60 ps and setup at +5.2 ps as before, and with
   placement parasitics the latest ``clk_core`` register came at 168.1 ps
-  instead of 192.4 ps (the earliest stayed at 132.2 ps).
+  instead of 192.4 ps (the earliest stayed at 132.2 ps). The partition was
+  then built again with both commits from its tree stage to its routed views
+  (run ``channel_eco_sibling``): its registers span 220.2 to 320.9 ps at WC
+  instead of 220.2 to 344.8 ps, without a sign-off run.
 
 A trial of the tree builder's ``-balance_levels`` option on the partition's
 placed database gave the same tree-stage latency (217.0 to 290.1 ps at WC) as

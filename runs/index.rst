@@ -309,6 +309,17 @@ it includes the four channels, and the top has no utilization target.
      - 0
      - 0 router violations; DRC clean on 385 of 1,924 windows
      - 67.1% with partitions
+   * - ``channel_eco_sibling.rst``
+     - 2026-12-22
+     - e445135
+     - ``remap_channel``
+     - tree stage to routed views, no sign-off
+     - -0.9 ps (WC, flow)
+     - -0.001 ns
+     - -4.5 ps (WC, flow), +10.0 ps (BC, before routing)
+     - 0
+     - 0 router violations
+     - as ``fourth_pass``
    * - ``mutants.rst``
      - 2026-12-21
      - d7f17a3

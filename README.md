@@ -68,7 +68,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 The fourth pass leaves these steps, in this order, each with its reason in `runs/fourth_pass.rst`:
 
-1. Build both levels with commits 9f6f394 (clock nets named apart from their buffers, so the ECO round times the trunk on its whole extracted wires) and e445135 (clock slew splits beside the leaf driver), and size the top's shared delay on the routed trunk, not the tree stage's estimate.
+1. Build both levels with commits 9f6f394 (clock nets named apart from their buffers, so the ECO round times the trunk on its whole extracted wires) and e445135 (clock slew splits beside the leaf driver, which brought the partition's registers to 220.2 to 320.9 ps at WC in run `channel_eco_sibling`, without sign-off), and size the top's shared delay on the routed trunk, not the tree stage's estimate.
 2. Balance the gated branches of both trees against the free ones, whose gap sets most of the top's spread and the partition's latest registers, and give the divider registers' clock mux a driver that needs no ECO buffer.
 3. Repair hold in shift, which no flow stage times now, buffer the partition's `test_mode` net to its divided clock muxes, and split the beat clock gates' enable logic in `u_return`.
 4. Count the flat host budgets from the host port registers' mean arrival, which the plan names as their reference, instead of a register near the mean of both levels.
