@@ -1,5 +1,5 @@
 Partition rebuilt from its tree with the clock nets named apart and sibling clock splits
-======================================================================================
+========================================================================================
 
 The fourth pass's partition was copied to a build folder of its own and built
 again from its tree stage to its routed views with commits 9f6f394 and
