@@ -59,7 +59,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - Top hold at FF, -34.1 ps on 107 endpoints, the worst from the scan head flops into the partitions' `scan_in` pins, and flat hold up to -56.4 ps from the host port's read pin registers into `host_rdata`.
 - Flat setup at the host inputs, -183.7 ps at WC. The flat constraints count the host input budget from a register near the mean `clk_core` arrival of both levels, a partition register at 574 ps, while the host port registers arrive about 460 ps, and the top's hold repair put ten buffers on `host_req_valid`.
 - Partition setup -0.8 ps on the beat clock gates' enables, whose logic still fans out from one net to all eight gates, hold at FF up to -16.1 ps in shift, which no flow stage repairs, the select pins of the divided clocks' muxes over the slew limit, because `test_mode` is held by case analysis in the flow, and one port register 0.6 ps beyond its skew limit.
-- The top's `levels` check fails because the partition's run is not PASS.
+- The top's `levels` check stays open because the partition's run is not PASS.
 - Flow weaknesses. A stage's stamp is taken when make starts the level, so a script changed during a run leaves a stamp that does not match its output (see the record). The tree stage sizes the top's trunk and shared delay on estimated clock wires.
 - Bench weaknesses. The RTL has no stitched chains, so the scan run cannot tell a netlist whose chains are all stuck low from the RTL, and gatesim runs the other level as RTL, so each level's chains are checked only in its own run. The assertions rest while `test_mode` or `scan_en` is high, because the netlist then shifts random values into the other level's RTL, and until `rst_n` has been low for 6 edges. Reading `rtl/cold_sweep.sv` suggests that a renormalization can still start when a sweep ends within the few cycles that a counter write waits for its bank, where the specification says that a counter write cancels a pending renormalization (mutant survivor 30, `runs/mutants.rst`). It has not been simulated. The top's sign-off run used the bench of commit 7582293; the new scan, reset and config checks of commit d7f17a3 passed bench, coverage and mutants in runs of their own.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
