@@ -97,6 +97,19 @@ if {$sdc_mode ne "view"} {
 }
 set_load 5 [all_outputs]
 
+# Port budgets count from the register nearest the mean clock arrival
+# The flow names the register that its own parasitics put there, because the SDC is read before
+# them. It first reads the clocks alone, with sdc_clocks_only set, to make those parasitics.
+proc port_reference {clock} {
+  if {[info exists ::port_reference_pin]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference_pin]]
+  }
+  return [at_mean_arrival $clock]
+}
+if {[info exists ::sdc_clocks_only] && $::sdc_clocks_only} {
+  return
+}
+
 # North ports, func
 # Every north port is registered on both sides of the boundary. The engine keeps the
 # same 65% outside the partition as at its host port (540 ps), for its long wires
@@ -106,7 +119,7 @@ set north_inputs [get_ports {req_valid req_op* req_region* req_offset* req_slot*
   wr_valid wr_data* rd_ready cfg_region_shift* cfg_swap_threshold* cfg_swap_enable}]
 set north_outputs [get_ports {req_credit rd_valid rd_slot* rd_beat rd_data* cfg_locked}]
 if {$sdc_mode ne "shift"} {
-  set outside [at_mean_arrival clk_core]
+  set outside [port_reference clk_core]
   set_input_delay {*}$outside -max 540 $north_inputs
   set_input_delay {*}$outside -min 0 $north_inputs
   set_output_delay {*}$outside -max 540 $north_outputs
@@ -173,7 +186,7 @@ if {$sdc_mode eq "shift"} {
     req_slot* wr_valid wr_data* rd_ready cfg_region_shift* cfg_swap_threshold* cfg_swap_enable}]
   set shift_outputs [all_outputs]
   set half [expr {$scan_period / 2}]
-  set outside [at_mean_arrival scan_clk]
+  set outside [port_reference scan_clk]
   set_input_delay {*}$outside -max $half $shift_inputs
   set_input_delay {*}$outside -min 0 $shift_inputs
   set_output_delay {*}$outside -max $half $shift_outputs

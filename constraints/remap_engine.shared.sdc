@@ -78,12 +78,17 @@ set_max_transition 320 [current_design]
 
 # Port budgets count from the mean clock arrival at the top's own registers
 # Flat, the partitions' registers would join that mean and move it about 100 ps later, so the
-# flat check names the register that the top's own sign-off run chose at the same corner.
+# flat check names the register that the top's own sign-off run chose at the same corner. The
+# flow names the register that its own parasitics put nearest the mean, because the SDC is read
+# before them. It first reads the clocks alone, with sdc_clocks_only set, to make those parasitics.
 proc port_reference {clock} {
   if {[info exists ::port_reference_pin]} {
     return [list -clock $clock -reference_pin [get_pins $::port_reference_pin]]
   }
   return [at_mean_arrival $clock]
+}
+if {[info exists ::sdc_clocks_only] && $::sdc_clocks_only} {
+  return
 }
 
 # Host port

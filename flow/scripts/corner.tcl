@@ -15,11 +15,39 @@ proc read_corner {corner} {
 }
 
 # Time the built tree with the port budgets on it
-proc read_tree_constraints {} {
+# The port budgets count from the register nearest the clock's mean arrival, which the SDC finds
+# when it is read (at_mean_arrival). Read ahead of any parasitics, as before, it took a register
+# that the routed wires put 44 ps after the partition's wr_data capture registers, so that hold
+# repair put surplus buffers on those inputs and sign-off found them 22.7 ps short of setup.
+# The constraints are read twice: first without the port budgets, so that the estimator knows
+# the clock nets, then, after the parasitics script, in full, counted from the register that
+# those parasitics put nearest the mean, as sign-off counts them from its own extraction.
+proc read_tree_constraints {parasitics {file ""}} {
   set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
   set_parasitics_model
+  set ::sdc_clocks_only 1
+  read_constraints $file
+  unset ::sdc_clocks_only
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+
+  set clock clk_core
+  if {[llength [get_clocks -quiet scan_clk]]} {
+    set clock scan_clk
+  }
+  set reference [at_mean_arrival $clock]
+  if {[llength $reference] != 4} {
+    error "no register clock pin at the mean arrival of $clock: $reference"
+  }
+  set name [get_full_name [lindex $reference 3]]
+  set ::port_reference_pin [regsub -all {([][])} $name {\\\1}]
+  if {[llength [get_pins -quiet $::port_reference_pin]] != 1} {
+    error "the reference pin $name does not match one pin as $::port_reference_pin"
+  }
+  puts "Port budgets count from $name, the register nearest the mean arrival of $clock"
+  read_constraints $file
+  unset ::port_reference_pin
+  set_propagated_clock [all_clocks]
 
   # Let repair size the scan flops, which synthesis was kept from using
   set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]

@@ -7,9 +7,10 @@ read_db $build_dir/cts_tree.odb
 read_corner WC
 
 # Time the tree and move the port budgets onto it
-read_tree_constraints
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_tree_constraints {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 report_clock_skew -setup > $build_dir/reports/cts.skew.rpt
 report_clock_min_period > $build_dir/reports/cts.min_period.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/cts.tree_setup.rpt

@@ -163,37 +163,68 @@ proc write_net_list {file nets} {
   close $channel
 }
 
-# Split the sinks over the limit onto a buffer placed among them
+# Split the sinks over the limit onto buffers placed among them
 # Most slow pins sit at the far end of a long leaf wire, where a stronger driver gains little. The
 # buffer goes in through insert_buffer, because a netlist edit made directly in odb leaves the
 # estimator with stale nets, and the next repair then stops (EST-0104). Where the leaf's driver is
 # a buffer, the new one then takes that driver's input net, so that the split pins keep the
 # leaf's depth: a buffer after the leaf put them 47 to 63 ps later than the rest of the tree.
+# One buffer at the centroid of a leaf's slow pins left 21 of them at up to 134.5 ps (TT) in the
+# fifth pass's top, 64 um from the farthest. The pins are grouped so that each group's bounding
+# box stays within 30 um on each side, each group onto a buffer of its own.
 proc split_slow_clock_nets {limit} {
+  set span [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach pins [dict values [slow_clock_pins $limit]] {
-    set x 0
-    set y 0
+    # Each group is {pins x_low y_low x_high y_high}
+    set groups {}
     foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] members x_low y_low x_high y_high
+        set x_low [expr {min($x_low, $x)}]
+        set y_low [expr {min($y_low, $y)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_high [expr {max($y_high, $y)}]
+        if {$x_high - $x_low <= $span && $y_high - $y_low <= $span} {
+          lset groups $index [list [concat $members [list $pin]] $x_low $y_low $x_high $y_high]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $pin] $x $y $x $y]
+      }
     }
-    set location [list [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]]
-    set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
-    set driven [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-    set buffer [insert_buffer -buffer_cell [get_lib_cells $master] -load_pins $pins -location $location \
-      -buffer_name eco_clock_buffer_ -net_name eco_clock_net_]
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $driven] -filter "direction==output"]]
-    if {[llength $driver] == 1 && [regexp {^BUF} [get_property $driver ref_name]]} {
-      set parent [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
-      disconnect_pin $driven [get_full_name $buffer]/A
-      connect_pin [get_full_name $parent] [get_full_name $buffer]/A
-      est::estimate_parasitic_net [get_nets $driven]
-      est::estimate_parasitic_net $parent
-      puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master), a sibling of [get_full_name $driver]"
-    } else {
-      puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master)"
+    foreach group $groups {
+      split_clock_pins [lindex $group 0]
     }
+  }
+}
+
+proc split_clock_pins {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set location [list [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]]
+  set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+  set driven [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  set buffer [insert_buffer -buffer_cell [get_lib_cells $master] -load_pins $pins -location $location \
+    -buffer_name eco_clock_buffer_ -net_name eco_clock_net_]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $driven] -filter "direction==output"]]
+  if {[llength $driver] == 1 && [regexp {^BUF} [get_property $driver ref_name]]} {
+    set parent [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+    disconnect_pin $driven [get_full_name $buffer]/A
+    connect_pin [get_full_name $parent] [get_full_name $buffer]/A
+    est::estimate_parasitic_net [get_nets $driven]
+    est::estimate_parasitic_net $parent
+    puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master), a sibling of [get_full_name $driver]"
+  } else {
+    puts "Moved [llength $pins] pins of $driven onto [get_full_name $buffer] ($master)"
   }
 }
 
@@ -606,9 +637,10 @@ if {$step eq "setup"} {
   file delete -force $build_dir/eco_changed.cells
   read_db $build_dir/detail_route.odb
   read_corner WC
-  read_tree_constraints
-  remove_fillers
-  extract_routed $build_dir/detail_route.odb eco_setup
+  read_tree_constraints {
+    remove_fillers
+    extract_routed $build_dir/detail_route.odb eco_setup
+  }
   report_slack eco_setup_before
   write_reports setup_before
   report_clock_slew $reports/eco_setup_before.clock_slew.rpt $clock_slew_limit
@@ -646,18 +678,25 @@ if {$step eq "setup"} {
 } elseif {$step eq "hold"} {
   read_db $build_dir/eco_setup.odb
   read_corner BC
-  read_tree_constraints
 
   # Time the routed nets from their wires and the setup step's nets from placement
   set setup_nets [read_net_list $build_dir/eco_setup.nets]
-  extract_routed $build_dir/eco_setup.odb eco_hold
-  estimate_nets $setup_nets
+  read_tree_constraints {
+    extract_routed $build_dir/eco_setup.odb eco_hold
+    estimate_nets $setup_nets
+  }
   report_slack eco_hold_before
   write_reports hold_before
 
-  # Repair hold with the margin of the earlier hold stages
+  # Repair slew at the fast corner too, then hold with the margin of the earlier hold stages
+  # Sign-off judges slew at every corner, and the fifth pass's partition met it at SS (319.4 ps)
+  # and missed it at FF (327.3 ps on one net of 81 loads) after a round that repaired at WC alone.
+  # On that pass's database repair_design left the net's nine slow pins as they were, so the
+  # routed wire's slow loads are split off as in the setup step.
   set before [layout_state]
   start_incremental_route
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  split_slow_wires
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
   mend_hold {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   legalize_changed $before hold
@@ -671,23 +710,21 @@ if {$step eq "setup"} {
   # Func setup slack at WC after the hold step, for the shift step
   read_db $build_dir/eco_hold.odb
   read_corner WC
-  read_tree_constraints
-  extract_routed $build_dir/eco_hold.odb eco_slack
-  estimate_nets [read_net_list $build_dir/eco_hold.nets]
+  read_tree_constraints {
+    extract_routed $build_dir/eco_hold.odb eco_slack
+    estimate_nets [read_net_list $build_dir/eco_hold.nets]
+  }
   report_slack eco_slack
   write_setup_slack $build_dir/eco_setup.slack
 } elseif {$step eq "shift"} {
   # Hold in shift at the fast corner, timed from sign-off's shift constraints
   read_db $build_dir/eco_hold.odb
   read_corner BC
-  set ::clock_tree_built 1
-  read_constraints $::project_root/constraints/$::level.shift.sdc
-  set_propagated_clock [all_clocks]
-  set_parasitics_model
-  set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
   set hold_nets [read_net_list $build_dir/eco_hold.nets]
-  extract_routed $build_dir/eco_hold.odb eco_shift
-  estimate_nets $hold_nets
+  read_tree_constraints {
+    extract_routed $build_dir/eco_hold.odb eco_shift
+    estimate_nets $hold_nets
+  } $::project_root/constraints/$::level.shift.sdc
   report_slack eco_shift_before
   write_reports shift_before
 
@@ -704,12 +741,13 @@ if {$step eq "setup"} {
 } else {
   read_db $build_dir/eco_shift.odb
   read_corner WC
-  read_tree_constraints
   route_changed
   file delete $build_dir/eco_unrouted.odb
 
   # Time the routed result
-  extract_routed $build_dir/eco.odb eco_route
+  read_tree_constraints {
+    extract_routed $build_dir/eco.odb eco_route
+  }
   report_slack eco_route_after
   write_reports route
   report_clock_slew $reports/eco_route.clock_slew.rpt $clock_slew_limit

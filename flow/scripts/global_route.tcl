@@ -5,17 +5,18 @@ source [file join [file dirname [info script]] corner.tcl]
 
 read_db $build_dir/cts.odb
 read_corner WC
-read_tree_constraints
 
-# Route the clock trees from M4 up
+# Route the clock trees from M4 up, and time the routed estimates
 # A quarter of each layer's capacity is kept back for the detailed router.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-set congestion $build_dir/reports/global_route.congestion.rpt
-global_route -congestion_report_file $congestion -allow_congestion -verbose
+read_tree_constraints {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  set congestion $build_dir/reports/global_route.congestion.rpt
+  global_route -congestion_report_file $congestion -allow_congestion -verbose
+  estimate_parasitics -global_routing
+}
 
 # Repair slew, setup and hold at the slow corner on the routed estimates
-estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose

@@ -6,21 +6,24 @@ source [file join [file dirname [info script]] corner.tcl]
 set stage $::env(HOLD_STAGE)
 read_db $build_dir/${stage}_slow.odb
 read_corner BC
-read_tree_constraints
-set_wire_rc -clock -layer M5
 
 # Time the wires as routed globally
 # After global route the wires are routed again in this session, because the database keeps no
 # global routes. Timed from placement, the copy buffer's write data looked met and missed hold by
 # 18 ps once routed. The repair's buffers are then routed incrementally.
+read_tree_constraints {
+  set_wire_rc -clock -layer M5
+  if {$stage eq "global_route"} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    global_route -congestion_report_file $build_dir/reports/global_route.hold_congestion.rpt -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 if {$stage eq "global_route"} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  global_route -congestion_report_file $build_dir/reports/global_route.hold_congestion.rpt -allow_congestion
-  estimate_parasitics -global_routing
   global_route -start_incremental
-} else {
-  estimate_parasitics -placement
 }
 report_slack ${stage}_before_hold
 
