@@ -180,8 +180,12 @@ if {$sdc_mode eq "flow"} {
 # Bound the scan_en tree by half the scan_clk period in the flow, as shift mode bounds every
 # data port. scan_en changes only between shift and capture, and both sign-off modes hold it
 # constant, so a clk_core cycle would overconstrain its tree of thousands of loads.
+# The channels' views carry no scan_en arc, so the wire to their scan_en pins had no bound but
+# slew: the fifth pass's top reached channel 3 through 3.9 ns of chained buffers, and flat timing
+# in shift, which times scan_en into the channels' clock gates, missed by 153.1 ps. Bound it to 1 ns.
 if {$sdc_mode eq "flow"} {
   set_max_delay [expr {$scan_period / 2}] -from [get_ports scan_en]
+  set_max_delay 1000 -from [get_ports scan_en] -to [get_pins u_channel*/scan_en]
 }
 
 # Every data port, shift
