@@ -26,6 +26,10 @@ proc extract_routed {odb name} {
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -exit -no_init -no_splash -threads 1 -log $::build_dir/logs/${name}_extract.log \
     $::project_root/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  # Estimate clock nets as the tree stages do. With the platform's clock wire, the fifth pass's
+  # hold step timed a split partition leaf from placement at 65.8 ps (FF) that routed at 47.1 ps,
+  # and sign-off found the hold paths that it launches 8.3 ps short.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   read_spef $spef
   file delete $spef
@@ -659,11 +663,13 @@ if {$step eq "setup"} {
   # Repair slew, capacitance and fanout with margin, then setup and hold
   # Hold at WC keeps less in hand than the fast corner, because only crossings into the divided
   # clocks come near it here. Wider margins (20 ps setup, 15 ps hold) nearly doubled the partition's
-  # hold buffers and left setup 24 ps worse after routing, so the margins stay small.
+  # hold buffers and left setup 24 ps worse after routing, so the margins stay small. Setup keeps
+  # 10 ps, because the hold step, which cannot see WC setup, took 5.6 ps of the 5 ps that it kept
+  # on the fifth pass's partition.
   # Keep every buffer: removing one under incremental global route stopped the top with GRT-0703.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   split_slow_wires
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   legalize_changed $before setup
 
