@@ -249,7 +249,7 @@ The top's clock enters at the centre of the north edge and passes the test clock
 
 Skew is at most 100 ps for each clock over the whole block, and at most 80 ps between ``clk_core``, ``clk_dfi`` and ``clk_ca`` flip-flops on crossing paths within a partition. A crossing path is a functional one: paths into a scan input are left out, because only ``shift`` uses them, and a chain that passes from a ``clk_dfi`` lockup latch into a divider register would otherwise count that register, which leads by design. The divided clocks carry a divider stage that ``clk_core`` lacks, so their spines are kept shallow and land near the ``clk_core`` latency at the crossing registers, which sit in one small cluster.
 
-The partition's timing view carries the latency from its clock pin to its ``clk_core`` registers as measured on the routed partition, minimum and maximum, at both corners. The top's own registers sit near the root of the trunk and need about 250 to 400 ps of added delay to land with the partitions' registers. They take their clock from a branch that has one shared delay at its root, ahead of any fan-out, followed by short equal leaves. That delay is sized to the partitions' measured register latency at both corners, and the top is balanced again after every change of the partition's tree. The host port registers (about 617) hang on a few short equal leaves after the delay along the north edge. They must arrive within 41.7 ps (5% of the period) of their mean at every corner, because the port budgets count from that mean. The top's constraints take that reference as the register nearest the mean arrival of the top's own registers, as sign-off measures it on the top alone. The flat timing of both levels reads the same register from the top's sign-off run, since the partitions' registers would otherwise join the mean and move it about 100 ps later.
+The partition's timing view carries the latency from its clock pin to its ``clk_core`` registers as measured on the routed partition, minimum and maximum, at both corners. The top's own registers sit near the root of the trunk and need about 250 to 400 ps of added delay to land with the partitions' registers. They take their clock from a branch that has one shared delay at its root, ahead of any fan-out, followed by short equal leaves. That delay is sized to the partitions' measured register latency at both corners, and the top is balanced again after every change of the partition's tree. The host port registers (about 617) hang on a few short equal leaves after the delay along the north edge. They must arrive within 41.7 ps (5% of the period) of their mean at every corner, because the port budgets count from that mean. The top's constraints take that reference as the register nearest the mean arrival of the top's own registers, as sign-off measures it on the top alone. The partition's constraints take the register nearest the mean arrival of its own ``clk_core`` registers in the same way. Each timing stage of the flow finds that register from its own parasitics: it reads the clocks first, estimates or extracts the wires, and only then reads the port budgets against the register that those wires put nearest the mean, as sign-off does from its extraction. The flat timing of both levels reads the same register from the top's sign-off run, since the partitions' registers would otherwise join the mean and move it about 100 ps later.
 
 The divider registers are the roots of ``clk_dfi`` and ``clk_ca`` in ``func`` mode and must lead the ``clk_core`` registers by the latency of the divided trees. The ``clk_core`` skew is therefore taken over every other register that ``clk_core`` clocks, at both levels together, and the divider registers' arrival and lead are reported on a line of their own. In ``shift`` mode no divided clock exists, and every register, the divider registers included, is a sink of ``scan_clk``, which must also meet 100 ps of skew over the block. Two measures keep the shift tree balanced:
 
