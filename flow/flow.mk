@@ -109,6 +109,9 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_slack,ECO_STEP=slack))
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_shift,ECO_STEP=shift))
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_route,ECO_STEP=route,$(ROUTE_THREADS)),cp $$< $$@)
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch,ECO_STEP=touch))
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch_shift,ECO_STEP=touch_shift))
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch_route,ECO_STEP=touch_route,$(ROUTE_THREADS)))
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(PROJECT_ROOT)/flow/scripts/gds.sh

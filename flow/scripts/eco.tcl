@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] corner.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set step $::env(ECO_STEP)
-if {$step ni {setup hold slack shift route}} {
-  error "ECO_STEP is $step, not setup, hold, slack, shift or route"
+if {$step ni {setup hold slack shift route touch touch_shift touch_route}} {
+  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch, touch_shift or touch_route"
 }
 set reports $build_dir/reports
 
@@ -349,7 +349,7 @@ proc forwarded_clock {clock} {
 # host inputs then missed hold in shift by up to 27.3 ps at FF. Each register endpoint that misses hold here gets
 # a hold buffer on its pin, pass by pass, while its func setup slack at WC keeps the buffers' slow
 # delay and a margin in hand; the others are listed.
-proc mend_shift_hold {setup_slack cell slow_delay margin passes} {
+proc mend_shift_hold {setup_slack cell slow_delay margin passes {label "Shift hold"}} {
   set added [dict create]
   set skipped [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -370,14 +370,14 @@ proc mend_shift_hold {setup_slack cell slow_delay margin passes} {
       dict set added $name [expr {$used + 1}]
       incr count
     }
-    puts "Shift hold pass $pass: $count hold buffers"
+    puts "$label pass $pass: $count hold buffers"
     if {!$count} break
   }
   set total [tcl::mathop::+ 0 {*}[dict values $added]]
-  puts "Shift hold: $total hold buffers on [dict size $added] pins"
+  puts "$label: $total hold buffers on [dict size $added] pins"
   dict for {name reason} $skipped {
     if {![dict exists $added $name]} {
-      puts "Shift hold left at $name: $reason"
+      puts "$label left at $name: $reason"
     }
   }
 }
@@ -598,9 +598,11 @@ proc unroute_flip_flop_inputs {} {
 # router then stops (DRT-1231). The nets of those pins are unrouted as well and the route is run
 # again. A second route in the session that stopped kept 2,578 shorts and spacing markers through
 # all its passes, so every attempt starts afresh from a database.
-proc route_changed {} {
+proc route_changed {{unroute_inputs 1}} {
   set block [ord::get_db_block]
-  unroute_flip_flop_inputs
+  if {$unroute_inputs} {
+    unroute_flip_flop_inputs
+  }
   set odb $::build_dir/eco_unrouted.odb
   write_db $odb
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
@@ -744,7 +746,7 @@ if {$step eq "setup"} {
   report_slack eco_shift_after
   write_reports shift
   write_stage eco_shift
-} else {
+} elseif {$step eq "route"} {
   read_db $build_dir/eco_shift.odb
   read_corner WC
   route_changed
@@ -757,4 +759,69 @@ if {$step eq "setup"} {
   report_slack eco_route_after
   write_reports route
   report_clock_slew $reports/eco_route.clock_slew.rpt $clock_slew_limit
+}
+
+# Mend the hold misses that the round's own routing leaves
+# The route step routes every flip-flop's SE and SI nets again (unroute_flip_flop_inputs), and
+# the round's new clock nets get their wires only there, so the hold and shift steps timed those
+# nets from their old wires or from placement. The sixth pass's partition passed both steps with
+# 10 ps of hold in hand and sign-off found three scan inputs 1.7 ps short at FF, in func and in
+# shift. The touch steps time the routed database from its own extraction at BC, first with the
+# flow's constraints, then with shift's, and give each register endpoint under 2 ps of hold a hold
+# buffer where its func setup slack at WC, from the slack step, keeps the buffer's slow delay and a
+# margin in hand. Only the nets that they change are routed again, and only when there are any.
+if {$step eq "touch"} {
+  read_db $build_dir/eco.odb
+  read_corner BC
+  read_tree_constraints {
+    extract_routed $build_dir/eco.odb eco_touch
+  }
+  report_slack eco_touch_before
+  write_reports touch_before
+  set before [layout_state]
+  start_incremental_route
+  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] HB1xp67_ASAP7_75t_L 40 2 4 "Routed hold"
+  legalize_changed $before touch
+  set changed [end_incremental_route [changed_nets $before] touch]
+  estimate_nets $changed
+  report_slack eco_touch_after
+  write_reports touch
+  write_net_list $build_dir/eco_touch.nets $changed
+  write_stage eco_touch
+} elseif {$step eq "touch_shift"} {
+  read_db $build_dir/eco_touch.odb
+  read_corner BC
+  set touch_nets [read_net_list $build_dir/eco_touch.nets]
+  read_tree_constraints {
+    extract_routed $build_dir/eco_touch.odb eco_touch_shift
+    estimate_nets $touch_nets
+  } $::project_root/constraints/$::level.shift.sdc
+  report_slack eco_touch_shift_before
+  write_reports touch_shift_before
+  set before [layout_state]
+  start_incremental_route
+  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] HB1xp67_ASAP7_75t_L 40 2 4 "Routed shift hold"
+  legalize_changed $before touch_shift
+  set changed [end_incremental_route [changed_nets $before] touch_shift]
+  estimate_nets $changed
+  report_slack eco_touch_shift_after
+  write_reports touch_shift
+  write_stage eco_touch_shift
+} elseif {$step eq "touch_route"} {
+  read_db $build_dir/eco_touch_shift.odb
+  set unrouted [unrouted_nets]
+  if {![llength $unrouted]} {
+    # Nothing was changed: the route step's database stands, and its timing was reported there
+    puts "The touch steps changed no net; eco.odb from the route step stands"
+  } else {
+    read_corner WC
+    route_changed 0
+    file delete $build_dir/eco_unrouted.odb
+    read_tree_constraints {
+      extract_routed $build_dir/eco.odb eco_touch_route
+    }
+    report_slack eco_touch_route_after
+    write_reports touch_route
+    report_clock_slew $reports/eco_touch_route.clock_slew.rpt $clock_slew_limit
+  }
 }
