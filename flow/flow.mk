@@ -65,7 +65,8 @@ $(FLOW_BUILD)/$(1)/rtl.stamp: FORCE
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/rtl.stamp
 	rm -rf $(FLOW_BUILD)/$(1)/orfs
 	$$(call orfs,$(1),vars)
-	$$(call orfs,$(1),do-yosys-canonicalize do-yosys)
+	$$(call orfs,$(1),do-yosys-canonicalize)
+	$$(call orfs,$(1),do-yosys)
 	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
 
