@@ -42,6 +42,7 @@ module return_buffer (
 
   localparam int SLOTS = 64;
   localparam int LANDING = 4;
+  localparam int HEAD_COPIES = 8;
 
   typedef struct packed {
     logic [5:0]   slot;
@@ -158,7 +159,32 @@ module return_buffer (
 
     assign head_valid[n] = head_valid_q;
     assign head_beat[n] = head_beat_q;
-    assign head[n] = entry_q[head_q];
+
+    // Select the head through copies of its pointer
+    // One pointer bit fanned out to the select of all 263 bits of the
+    // head, and the top's setup path from it into the macros' write data
+    // register missed by 91.4 ps at SS. Each copy selects 33 bits or
+    // fewer; keep stops synthesis from merging the equal registers.
+    (* keep *) logic [HEAD_COPIES-1:0][1:0] head_copy_q;
+
+    for (genvar c = 0; c < HEAD_COPIES; c++) begin : g_head_copy
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          head_copy_q[c] <= 2'd0;
+        end else if (pop[n]) begin
+          head_copy_q[c] <= head_copy_q[c] + 2'd1;
+        end
+      end
+    end
+
+    for (genvar b = 0; b < $bits(landing_t); b++) begin : g_head_bit
+      localparam int COPY = b * HEAD_COPIES / $bits(landing_t);
+      logic [LANDING-1:0] column;
+      for (genvar i = 0; i < LANDING; i++) begin : g_column
+        assign column[i] = entry_q[i][b];
+      end
+      assign head[n][b] = column[head_copy_q[COPY]];
+    end
 
     // Check that no returned beat is overwritten
     always_ff @(posedge clk) begin
