@@ -364,6 +364,39 @@ it includes the four channels, and the top has no utilization target.
      - 0
      - 0 router violations; sign-off routing 112 and DRC 18 markers on the trunk
      - 67.1% with partitions
+   * - ``sixth_pass.rst``
+     - 2026-12-22
+     - d70fad6, ECO script 8b43b87, sign-off files 67053b1
+     - ``remap_channel``
+     - whole ``make signoff`` from a clean clone
+     - met (SS, func)
+     - 0
+     - -1.7 ps (FF, func and shift, 3 endpoints)
+     - 0
+     - DRC clean
+     - not kept
+   * - ``sixth_pass.rst``
+     - 2026-12-22
+     - d70fad6, ECO script 8b43b87
+     - ``remap_engine``
+     - sign-off not ended
+     - -91.4 ps (SS, func)
+     - -6.1 ns
+     - -16.1 ps (FF, shift)
+     - not kept
+     - not ended
+     - not kept
+   * - ``seventh_pass.rst``
+     - 2026-12-22
+     - 3c60963
+     - ``remap_channel``
+     - stopped in detailed route
+     - met (WC, flow, global route)
+     - 0
+     - +10.0 ps (BC, flow, global route)
+     - not read
+     - not reached
+     - not read
    * - ``mutants.rst``
      - 2026-12-21
      - d7f17a3
