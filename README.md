@@ -6,6 +6,8 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 **Status: not signed off.** Release 1.0 was made from run `fifth_pass` (`runs/fifth_pass.rst`), a whole `make signoff` from a clean clone with an empty build folder. Its partition `remap_channel` passes 25 checks and reads SIGNOFF FAIL: slack and electrical stay open, and the clocks check, whose items all pass, failed only because `signoff/pending` still listed it. Its top `remap_engine` passes 23 checks and reads SIGNOFF FAIL: routing and DRC failed on the trunk's double-width wires, a rule that is dropped for the next build (commit 24c736c), and slack, clocks, electrical and levels stay open. Every figure below comes from that run (RTL of commit 0849f63, flow of commit a240bfb, see the record for the ECO script of each level) unless its row names another.
 
+A later whole run, `sixth_pass` (`runs/sixth_pass.rst`, flow of commits d70fad6 and 8b43b87), brought the partition to one check short of a pass: SIGNOFF FAIL with 27 checks passed, setup met and electrical and clocks passing, and hold 1.7 ps short at FF on three scan inputs. Its top run had not ended when the session stopped (setup -91.4 ps at SS, hold -16.1 ps at FF in shift, 4 slew pins up to 330.9 ps), and its build folder was lost with the machine, so no view, picture or `runs/signoff.csv` of it exists. Rows that name `sixth_pass` come from that run's logs. Commits 6ef17a0, d17f233, 3c60963 and 435e028 are not yet built to a routed database (`runs/seventh_pass.rst`).
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
@@ -21,11 +23,12 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | top cells, own | about 14,000 (ceiling 28,000) | 32,237 synthesized | `build/remap_engine/synth_stat.txt` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals` |
 | partition utilization | 54% | 53.8% placed, 55.5% routed | flow reports, signoff `placement` |
-| setup at SS, partition | WNS 0 | -22.7 ps in func (167 endpoints, TNS -1.56 ns), host write data inputs behind hold buffers; fourth pass -0.8 ps | signoff `slack` |
-| hold, partition | 0 at SS, TT and FF | func -8.3 ps at FF (66), -6.0 ps at TT, -5.9 ps at SS; shift -3.5 ps at FF (1); fourth pass -16.1 ps in shift | signoff `slack` |
-| setup at SS, top | WNS 0 | -36.2 ps (69 endpoints, TNS -0.62 ns), the landing heads into the return SRAMs' write data registers; fourth pass -79.4 ps (TNS -7.2 ns) | signoff `slack` |
-| hold, top | 0 at SS, TT and FF | func -7.7 ps at FF (6), -1.2 ps at TT; shift up to -27.3 ps at FF on 303 host input endpoints; fourth pass -34.1 ps | signoff `slack` |
-| slew | 320 ps | partition 10 pins at FF up to 327.3 ps, one net; top 1 pin at 322 ps (fourth pass: 6 pins at 368.5 ps, 5 at 340 ps) | signoff `electrical` |
+| setup at SS, partition | WNS 0 | met in `sixth_pass`; fifth pass -22.7 ps in func (167 endpoints, TNS -1.56 ns), host write data inputs behind hold buffers | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | `sixth_pass`: -1.7 ps at FF in func and in shift, 3 scan inputs; fifth pass func -8.3 ps at FF (66), shift -3.5 ps at FF (1) | signoff `slack` |
+| setup at SS, top | WNS 0 | `sixth_pass`: -91.4 ps (305 endpoints, TNS -6.1 ns), a landing head pointer bit into the return SRAMs' write data registers; fifth pass -36.2 ps (69 endpoints, TNS -0.62 ns) | signoff `slack` |
+| hold, top | 0 at SS, TT and FF | `sixth_pass`: shift -16.1 ps at FF (157 host input endpoints), -1.1 ps at TT; fifth pass func -7.7 ps at FF (6), shift up to -27.3 ps at FF on 303 host input endpoints | signoff `slack` |
+| slew | 320 ps | `sixth_pass`: partition passes; top 4 pins at SS up to 330.9 ps and 2 at TT. Fifth pass: partition 10 pins at FF up to 327.3 ps, top 1 pin at 322 ps | signoff `electrical` |
+| clock-pin slew at TT and port skew, partition, `sixth_pass` | 60 ps, 41.7 ps | pass | signoff `clocks` |
 | clock-pin slew at TT | 60 ps | partition 54.0 ps; top 23 pins up to 134.5 ps behind one ECO split buffer | signoff `clocks` |
 | port-register clock skew | 41.7 ps from the mean | partition 37.9 ps (passes); top 56.9 ps (16 of 617, the scan heads) | signoff `clocks` |
 | IR drop, partition | 1% of the supply | 0.59% (4.13 mV) | signoff `ir` |
@@ -55,9 +58,8 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Partition setup, -22.7 ps on 167 host write data inputs. Six or seven hold buffers stand on each input path, and the port budget counts from a register on a gated branch that arrives late. The partition's gated queue entry branches reach their registers up to 53.6 ps after the free registers' mean, and padding them a level higher up the tree made them later still.
-- Partition hold up to -8.3 ps at FF (`u_media.wdata_stage` into `u_media.media_wdata`), and slew at FF on one 81-load net that the ECO round, which repairs slew at WC only, left.
-- Top setup, -36.2 ps from the landing heads into the return SRAMs' write data registers, and the top's port-register skew (the scan heads 57 ps ahead of the mean, because the ECO round's added shared delay did not reach their branch; fixed for the next build in commit 489382e).
+- Partition hold, -1.7 ps at FF on three scan inputs in `sixth_pass`, the only check of that run's partition that failed. The ECO route step routes every SE and SI net again after the hold step has timed them; commit d17f233 times the routed database again and mends what routing left (not yet built). The fifth pass's partition setup miss (-22.7 ps) and slew miss are closed in `sixth_pass` by counting port budgets from the flow's own parasitics (commit 1d50bc1) and by the fast-corner slew repair.
+- Top setup, -91.4 ps in `sixth_pass` (-36.2 ps in the fifth pass) from a landing head pointer bit, which selected all 263 bits of its head, into the return SRAMs' write data registers; commit 435e028 selects each head through eight copies of its pointer (bench, coverage, mutants and the four-state check pass on it; not yet built). The top's port-register skew of the fifth pass (the scan heads 57 ps ahead of the mean) was fixed for the next build in commit 489382e; the sixth pass's clocks check did not end.
 - Top hold in shift on the host inputs, up to -27.3 ps at FF, because the shift hold step left every port path out (fixed for the next build in commit d2e9096), and 23 register clock pins up to 134.5 ps at TT behind one ECO split buffer placed at the centroid of a spread leaf.
 - The top's trunk, 280.2 ps against 230 ps, and its double-width rule, which broke sign-off's routing rules 112 times (the rule is dropped in commit 24c736c).
 - The top's `levels` check, open while the partition's run is not PASS.
@@ -68,10 +70,10 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 ## Next pass
 
-1. Build both levels with commits 489382e, d2e9096 and 24c736c, which the fifth pass does not contain.
-2. Bring the partition's late gated branches in, or count the partition's port budgets from the free registers' mean, and take the hold buffers off its host input paths.
-3. Split the ECO round's slow clock leaves by location instead of at one centroid, and repair slew at the fast corner as well.
-4. Shorten the top's trunk further, which at four stages still takes 280 ps, nearly all of it in the cells.
+1. Run `make signoff` from a clean checkout of the newest commit, which builds commits 6ef17a0 (the top's `scan_en` bound in the flow), d17f233 (the ECO round's touch steps after routing), 3c60963 (synthesis steps in order) and 435e028 (head pointer copies), and copy its reports, pictures and `runs/signoff.csv` into `runs/` as soon as each level's run ends.
+2. Read the top's shift hold misses on the host inputs (-16.1 ps at FF in `sixth_pass`) against the shift step's list of endpoints that it left for lack of func setup slack.
+3. Trace the top's slew misses at SS (330.9 ps), which the ECO round's repair left.
+4. Shorten the top's trunk further, which at four stages still takes 280 to 295 ps, nearly all of it in the cells.
 
 ## Release 1.0
 
