@@ -397,6 +397,28 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - not reached
      - not read
+   * - ``eighth_pass.rst``
+     - 2026-12-22
+     - 6385a73 (second partition sign-off at f83ba59)
+     - ``remap_channel``
+     - whole ``make signoff`` from a clean clone; SIGNOFF PASS
+     - +10.0 ps (SS)
+     - 0
+     - +2.8 ps
+     - not read
+     - DRC clean
+     - not read
+   * - ``eighth_pass.rst``
+     - 2026-12-22
+     - 6385a73
+     - ``remap_engine``
+     - whole ``make signoff`` from a clean clone; SIGNOFF FAIL
+     - -24.1 ps (SS, func)
+     - -0.68 ns
+     - -22.1 ps (FF, shift), -9.0 ps (TT, shift)
+     - not read
+     - DRC and routing rules clean
+     - not read
    * - ``mutants.rst``
      - 2026-12-21
      - d7f17a3
@@ -413,6 +435,6 @@ The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``third_pass`` (``make channel-picture``,
 ``make engine-picture``), and ``remap_channel_final.png`` and
-``remap_engine_final.png`` the routed levels of ``fifth_pass`` (``PICTURE_STAGE=final``): macros
+``remap_engine_final.png`` the routed levels of ``eighth_pass`` (``PICTURE_STAGE=final``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

@@ -3,32 +3,32 @@ remap_channel,bench_capture_to_media_cycles,15
 remap_channel,bench_host_bytes_per_cycle,32.755
 remap_channel,bench_read_bytes_per_cycle,31.997
 remap_channel,bench_write_bytes_per_cycle,31.997
-remap_channel,cell_area_um2,8811.34
+remap_channel,cell_area_um2,8815.32
 remap_channel,core_area_um2,26458.6
 remap_channel,die_area_um2,27209.8
 remap_channel,excepted_endpoints,0
 remap_channel,exceptions,4
-remap_channel,hold_slack_ns,-0.008333
+remap_channel,hold_slack_ns,0.002814
 remap_channel,period_ns,0.8333
-remap_channel,power_mw,86.1648
-remap_channel,setup_slack_ns,-0.022704
+remap_channel,power_mw,86.1014
+remap_channel,setup_slack_ns,0.010007
 remap_channel,synth_cells,48258
 remap_channel,timed_endpoints,57488
-remap_channel,wire_length_um,522233
+remap_channel,wire_length_um,519564
 remap_engine,bench_capture_to_media_cycles,15
 remap_engine,bench_host_bytes_per_cycle,32.755
 remap_engine,bench_read_bytes_per_cycle,31.997
 remap_engine,bench_write_bytes_per_cycle,31.997
-remap_engine,cell_area_um2,7365.86
+remap_engine,cell_area_um2,7226.85
 remap_engine,core_area_um2,183128
 remap_engine,die_area_um2,185023
 remap_engine,excepted_endpoints,1296
 remap_engine,exceptions,5
-remap_engine,hold_slack_ns,-0.027278
+remap_engine,hold_slack_ns,-0.022063
 remap_engine,max_delays_ns,11.5634
 remap_engine,period_ns,0.8333
-remap_engine,power_mw,411.256
-remap_engine,setup_slack_ns,-0.036199
-remap_engine,synth_cells,32229
-remap_engine,timed_endpoints,47393
-remap_engine,wire_length_um,724087
+remap_engine,power_mw,66.0665
+remap_engine,setup_slack_ns,-0.024082
+remap_engine,synth_cells,32688
+remap_engine,timed_endpoints,47649
+remap_engine,wire_length_um,720035
