@@ -37,7 +37,10 @@ module reset_monitor (
     released = 0;
     ready_risen = 0;
     wdata_ready_risen = 0;
-    since_low = 0;
+    // The power-up reset counts its first low edge as edge 0, as every later reset does. From
+    // 0 it was one edge ahead there, and a random power-up state that the reset pipeline clears
+    // at its fifth edge failed the check at four.
+    since_low = -1;
     since_high = 0;
     error_count = 0;
     init_cycles = 0;
