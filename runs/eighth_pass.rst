@@ -113,8 +113,18 @@ Top sign-off
   random start 2, with "host ready high 4 edges into reset" and
   "host_rdata_valid high 4 edges into reset" at 3,000 ps. The same runs pass
   from all ones and from starts 1 and 3, and all runs on the final netlist
-  pass. The reset check of the bench judged the outputs at 3,000 ps although
-  the bench arms it at its 16th cycle; the cause is not yet shown.
+  pass. Cause: the reset check counts the edges since ``rst_n`` was first
+  sampled low, and for the power-up reset it started that count at 1 where
+  every later reset starts it at 0, so at power-up it judged the outputs one
+  edge earlier. The top's logic takes ``rst_n`` through four registers
+  (``west_q``, two stages and ``core_reset_q``), and from random start 2 the
+  synthesized netlist's ``req_ready_q`` and ``rdata_valid_q`` still held 1
+  at the fourth edge, which the pipeline's reset reaches at the fifth. Commit f9a3708 starts the power-up count at edge 0 like the
+  others. ``signoff run --only gatesim`` on this run's netlists with that
+  bench: 24 of 24 (``eighth_pass/engine_gatesim_checks.txt``). The new bench
+  case ``bench_reset_one_edge_late`` (the top's reset one register later)
+  fails ``test=reset`` with "host ready high 4 edges into reset", so the
+  check still holds every reset to its four edges.
 * levels: see above.
 * Passed: lock (compared apart), size, structure, placement, design, grid,
   equiv, parasitics, corners, crossings, lvs, macros, coverage, bench, power,

@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `eighth_pass` (`runs/eighth_pass.rst`), a whole `make signoff` from a clean clone of commit 6385a73 with an empty build folder. The partition `remap_channel` reads **SIGNOFF PASS** (27 checks passed), in a second sign-off run on the same databases after commit f83ba59 removed a pending row that no longer failed. The top `remap_engine` reads SIGNOFF FAIL with 23 checks passed: gatesim failed (12 of 24 runs, a bench fault on one random start) and slack (setup -24.1 ps, hold -22.1 ps in shift), clocks (one port register 88.9 ps from the mean), electrical (2 pins at 320.2 ps) and levels stay open; `levels` passes its item when run after the partition's second run. Every figure below comes from that run unless its row names another.
+**Status: not signed off.** Release 1.0 is built from run `eighth_pass` (`runs/eighth_pass.rst`), a whole `make signoff` from a clean clone of commit 6385a73 with an empty build folder. The partition `remap_channel` reads **SIGNOFF PASS** (27 checks passed), in a second sign-off run on the same databases after commit f83ba59 removed a pending row that no longer failed. The top `remap_engine` reads SIGNOFF FAIL with 23 checks passed: gatesim failed (12 of 24 runs, a fault of the bench's reset count on one random start, fixed in commit f9a3708: 24 of 24 on the same netlists in a run of its own) and slack (setup -24.1 ps, hold -22.1 ps in shift), clocks (one port register 88.9 ps from the mean), electrical (2 pins at 320.2 ps) and levels stay open; `levels` passes its item when run after the partition's second run. Every figure below comes from that run unless its row names another.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | slew | 320 ps | partition passes; top 2 pins at 320.2 ps at SS | signoff `electrical` |
 | clock-pin slew at TT | 60 ps | both levels pass | signoff `clocks` |
 | port-register clock skew | 41.7 ps from the mean | partition passes; top 88.9 ps at SS (66 of 616 over), 82.5 ps at TT, 79.1 ps at FF, the `rst_n` register | signoff `clocks` |
-| gate-level simulation | every run passes | partition 24 of 24; top 12 of 24, every run on the synthesized netlist from random start 2 fails in the bench's reset check | signoff `gatesim` |
+| gate-level simulation | every run passes | partition 24 of 24; top 12 of 24 in the run, every run on the synthesized netlist from random start 2 failing in the bench's reset check; 24 of 24 with the bench of commit f9a3708 (`runs/eighth_pass/engine_gatesim_checks.txt`) | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.527% | signoff `ir`, `make ir-total` |
 | IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.384%, summed 1.911% | signoff `ir`, `make ir-total` |
 | SLVT share | at most 35% of cells | 7.3% (partition), 9.4% (top) | `make slvt-share` |
@@ -56,7 +56,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - Top setup, -24.1 ps at SS, and top hold in shift, -22.1 ps at FF. The host input paths have no window left: their budgets count from a reference register's clock pin, so each loses the 5% derates of both clock latencies, and a hold buffer costs three times at SS what it gives at FF (worked through in `runs/eighth_pass.rst`). The landing head pointer copies miss setup by up to 21.5 ps.
 - The `rst_n` port register, 88.9 ps late at SS against the 41.7 ps of port skew, on a leaf that the flow's repair lengthened.
 - Two slew pins at 320.2 ps at SS.
-- Top gatesim: every run on the synthesized netlist from random start 2 fails in the bench's reset check at 3,000 ps; the cause is not yet shown.
+- Top gatesim in the run: 12 of 24, the bench's reset check judging the power-up reset one edge early. Commit f9a3708 fixes the count (24 of 24 on the same netlists, run alone); no whole `make signoff` has run with it yet.
 - The own clock report: `clk_core` insertion 654.1 ps against 595 ps, skew 151.5 ps against 100, crossing skew 138.9 ps against 80. Flat timing fails with the top's own two misses.
 - The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (280.2 ps in `fifth_pass` against 230 ps).
 - Flow weaknesses. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). The lock is compared only where the checkout has the lock beside it: the clone of `eighth_pass` had none, and the lock was compared apart.
@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 ## Next pass
 
-1. Find why the bench's reset check judged the synthesized netlist at 3,000 ps from random start 2, and fix the bench if it is the bench.
+1. Run `make signoff` from a clean checkout of the newest commit, with the lock beside the checkout, so that gatesim runs with the fixed bench.
 2. Widen the host input window at the top: delay that does not scale with the corner (wire) in place of hold buffers, or port registers with a shorter setup time, then hold in shift on the same paths.
 3. Put the `rst_n` register on a short leaf near the mean, add a slew margin to the ECO round's repair, and give the head pointer copies' paths setup margin in the ECO setup step.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 343.3 ps), which also sets the clock report's insertion and skew.
@@ -77,7 +77,7 @@ Release 1.0 is the design of commit 6385a73 (RTL, bench, constraints, flow and s
 | Level | Verdict | Passed | Failed or open |
 |---|---|---|---|
 | `remap_channel` | SIGNOFF PASS (second run); the first run read SIGNOFF FAIL only on its stale pending row | 27 checks | none |
-| `remap_engine` | SIGNOFF FAIL | 23 checks | gatesim failed (12 of 24 runs); slack open (setup -24.1 ps, hold -22.1 ps at FF in shift); clocks open (port skew 88.9 ps); electrical open (2 pins, 320.2 ps); levels open in the run, passing alone after the partition's second run |
+| `remap_engine` | SIGNOFF FAIL | 23 checks | gatesim failed (12 of 24 runs; 24 of 24 with the bench of commit f9a3708, run alone); slack open (setup -24.1 ps, hold -22.1 ps at FF in shift); clocks open (port skew 88.9 ps); electrical open (2 pins, 320.2 ps); levels open in the run, passing alone after the partition's second run |
 
 The own checks of that run: SLVT share, outline, summed IR drop (1.911%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and agree with the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above and in `signoff/pending`, with its figure and cause.
 
@@ -87,7 +87,7 @@ The shipped queue depth is 12, whose covered media read latency is 60 ns for mix
 
 ## RTL freeze
 
-RTL freeze was declared at commit 4e0c16d. Commit 30f3726 changed the RTL after it, with the third pass's reports as its reason: the register stage ahead of the return SRAMs, the host port's count of beats in flight with a six-entry read skid, and the divider registers' own clock mux (review finding C4). Commit 0849f63 changed it again, with a failing bench test as its reason: a table or counter write now invalidates the cold result from its start, so that a sweep that ends while the write is in flight cannot start a renormalization. The outline is the one fixed at the freeze and now locked as goals: partition 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8% from the third pass's placed 14,246.8 um2), top 512.928 x 360.72 um with the partitions 10.08 um apart and a 120 um north strip, which routing, not area, sets (run `engine_north_strip`).
+RTL freeze was declared at commit 4e0c16d. Commit 30f3726 changed the RTL after it, with the third pass's reports as its reason: the register stage ahead of the return SRAMs, the host port's count of beats in flight with a six-entry read skid, and the divider registers' own clock mux (review finding C4). Commit 0849f63 changed it again, with a failing bench test as its reason: a table or counter write now invalidates the cold result from its start, so that a sweep that ends while the write is in flight cannot start a renormalization. Commit 435e028 changed it a third time, with the sixth pass's setup report (-91.4 ps from one head pointer bit into the return SRAMs' write data) as its reason: each landing head is selected through eight copies of its pointer. The outline is the one fixed at the freeze and now locked as goals: partition 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8% from the third pass's placed 14,246.8 um2), top 512.928 x 360.72 um with the partitions 10.08 um apart and a 120 um north strip, which routing, not area, sets (run `engine_north_strip`).
 
 ## Tools
 
