@@ -134,3 +134,21 @@ the whole ``make signoff`` of run ``fifth_pass`` shared the machine::
     7 passed, 0 failed
     real    18m49.114s    (0849f63)
     real    15m24.740s    (0348f2e)
+
+Ninth run
+---------
+
+Commit f9a3708 (the bench's power-up reset count), cloned into an empty folder
+and run as ``env -i HOME=<empty folder> PATH=$PATH make test`` while the
+partition's gate-level simulation (``signoff run --only gatesim``, ``-j 8``)
+shared the machine::
+
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    16m56.959s
+
+The function checks ran the bench of that commit at both levels with mutants
+and coverage.

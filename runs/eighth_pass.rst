@@ -121,7 +121,9 @@ Top sign-off
   synthesized netlist's ``req_ready_q`` and ``rdata_valid_q`` still held 1
   at the fourth edge, which the pipeline's reset reaches at the fifth. Commit f9a3708 starts the power-up count at edge 0 like the
   others. ``signoff run --only gatesim`` on this run's netlists with that
-  bench: 24 of 24 (``eighth_pass/engine_gatesim_checks.txt``). The new bench
+  bench: 24 of 24 (``eighth_pass/engine_gatesim_checks.txt``), and on the
+  partition's netlists 24 of 24 as well
+  (``eighth_pass/channel_gatesim_checks.txt``). The new bench
   case ``bench_reset_one_edge_late`` (the top's reset one register later)
   fails ``test=reset`` with "host ready high 4 edges into reset", so the
   check still holds every reset to its four edges.
