@@ -1,5 +1,5 @@
-Eighth pass: partition signed off, top four checks short
-=======================================================
+Eighth pass: partition signed off, top short on slack, clocks and slew
+======================================================================
 
 Run ``eighth_pass`` was a whole ``make -k -j2 signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=6`` from a clean clone of commit 6385a73 with an empty build
@@ -46,20 +46,21 @@ Flow figures
 
 From the flow's own logs, setup at WC and hold at BC.
 
-==========================================  ===========  ===========
-Figure                                      partition    top
-==========================================  ===========  ===========
-setup at global route, before repair        not logged   -143.5 ps
-setup at global route, after repair         +1.6 ps      -3.0 ps
-hold before the global-route hold step      not logged   -77.0 ps
-hold after the global-route hold step       +10.0 ps     +4.3 ps
-ECO setup step, before and after            -1.2, n/a    -81.3, +2.4 ps
-ECO hold step, before and after             -8.4, +10.1  -28.4, +10.0 ps
-shift step (shift SDC), before              -232.3 ps    -11.9 ps
-routed hold (touch step), before and after  -1.7, +2.8   -10.2, +0.3 ps
-routed shift hold, left                     none         -22.2 ps
-after the last routing                      +10.0, +17.3 -55.5, +14.8 ps
-==========================================  ===========  ===========
+==========================================  ===============  ===============
+Figure                                      partition        top
+==========================================  ===============  ===============
+setup at global route, before repair        not logged       -143.5 ps
+setup at global route, after repair         not read         -3.0 ps
+setup at the end of global route            +1.6 ps          -29.4 ps
+hold before the global-route hold step      -27.4 ps         -77.0 ps
+hold after the global-route hold step       +10.0 ps         +4.3 ps
+ECO setup step, before and after            -1.2, +10.5 ps   -81.3, +2.4 ps
+ECO hold step, before and after             -8.4, +10.1 ps   -28.4, +10.0 ps
+shift step (shift SDC), before              -232.3 ps        -11.9 ps
+routed hold (touch step), before and after  -1.7, +2.8 ps    -10.2, +0.3 ps
+routed shift hold, left                     none             -22.2 ps
+setup and hold after the last routing       +10.0, +17.3 ps  -55.5, +14.8 ps
+==========================================  ===============  ===============
 
 The partition's shift-step figure (-232.3 ps) is on paths that the step
 leaves out by design, launched by the forwarded media clocks, which this timer
