@@ -152,3 +152,17 @@ shared the machine::
 
 The function checks ran the bench of that commit at both levels with mutants
 and coverage.
+
+Tenth run
+---------
+
+Commit c96ff25, the newest commit that changes a tested file (the commits
+after it change only ``runs/``), cloned into an empty folder and run the same
+way on an otherwise idle machine::
+
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    17m23.204s
