@@ -157,7 +157,7 @@ Tenth run
 ---------
 
 Commit c96ff25, the newest commit that changes a tested file (the commits
-after it change only ``runs/``), cloned into an empty folder and run the same
+after it change only ``runs/`` and ``README.md``), cloned into an empty folder and run the same
 way on an otherwise idle machine::
 
     ci: sign-off function checks passed
