@@ -98,3 +98,29 @@ set scan_end_excludes {*u_reset_pipeline.*}
 set scan_chain_heads {scan_head_q*}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
+
+# Hold and the host port window
+# A host input's hold in shift at FF and its setup in func at SS share one window, because both
+# count from a reference register's clock pin with the corner's derate on both clock latencies and
+# no reconvergence credit. On the eighth pass's host_wdata[58], each picosecond of hold delay at FF
+# cost 2.1 ps at SS in an SLVT buffer, 2.2 in an LVT one and 2.4 in an RVT one, and the path needed
+# 71 ps at FF within 161 ps at SS, so only SLVT hold buffers leave the window open. The ECO round's
+# hold buffer HB1xp67 SLVT takes about 20 ps at WC, counted as 25.
+set hold_buffer_slvt 1
+set eco_hold_buffer HB1xp67_ASAP7_75t_SL
+set eco_hold_buffer_slow_delay 25
+set eco_mend_buffers {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+# Clock gates whose enable misses setup in the ECO round take the SLVT cell
+# host_rdata_ready enables the read pin groups' gates, whose clock pins sit 146 ps ahead of the
+# port reference register at SS, and the RVT gate's setup time is 60 to 68 ps there against 34 to
+# 49 ps for the SLVT one (Liberty, SS).
+set eco_fast_clock_gates 1
+
+# Slew margin of the ECO round's repair
+# Two inverters that drive the staging SRAMs' write data pins read 320.2 ps in sign-off's
+# extraction after the eighth pass's round had repaired with a margin of 10%.
+set eco_slew_margin 20
+
+# Setup repair on the routed database ahead of the touch steps (see flow/scripts/eco.tcl)
+set eco_touch_setup 1

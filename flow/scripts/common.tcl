@@ -6,6 +6,14 @@ set build_dir $::env(BUILD_DIR)
 source $::env(ORFS_VARS)
 source $project_root/flow/scripts/geometry.tcl
 source $project_root/flow/$level/settings.tcl
+# Settings that a level may leave out
+foreach {name value} {hold_buffer_slvt 0 eco_hold_buffer HB1xp67_ASAP7_75t_L eco_hold_buffer_slow_delay 40
+    eco_mend_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} eco_fast_clock_gates 0
+    eco_slew_margin 10 eco_touch_setup 0} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
 file mkdir $build_dir/reports
 cd $project_root
 
@@ -75,6 +83,18 @@ proc check_constraints {stage} {
     error "check_setup is not clean, see $report"
   }
   puts "check_setup clean"
+}
+
+# Repair hold with SLVT buffers only where the level asks for it (see its settings)
+proc repair_hold {args} {
+  if {!$::hold_buffer_slvt} {
+    repair_timing -hold {*}$args
+    return
+  }
+  set others [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set_dont_use $others
+  repair_timing -hold {*}$args
+  unset_dont_use $others
 }
 
 proc set_parasitics_model {} {

@@ -20,7 +20,7 @@ report_slack cts_tree
 # Hold keeps 10 ps in hand, because flat timing of the hierarchy read hold inside a block a few
 # ps worse than the block alone.
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose
+repair_hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose
 detailed_placement
 set violations [check_placement -verbose -report_file_name $build_dir/reports/cts.placement.rpt]
 if {$violations ne "" && $violations != 0} {

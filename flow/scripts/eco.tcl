@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] corner.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set step $::env(ECO_STEP)
-if {$step ni {setup hold slack shift route touch touch_shift touch_route}} {
-  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch, touch_shift or touch_route"
+if {$step ni {setup hold slack shift route touch_setup touch touch_shift touch_route}} {
+  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch_setup, touch, touch_shift or touch_route"
 }
 set reports $build_dir/reports
 
@@ -263,6 +263,25 @@ proc split_slow_wires {} {
       -buffer_name eco_slew_buffer_ -net_name eco_slew_net_]
     puts "Moved [llength $pins] slow loads of $name onto [get_full_name $buffer]"
   }
+}
+
+# Swap each clock gate whose enable has less setup slack than the margin for its SLVT cell
+# The SLVT gate has the same footprint and a shorter setup time. Its gated registers move a few
+# picoseconds earlier, which the hold steps that follow see.
+proc speed_up_clock_gates {margin} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(R|L)$} $master -> base]} continue
+    replace_cell $inst [get_lib_cells ${base}_ASAP7_75t_SL]
+    puts [format "Clock gate %s (%.1f ps at %s) now %s_ASAP7_75t_SL" [get_full_name $inst] \
+      [get_property $path slack] [get_full_name $pin] $base]
+    incr count
+  }
+  puts "$count clock gates swapped for SLVT"
 }
 
 # Delay the hold endpoints that repair leaves behind
@@ -662,6 +681,11 @@ if {$step eq "setup"} {
   pad_early_gates 19.4 5
   split_slow_clock_nets $clock_slew_limit
 
+  # Give the clock gates whose enable misses setup the SLVT cell, where the level asks for it
+  if {$::eco_fast_clock_gates} {
+    speed_up_clock_gates 10
+  }
+
   # Repair slew, capacitance and fanout with margin, then setup and hold
   # Hold at WC keeps less in hand than the fast corner, because only crossings into the divided
   # clocks come near it here. Wider margins (20 ps setup, 15 ps hold) nearly doubled the partition's
@@ -669,10 +693,10 @@ if {$step eq "setup"} {
   # 10 ps, because the hold step, which cannot see WC setup, took 5.6 ps of the 5 ps that it kept
   # on the fifth pass's partition.
   # Keep every buffer: removing one under incremental global route stopped the top with GRT-0703.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin $::eco_slew_margin -cap_margin 10 -verbose
   split_slow_wires
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  repair_hold -hold_margin 5 -max_buffer_percent 5 -verbose
   legalize_changed $before setup
 
   # Route the changed nets globally and time them on their legal places
@@ -703,10 +727,10 @@ if {$step eq "setup"} {
   # routed wire's slow loads are split off as in the setup step.
   set before [layout_state]
   start_incremental_route
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin $::eco_slew_margin -cap_margin 10 -verbose
   split_slow_wires
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
-  mend_hold {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_hold -hold_margin 10 -max_buffer_percent 30 -verbose
+  mend_hold $::eco_mend_buffers
   legalize_changed $before hold
   set changed [end_incremental_route [changed_nets $before] hold]
   estimate_nets $changed
@@ -736,10 +760,10 @@ if {$step eq "setup"} {
   report_slack eco_shift_before
   write_reports shift_before
 
-  # A hold buffer HB1xp67 takes up to 40 ps at WC; 5 ps of margin as in the other repairs
+  # The level's hold buffer with its delay at WC (HB1xp67 LVT up to 40 ps); 5 ps of margin as in the other repairs
   set before [layout_state]
   start_incremental_route
-  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] HB1xp67_ASAP7_75t_L 40 5 4
+  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] $::eco_hold_buffer $::eco_hold_buffer_slow_delay 5 4
   legalize_changed $before shift
   set changed [end_incremental_route [changed_nets $before] shift]
   estimate_nets $changed
@@ -770,23 +794,58 @@ if {$step eq "setup"} {
 # flow's constraints, then with shift's, and give each register endpoint under 2 ps of hold a hold
 # buffer where its func setup slack at WC, from the slack step, keeps the buffer's slow delay and a
 # margin in hand. Only the nets that they change are routed again, and only when there are any.
-if {$step eq "touch"} {
+#
+# Where the level asks for it, a setup repair on the routed database comes first, in a session of
+# its own at WC that the touch step starts. The eighth pass's top met setup on the setup step's
+# placement estimates, and the routing of the nets that the step changed left the landing head
+# pointer copies' paths into the return SRAMs' registers at -21.5 ps. This repair sizes and buffers
+# on the extracted wires with a margin of 5 ps, and the touch steps time its nets from placement.
+if {$step eq "touch_setup"} {
   read_db $build_dir/eco.odb
+  read_corner WC
+  read_tree_constraints {
+    extract_routed $build_dir/eco.odb eco_touch_setup
+  }
+  report_slack eco_touch_setup_before
+  write_reports touch_setup_before
+  set before [layout_state]
+  start_incremental_route
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+  legalize_changed $before touch_setup
+  set changed [end_incremental_route [changed_nets $before] touch_setup]
+  estimate_nets $changed
+  report_slack eco_touch_setup_after
+  write_reports touch_setup
+  write_net_list $build_dir/eco_touch_setup.nets $changed
+  write_stage eco_touch_setup
+} elseif {$step eq "touch"} {
+  set touch_db $build_dir/eco.odb
+  set setup_nets {}
+  if {$::eco_touch_setup} {
+    set ::env(ECO_STEP) touch_setup
+    exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+      -log $build_dir/logs/eco_touch_setup.log $::project_root/flow/scripts/eco.tcl >@ stdout 2>@ stderr
+    set ::env(ECO_STEP) touch
+    set touch_db $build_dir/eco_touch_setup.odb
+    set setup_nets [read_net_list $build_dir/eco_touch_setup.nets]
+  }
+  read_db $touch_db
   read_corner BC
   read_tree_constraints {
-    extract_routed $build_dir/eco.odb eco_touch
+    extract_routed $touch_db eco_touch
+    estimate_nets $setup_nets
   }
   report_slack eco_touch_before
   write_reports touch_before
   set before [layout_state]
   start_incremental_route
-  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] HB1xp67_ASAP7_75t_L 40 2 4 "Routed hold"
+  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] $::eco_hold_buffer $::eco_hold_buffer_slow_delay 2 4 "Routed hold"
   legalize_changed $before touch
   set changed [end_incremental_route [changed_nets $before] touch]
   estimate_nets $changed
   report_slack eco_touch_after
   write_reports touch
-  write_net_list $build_dir/eco_touch.nets $changed
+  write_net_list $build_dir/eco_touch.nets [lsort -unique [concat $setup_nets $changed]]
   write_stage eco_touch
 } elseif {$step eq "touch_shift"} {
   read_db $build_dir/eco_touch.odb
@@ -800,7 +859,7 @@ if {$step eq "touch"} {
   write_reports touch_shift_before
   set before [layout_state]
   start_incremental_route
-  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] HB1xp67_ASAP7_75t_L 40 2 4 "Routed shift hold"
+  mend_shift_hold [read_setup_slack $build_dir/eco_setup.slack] $::eco_hold_buffer $::eco_hold_buffer_slow_delay 2 4 "Routed shift hold"
   legalize_changed $before touch_shift
   set changed [end_incremental_route [changed_nets $before] touch_shift]
   estimate_nets $changed

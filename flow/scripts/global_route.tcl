@@ -19,7 +19,7 @@ read_tree_constraints {
 # Repair slew, setup and hold at the slow corner on the routed estimates
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose
+repair_hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30 -verbose
 
 # Repair slew again after the timing repair
 # Setup repair unbuffers and clones the scan_en tree to chase its max_delay path to the channels'

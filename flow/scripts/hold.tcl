@@ -28,7 +28,7 @@ if {$stage eq "global_route"} {
 report_slack ${stage}_before_hold
 
 # Repair hold and legalize the new buffers
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+repair_hold -hold_margin 10 -max_buffer_percent 30 -verbose
 detailed_placement
 set violations [check_placement -verbose -report_file_name $build_dir/reports/$stage.hold_placement.rpt]
 if {$violations ne "" && $violations != 0} {
