@@ -102,20 +102,24 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 # Hold and the host port window
 # A host input's hold in shift at FF and its setup in func at SS share one window, because both
 # count from a reference register's clock pin with the corner's derate on both clock latencies and
-# no reconvergence credit. On the eighth pass's host_wdata[58], each picosecond of hold delay at FF
-# cost 2.1 ps at SS in an SLVT buffer, 2.2 in an LVT one and 2.4 in an RVT one, and the path needed
-# 71 ps at FF within 161 ps at SS, so only SLVT hold buffers leave the window open. The ECO round's
-# hold buffer HB1xp67 SLVT takes about 20 ps at WC, counted as 25.
-set hold_buffer_slvt 1
+# no reconvergence credit. The flow's own hold repairs keep the resizer's choice of buffer: barred
+# from RVT and LVT, it strung up to 15 BUFx6f SLVT on a host input, where the setup repair had
+# already made the critical paths' buffers SLVT, and setup missed by 64.5 ps (run
+# engine_hold_slvt). The ECO round's hold buffers are SLVT: HB1xp67 SLVT takes about 20 ps at
+# WC, counted as 25, against 40 for the LVT cell, so the shift step can afford it on more paths
+# (59 left for want of setup slack in that run, 310 in the eighth pass).
+set hold_buffer_slvt 0
 set eco_hold_buffer HB1xp67_ASAP7_75t_SL
 set eco_hold_buffer_slow_delay 25
 set eco_mend_buffers {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
-# Clock gates whose enable misses setup in the ECO round take the SLVT cell
+# Clock gates whose enable has less than 30 ps of setup slack in the ECO round take the SLVT cell
 # host_rdata_ready enables the read pin groups' gates, whose clock pins sit 146 ps ahead of the
 # port reference register at SS, and the RVT gate's setup time is 60 to 68 ps there against 34 to
-# 49 ps for the SLVT one (Liberty, SS).
+# 49 ps for the SLVT one (Liberty, SS). With a margin of 10 ps, six gates that lost 15 to 20 ps
+# after the setup step kept the RVT cell and missed by up to 7.7 ps (run engine_hold_slvt).
 set eco_fast_clock_gates 1
+set eco_fast_clock_gate_margin 30
 
 # Slew margin of the ECO round's repair
 # Two inverters that drive the staging SRAMs' write data pins read 320.2 ps in sign-off's

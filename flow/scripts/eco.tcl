@@ -683,7 +683,7 @@ if {$step eq "setup"} {
 
   # Give the clock gates whose enable misses setup the SLVT cell, where the level asks for it
   if {$::eco_fast_clock_gates} {
-    speed_up_clock_gates 10
+    speed_up_clock_gates $::eco_fast_clock_gate_margin
   }
 
   # Repair slew, capacitance and fanout with margin, then setup and hold
