@@ -240,7 +240,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on the top's M7 straps. The IR drop of the block is limited to 3% of the supply on each rail, shared as 1% inside a partition and 2% in the top, because the drops of the two levels add. Sign-off feeds each rail at the block's M7 pins, so the drop in your grid up to those pins is not part of these figures.
 
-.. list-table:: IR drop and power at TT, 0.70 V (run ``eighth_pass``, sign-off; mV from the percentage of 700 mV)
+.. list-table:: IR drop and power at TT, 0.70 V (run ``ninth_pass``, sign-off; mV from the percentage of 700 mV)
    :header-rows: 1
 
    * - Level
@@ -253,11 +253,11 @@ The supply pins are ``VDD`` and ``VSS`` on the top's M7 straps. The IR drop of t
      - 86.1 mW
    * - ``remap_engine``, its own grid
      - 2%
-     - 1.384% (9.69 mV)
-     - 410.5 mW with the four partitions (4 x 86.1 + 66.1), 66.1 mW of its own
+     - 1.509% (10.56 mV)
+     - 410.8 mW with the four partitions (4 x 86.1 + 66.4), 66.4 mW of its own
    * - sum of the levels
      - 3%
-     - 1.911%
+     - 2.035%
      -
 
 The sign-off power assumes 6 mW for each ``fakeram_256x64`` and 8 mW for each ``fakeram7_64x256``.

@@ -419,6 +419,39 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - DRC and routing rules clean
      - not read
+   * - ``engine_hold_slvt.rst``
+     - 2026-12-23
+     - 681351e
+     - ``remap_engine``, on the eighth pass's partition and placement
+     - tree stage to GDS; sign-off slack, clocks and electrical
+     - -64.5 ps (SS, func)
+     - -0.49 ns
+     - -8.2 ps (FF, shift)
+     - not read
+     - not run
+     - not read
+   * - ``ninth_pass.rst``
+     - 2026-12-23
+     - 681351e
+     - both
+     - whole ``make signoff`` from a clean clone; partition SIGNOFF PASS, top SIGNOFF OPEN
+     - -64.5 ps (SS, func)
+     - -0.49 ns
+     - -8.2 ps (FF, shift), -6.0 ps (TT, shift), -0.5 ps (SS, shift)
+     - not read
+     - DRC and routing rules clean
+     - not read
+   * - ``engine_eco_trial.rst``
+     - 2026-12-23
+     - 158a65e
+     - ``remap_engine``, on the eighth pass's routed top
+     - ECO round to GDS; sign-off slack, clocks and electrical
+     - -7.1 ps (SS, func)
+     - -0.04 ns
+     - -30.7 ps (FF, shift), -7.8 ps (FF, func)
+     - not read
+     - not run
+     - not read
    * - ``mutants.rst``
      - 2026-12-21
      - d7f17a3
@@ -435,6 +468,6 @@ The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``third_pass`` (``make channel-picture``,
 ``make engine-picture``), and ``remap_channel_final.png`` and
-``remap_engine_final.png`` the routed levels of ``eighth_pass`` (``PICTURE_STAGE=final``): macros
+``remap_engine_final.png`` the routed levels of ``ninth_pass`` (``PICTURE_STAGE=final``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.
