@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `eighth_pass` (`runs/eighth_pass.rst`), a whole `make signoff` from a clean clone of commit 6385a73 with an empty build folder. The partition `remap_channel` reads **SIGNOFF PASS** (27 checks passed), in a second sign-off run on the same databases after commit f83ba59 removed a pending row that no longer failed. The top `remap_engine` reads SIGNOFF FAIL with 23 checks passed: gatesim failed (12 of 24 runs, a fault of the bench's reset count on one random start, fixed in commit f9a3708: 24 of 24 on the same netlists in a run of its own) and slack (setup -24.1 ps, hold -22.1 ps in shift), clocks (one port register 88.9 ps from the mean), electrical (2 pins at 320.2 ps) and levels stay open; `levels` passes its item when run after the partition's second run. Every figure below comes from that run unless its row names another.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The partition `remap_channel` reads **SIGNOFF PASS** (28 checks passed). The top `remap_engine` reads SIGNOFF OPEN with 26 checks passed, gatesim (24 of 24) and levels among them: slack (setup -64.5 ps at SS, hold -8.2 ps in shift at FF), clocks (the `rst_n` register 107.1 ps from the mean) and electrical (one pin at 324.8 ps) stay open. Every figure below comes from that run unless its row names another. The top's flow settings changed after the release (commit 158a65e), from trial `engine_eco_trial`, which is not yet a clean pass.
 
 ## Targets and results
 
@@ -22,21 +22,21 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
 | setup at SS, partition | WNS 0 | met, +10.0 ps | signoff `slack` |
 | hold, partition | 0 at SS, TT and FF | met, +2.8 ps | signoff `slack` |
-| setup at SS, top | WNS 0 | -24.1 ps (92 endpoints, TNS -0.68 ns): host inputs into port registers and clock gate enables, and the landing head pointer copies into the return SRAMs' registers (-21.5 ps) | signoff `slack` |
-| hold, top | 0 at SS, TT and FF | func met; shift -22.1 ps at FF (240 endpoints, host inputs and `rst_n`), -9.0 ps at TT (3) | signoff `slack` |
-| slew | 320 ps | partition passes; top 2 pins at 320.2 ps at SS | signoff `electrical` |
+| setup at SS, top | WNS 0 | -64.5 ps (66 endpoints, TNS -0.49 ns): three write-data bits behind SLVT hold chains, the landing head pointer copies (-13.6 ps) and seven clock gate enables (-7.7 ps); trial `engine_eco_trial` -7.1 ps (22 endpoints) | signoff `slack` |
+| hold, top | 0 at SS, TT and FF | func met; shift -8.2 ps at FF (13 endpoints), -6.0 ps at TT, -0.5 ps at SS, host request and valid inputs; trial `engine_eco_trial` shift -30.7 ps at FF (257), func -7.8 ps at FF (`rst_n`) | signoff `slack` |
+| slew | 320 ps | partition passes; top 1 pin at 324.8 ps at SS (`wire12267/A`); trial `engine_eco_trial` passes | signoff `electrical` |
 | clock-pin slew at TT | 60 ps | both levels pass | signoff `clocks` |
-| port-register clock skew | 41.7 ps from the mean | partition passes; top 88.9 ps at SS (66 of 616 over), 82.5 ps at TT, 79.1 ps at FF, the `rst_n` register | signoff `clocks` |
-| gate-level simulation | every run passes | partition 24 of 24; top 12 of 24 in the run, every run on the synthesized netlist from random start 2 failing in the bench's reset check; 24 of 24 with the bench of commit f9a3708 (`runs/eighth_pass/engine_gatesim_checks.txt`) | signoff `gatesim` |
+| port-register clock skew | 41.7 ps from the mean | partition passes; top 107.1 ps at SS (35 of 616 over), 99.5 ps at TT, 95.8 ps at FF, the `rst_n` register | signoff `clocks` |
+| gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.527% | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.384%, summed 1.911% | signoff `ir`, `make ir-total` |
-| SLVT share | at most 35% of cells | 7.3% (partition), 9.4% (top) | `make slvt-share` |
-| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 654.1 ps, `clk_dfi` 709.6 ps, `clk_ca` 670.1 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
-| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 151.5 ps, BC 159.8 ps; shift WC `scan_clk` 157.0 ps, BC 159.8 ps; `clk_dfi` and `clk_ca` met | `make clock-report` |
-| crossing skew in each partition | 80 ps | 138.7 to 138.9 ps at WC, 92.0 to 92.1 ps at BC | `make clock-report` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.509%, summed 2.035% | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 7.3% (partition), 26.2% (top; 9.4% in `eighth_pass`, before the top's hold repairs used SLVT buffers only) | `make slvt-share` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 668.8 ps, `clk_dfi` 683.7 ps, `clk_ca` 644.2 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
+| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 163.4 ps, BC 134.1 ps; shift WC `scan_clk` 163.4 ps, BC 134.1 ps; `clk_dfi` and `clk_ca` met | `make clock-report` |
+| crossing skew in each partition | 80 ps | 138.7 to 138.9 ps at WC, 92.0 to 92.2 ps at BC | `make clock-report` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | 280.2 ps on average at WC in run `fifth_pass`; not measured in `eighth_pass` | `runs/fifth_pass.rst` |
-| partition register latency | at most 330 ps at SS | 253.0 to 343.3 ps at WC (175.1 to 244.7 ps at BC): over by 13.3 ps | `runs/eighth_pass/channel_register_latency.txt` |
-| flat timing | passes in func and shift at WC and BC | func WC setup -24.1 ps; shift BC hold -22.1 ps; func BC and shift WC pass (shift WC setup 2,873.0 ps, fifth pass -153.1 ps) | `make flat-timing` |
+| partition register latency | at most 330 ps at SS | 253.0 to 343.3 ps at WC (175.1 to 244.7 ps at BC): over by 13.3 ps; the partition's databases equal those of `eighth_pass` | `runs/eighth_pass/channel_register_latency.txt` |
+| flat timing | passes in func and shift at WC and BC | func WC setup -64.5 ps; shift BC hold -8.2 ps, shift WC hold -0.5 ps; func BC passes | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 649.2 ps (func WC), worst hold 3.4 ps (func BC) | `make flat-timing` |
 | DRC, LVS, equivalence, routing rules | clean at both levels | clean; the top's DRC on the command's sample of 385 of 1,924 windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
@@ -49,39 +49,38 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `eighth_pass`), the top's DRC, LVS, routing rules, equivalence and RTL comparison, the top's clock-pin slew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and of `scan_en` in shift, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `ninth_pass`, as in `eighth_pass`), the top's DRC, LVS, routing rules, equivalence, RTL comparison and gate-level simulation, the `levels` check, the top's clock-pin slew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top setup, -24.1 ps at SS, and top hold in shift, -22.1 ps at FF. The host input paths have no window left: their budgets count from a reference register's clock pin, so each loses the 5% derates of both clock latencies, and a hold buffer costs three times at SS what it gives at FF (worked through in `runs/eighth_pass.rst`). The landing head pointer copies miss setup by up to 21.5 ps.
-- The `rst_n` port register, 88.9 ps late at SS against the 41.7 ps of port skew, on a leaf that the flow's repair lengthened.
-- Two slew pins at 320.2 ps at SS.
-- Top gatesim in the run: 12 of 24, the bench's reset check judging the power-up reset one edge early. Commit f9a3708 fixes the count (24 of 24 on the same netlists, run alone); no whole `make signoff` has run with it yet.
-- The own clock report: `clk_core` insertion 654.1 ps against 595 ps, skew 151.5 ps against 100, crossing skew 138.9 ps against 80. Flat timing fails with the top's own two misses.
+- Top setup and hold in shift on the host inputs. A host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner, and hold in shift at FF and setup in func at SS leave it no window. Three attempts traded one for the other: the eighth pass (setup -24.1 ps, shift hold -22.1 ps), `ninth_pass` with SLVT hold buffers in every hold repair (setup -64.5 ps on three bits behind chains of BUFx6f SLVT, shift hold -8.2 ps), and trial `engine_eco_trial` with SLVT only in the ECO round (setup -7.1 ps, shift hold -30.7 ps). The landing head pointer copies miss setup by up to 13.6 ps in `ninth_pass`.
+- The `rst_n` port register, 107.1 ps late at SS against the 41.7 ps of port skew, on a leaf whose buffer is fed over about 140 um of wire.
+- Slew: one pin at 324.8 ps at SS in `ninth_pass`; trial `engine_eco_trial` passes, so `signoff/pending` no longer lists it.
+- The own clock report: `clk_core` insertion 668.8 ps against 595 ps, skew 163.4 ps against 100, crossing skew 138.9 ps against 80. Flat timing fails with the top's own misses.
 - The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (280.2 ps in `fifth_pass` against 230 ps).
-- Flow weaknesses. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). The lock is compared only where the checkout has the lock beside it: the clone of `eighth_pass` had none, and the lock was compared apart.
+- Flow weaknesses. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). Barred from RVT and LVT, the resizer's hold repair picks BUFx6f SLVT, the reason the top's settings no longer bar them.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 
 ## Next pass
 
-1. Run `make signoff` from a clean checkout of the newest commit, with the lock beside the checkout, so that gatesim runs with the fixed bench.
-2. Widen the host input window at the top: delay that does not scale with the corner (wire) in place of hold buffers, or port registers with a shorter setup time, then hold in shift on the same paths.
-3. Put the `rst_n` register on a short leaf near the mean, add a slew margin to the ECO round's repair, and give the head pointer copies' paths setup margin in the ECO setup step.
+1. Run `make signoff` from a clean checkout of the newest commit, beside the lock: the top's settings of commit 158a65e, which trial `engine_eco_trial` built only from the eighth pass's routed top.
+2. Widen the host input window itself rather than trading it: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
+3. Put the `rst_n` register on a short leaf near the mean, and give the far leaf `clkbuf_leaf_63` a driver beside it.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 343.3 ps), which also sets the clock report's insertion and skew.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 6385a73 (RTL, bench, constraints, flow and sign-off configuration) as built and judged by run `eighth_pass`: one `make signoff` from a clean clone with an empty build folder, followed by a second sign-off run of the partition on the same databases after commit f83ba59, which changed only `signoff/pending`. The block is not signed off.
+Release 1.0 is the design of commit 681351e (RTL, bench, constraints, flow and sign-off configuration) as built and judged by run `ninth_pass`: one `make signoff` from a clean clone with an empty build folder, with the lock beside it. The block is not signed off.
 
 | Level | Verdict | Passed | Failed or open |
 |---|---|---|---|
-| `remap_channel` | SIGNOFF PASS (second run); the first run read SIGNOFF FAIL only on its stale pending row | 27 checks | none |
-| `remap_engine` | SIGNOFF FAIL | 23 checks | gatesim failed (12 of 24 runs; 24 of 24 with the bench of commit f9a3708, run alone); slack open (setup -24.1 ps, hold -22.1 ps at FF in shift); clocks open (port skew 88.9 ps); electrical open (2 pins, 320.2 ps); levels open in the run, passing alone after the partition's second run |
+| `remap_channel` | SIGNOFF PASS | 28 checks | none |
+| `remap_engine` | SIGNOFF OPEN | 26 checks | slack open (setup -64.5 ps at SS, hold -8.2 ps at FF in shift); clocks open (port skew 107.1 ps, the `rst_n` register); electrical open (1 pin, 324.8 ps) |
 
-The own checks of that run: SLVT share, outline, summed IR drop (1.911%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and agree with the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above and in `signoff/pending`, with its figure and cause.
+The own checks of that run: SLVT share, outline, summed IR drop (2.035%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and checked against the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above with its figure and cause.
 
-The earlier releases of this document rested on run `fifth_pass` (commit 0849f63 with the flow of a240bfb: partition SIGNOFF FAIL with 25 checks passed, top SIGNOFF FAIL with 23) and run `release_e6d481e`; their records stay in `runs/`.
+The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
 
 The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
 
