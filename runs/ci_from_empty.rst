@@ -166,3 +166,19 @@ way on an otherwise idle machine::
     ci: early sign-off passed
     7 passed, 0 failed
     real    17m23.204s
+
+Eleventh run
+------------
+
+Commit 158a65e (the top's flow settings after trial ``engine_eco_trial``;
+the commits after it change only ``runs/``, ``doc/``, ``signoff/pending`` and
+``README.md``), cloned into an empty folder and run as ``env -i HOME=<empty
+folder> PATH=$PATH .ci/run`` while the ninth pass's ``make views`` shared the
+machine::
+
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    15:55.38elapsed

@@ -34,7 +34,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 668.8 ps, `clk_dfi` 683.7 ps, `clk_ca` 644.2 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
 | clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 163.4 ps, BC 134.1 ps; shift WC `scan_clk` 163.4 ps, BC 134.1 ps; `clk_dfi` and `clk_ca` met | `make clock-report` |
 | crossing skew in each partition | 80 ps | 138.7 to 138.9 ps at WC, 92.0 to 92.2 ps at BC | `make clock-report` |
-| top trunk | at most 230 ps at SS, pins within 15 ps | 280.2 ps on average at WC in run `fifth_pass`; not measured in `eighth_pass` | `runs/fifth_pass.rst` |
+| top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates in `ninth_pass` (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
 | partition register latency | at most 330 ps at SS | 253.0 to 343.3 ps at WC (175.1 to 244.7 ps at BC): over by 13.3 ps; the partition's databases equal those of `eighth_pass` | `runs/eighth_pass/channel_register_latency.txt` |
 | flat timing | passes in func and shift at WC and BC | func WC setup -64.5 ps; shift BC hold -8.2 ps, shift WC hold -0.5 ps; func BC passes | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 649.2 ps (func WC), worst hold 3.4 ps (func BC) | `make flat-timing` |
@@ -57,7 +57,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - The `rst_n` port register, 107.1 ps late at SS against the 41.7 ps of port skew, on a leaf whose buffer is fed over about 140 um of wire.
 - Slew: one pin at 324.8 ps at SS in `ninth_pass`; trial `engine_eco_trial` passes, so `signoff/pending` no longer lists it.
 - The own clock report: `clk_core` insertion 668.8 ps against 595 ps, skew 163.4 ps against 100, crossing skew 138.9 ps against 80. Flat timing fails with the top's own misses.
-- The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (280.2 ps in `fifth_pass` against 230 ps).
+- The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates in `ninth_pass`, 280.2 ps routed in `fifth_pass`, against 230 ps).
 - Flow weaknesses. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). Barred from RVT and LVT, the resizer's hold repair picks BUFx6f SLVT, the reason the top's settings no longer bar them.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
@@ -96,7 +96,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 17 minutes on a shared machine (run `ci_from_empty`, tenth, commit c96ff25) |
+| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 minutes on a shared machine (run `ci_from_empty`, eleventh, commit 158a65e) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
 | `make signoff` | both levels to GDS, then `signoff run` in full at both levels (the partition's beside the rest of the top's flow; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the own checks, the scan shift simulation and the four-state check; hours, outside CI |
 | `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
