@@ -65,3 +65,7 @@ traded, not widened: SLVT hold buffers in the flow's repairs took the shift
 hold misses from 257 to 13 and cost 64.5 ps of setup on three bits. This is
 the third attempt on that window after the eighth pass's ECO shift step and
 ``engine_hold_slvt``.
+
+With the ``signoff/pending`` of commit 35a02f1, which drops the slew row, the
+same three checks ran again on this trial's databases: electrical PASS (13 of
+13 items), slack and clocks open under their rows.
