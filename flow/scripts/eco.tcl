@@ -616,6 +616,75 @@ proc pad_early_gates {step passes} {
   puts "Clock tree: $padded delay buffers ahead of early clock gates"
 }
 
+# Delay the gated branches whose registers miss setup on the routed wires
+# Runs ninth_pass and eleventh_pass missed setup at SS by 13.6 and 9.6 ps into the return buffer's
+# write data registers (u_return_buffer.b_write_data_q), which capture on the b_data gated branch
+# about 100 ps before the far leaf that launches the landing head pointer copies (eleventh_pass:
+# launch 610.5 ps late, capture 510.5 ps early). The touch setup step sized those paths to its
+# margin on placement estimates of the nets that it changed, and their routing took it back.
+# Each gate whose registers capture a path under the target slack gets delay buffers ahead of its
+# clock pin, as many as the worst such path needs at the given step, but only where every path that
+# the branch's cells launch (registers and macros) keeps that delay and the margin. Hold into the
+# branch at BC is left to the touch step's mending that follows.
+proc delay_gates_for_setup {step target margin} {
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 10000 \
+    -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set gate [gate_of [$clock_pin getNet]]
+    if {$gate eq ""} continue
+    set slack [get_property $path slack]
+    set name [$gate getName]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+  }
+  if {![dict size $worst]} {
+    puts "Clock tree: no gated branch captures a path under [format %.1f $target] ps"
+    return
+  }
+
+  # The cells that each of those gates clocks, and the worst slack of what they launch
+  set launch [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set gate [gate_of $net]
+    if {$gate eq "" || ![dict exists $worst [$gate getName]]} continue
+    foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {$slack eq "" || $slack eq "INF"} continue
+      set name [$gate getName]
+      if {![dict exists $launch $name] || $slack < [dict get $launch $name]} {
+        dict set launch $name $slack
+      }
+    }
+  }
+
+  set added 0
+  dict for {name slack} $worst {
+    set count [expr {int(ceil(($target - $slack) / $step))}]
+    set spare [expr {[dict exists $launch $name] ? [dict get $launch $name] : 1e6}]
+    if {$spare < $count * $step + $margin} {
+      puts [format "Clock gate %s: capture %.1f ps, launch %.1f ps, too little to delay by %d" \
+        $name $slack $spare $count]
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell [get_lib_cells BUFx4_ASAP7_75t_SL] -load_pins [sta::find_pin $name/CLK] \
+        -buffer_name eco_setup_gate_delay_ -net_name eco_setup_gate_delay_net_
+    }
+    puts [format "Clock gate %s: capture %.1f ps, launch %.1f ps, %d delay buffers" $name $slack $spare $count]
+    incr added $count
+  }
+  puts "Clock tree: $added delay buffers ahead of clock gates that capture setup misses"
+}
+
 # Delay the port registers that arrive early
 # Sign-off holds each port register's clock within 5% of the period (41.7 ps) of the mean arrival
 # of the clock's registers. Trial engine_far_leaves put the leaves of the host write data registers
@@ -1026,6 +1095,7 @@ if {$step eq "touch_setup"} {
   start_incremental_route
   split_slow_clock_nets $clock_slew_limit
   split_slow_wires
+  delay_gates_for_setup 19.4 5 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
     -skip_size_down -verbose
   legalize_changed $before touch_setup
