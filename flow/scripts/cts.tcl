@@ -248,6 +248,21 @@ foreach inst [$block getInsts] {
   lappend clock_muxes $inst
 }
 
+# Move the scan lockups on the divider registers' clock beside them
+# The chain runs from the divider registers into a lockup latch on their clock, which the placer
+# left at the south edge beside the next flop, 70 um from the clock mux. Its wire made the mux
+# take 48 ps at 84 ps of slew at WC, and the ECO round still put a buffer ahead of the divider
+# registers for that slew. Beside them, the crossing skew at WC on placement estimates went
+# from 83.2 to 49.5 ps.
+foreach inst $register_muxes {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match scan_lockup_* [$load getName]]} continue
+    $load setLocation {*}[$inst getLocation]
+    puts "Clock tree: [$load getName] beside [$inst getName]"
+  }
+}
+
 proc buffer_loads {net loads name location} {
   set buffer [odb::dbInst_create $::block [$::db findMaster BUFx12_ASAP7_75t_SL] ${name}_buffer]
   $buffer setLocation {*}$location
