@@ -2,7 +2,7 @@ Trial channel_lockup: the divider registers' scan lockup
 =======================================================
 
 The partition's tree stage alone, from the detailed placement of run
-``fifteenth_pass`` (byte for byte that of ``eleventh_pass``), on placement
+``twelfth_pass`` (byte for byte that of ``eleventh_pass``), on placement
 estimates of the wires, four threads. The figures are the late clock arrival
 from the ``clk_core`` pin at the registers on paths between ``clk_core``,
 ``clk_dfi`` and ``clk_ca`` (299, 258 and 32 of them, as the clock report
