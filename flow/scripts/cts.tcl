@@ -460,6 +460,10 @@ proc rebuild_scan_clock_path {port mux count master} {
     lappend chain $buffer $net
   }
   $target connect $net
+
+  # Tie the chain's supplies before it is held
+  # global_connect skips a dont_touch cell, and run twelfth_pass left these four on no supply net.
+  global_connect
   foreach {buffer net} $chain {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1

@@ -22,6 +22,20 @@ puts "Renamed $renamed nets that shared a cell's name"
 # Fill the rows and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Stop on any supply pin left on no net
+# global_connect skips dont_touch cells, which a later edit could have added.
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $loose]} {
+  error "[llength $loose] supply pins on no net: [join [lrange $loose 0 7] {, }]"
+}
 set violations [check_placement -verbose -report_file_name $build_dir/reports/final.placement.rpt]
 if {$violations ne "" && $violations != 0} {
   error "check_placement found $violations violations"
