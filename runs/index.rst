@@ -513,15 +513,38 @@ it includes the four channels, and the top has no utilization target.
      - both
      - whole ``make signoff`` from a clean clone; partition SIGNOFF PASS, top SIGNOFF FAIL (clocks and electrical only on their spent pending rows; slack open)
      - partition met; top -9.6 ps (SS, func)
-     - top 0
+     - top -0.07 ns
      - top -9.5 ps (FF, shift)
-     - top 0 slew misses
+     - not read
+     - top passes on the sampled windows
+     - not read
+   * - ``twelfth_pass.rst``
+     - 2026-12-23
+     - 7df40e4
+     - both
+     - whole ``make signoff`` from a clean clone; partition SIGNOFF PASS, top SIGNOFF FAIL (grid and ir on four unconnected scan clock buffers; slack open)
+     - partition met; top -18.5 ps (SS, func)
+     - top -0.15 ns
+     - top -1.4 ps (FF, shift)
+     - not read
+     - top passes on the sampled windows
+     - top 67.0%
+   * - ``channel_lockup_trial.rst``
+     - 2026-12-23
+     - 8c07ddf
+     - ``remap_channel``, on the twelfth pass's detailed placement
+     - tree stage only; crossing skew 83.2 to 49.5 ps at WC on estimates
+     - -143.5 ps (WC, before repair)
+     - not read
+     - -43.6 ps (WC, before repair)
+     - no route
+     - no route
      - not read
 
 The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``third_pass`` (``make channel-picture``,
 ``make engine-picture``), and ``remap_channel_final.png`` and
-``remap_engine_final.png`` the routed levels of ``ninth_pass`` (``PICTURE_STAGE=final``): macros
+``remap_engine_final.png`` the routed levels of ``ninth_pass`` (partition) and ``twelfth_pass`` (top) (``PICTURE_STAGE=final``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

@@ -19,16 +19,16 @@ remap_engine,bench_capture_to_media_cycles,15
 remap_engine,bench_host_bytes_per_cycle,32.755
 remap_engine,bench_read_bytes_per_cycle,31.997
 remap_engine,bench_write_bytes_per_cycle,31.997
-remap_engine,cell_area_um2,7386.43
+remap_engine,cell_area_um2,7264.6
 remap_engine,core_area_um2,183128
 remap_engine,die_area_um2,185023
 remap_engine,excepted_endpoints,1296
 remap_engine,exceptions,5
-remap_engine,hold_slack_ns,-0.008172
+remap_engine,hold_slack_ns,-0.001446
 remap_engine,max_delays_ns,11.5634
 remap_engine,period_ns,0.8333
-remap_engine,power_mw,410.773
-remap_engine,setup_slack_ns,-0.06453
+remap_engine,power_mw,410.611
+remap_engine,setup_slack_ns,-0.01851
 remap_engine,synth_cells,32688
 remap_engine,timed_endpoints,47649
-remap_engine,wire_length_um,710427
+remap_engine,wire_length_um,711112

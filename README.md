@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The partition `remap_channel` reads **SIGNOFF PASS** (28 checks passed). The top `remap_engine` reads SIGNOFF OPEN with 26 checks passed, gatesim (24 of 24) and levels among them: slack (setup -64.5 ps at SS, hold -8.2 ps in shift at FF), clocks (the `rst_n` register 107.1 ps from the mean) and electrical (one pin at 324.8 ps) stay open. Every figure below comes from that run unless its row names another. Run `tenth_pass` (`runs/tenth_pass.rst`), a clean `make signoff` of commit 3886197, gave the partition SIGNOFF PASS again with the same check lines, and stopped in the top's ECO round (RSZ-0074 in the routed setup repair), so it judged no top. The top's flow changed after the release (commits 3886197 to 320cd4a: far clock leaves fed from higher up the tree, SLVT buffers behind the host inputs, early port registers split off their leaves, slow routed wires split and a sizing-only repair after routing). Its trials: `engine_far_leaves` met setup on the ninth pass's placement (hold in shift -24.1 ps), and `engine_eco_tenth`, the ECO round of commit 320cd4a on the tenth pass's routed top, reads setup -19.7 ps, hold in shift -14.3 ps, port skew 69.0 ps (the scan heads) and one trunk pin at 327.6 ps. Run `eleventh_pass` (`runs/eleventh_pass.rst`), a clean `make signoff` of commit e18067a on a new machine, gave the partition SIGNOFF PASS (28) and the top SIGNOFF FAIL with 26 checks passed: clocks and electrical now pass every item (their pending rows, left with nothing to cover, failed and were then removed), and slack stays open with setup -9.6 ps at SS (17 endpoints) and hold in shift -9.5 ps at FF (62 host inputs). The commit after it rebuilds the `scan_clk` wire to the test clock mux from SLVT clock buffers (about 100 ps less latency in shift at FF on placement estimates); no pass has run it beyond the tree stage.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `twelfth_pass` (`runs/twelfth_pass.rst`), of commit 7df40e4. Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks passed), as in every pass since the eighth. Its top `remap_engine` reads SIGNOFF FAIL with 26 checks passed. `grid` and `ir` failed because the four buffers of the new `scan_clk` chain had no supply connection (fixed in commit 9b3493f, which no pass has run yet). `slack` stays open with setup -18.5 ps at SS (32 endpoints) and hold in shift -1.4 ps at FF (2 host inputs). The `scan_clk` chain cut the shift hold miss from -9.5 ps on 62 endpoints in `eleventh_pass` to -1.4 ps on 2. The setup miss moved from -9.6 to -18.5 ps on the same paths, the landing head pointer copies into the return buffer's gated write data registers. Every figure below comes from `twelfth_pass` unless its row names another run.
 
 ## Targets and results
 
@@ -22,51 +22,51 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
 | setup at SS, partition | WNS 0 | met, +10.0 ps | signoff `slack` |
 | hold, partition | 0 at SS, TT and FF | met, +2.8 ps | signoff `slack` |
-| setup at SS, top | WNS 0 | -64.5 ps (66 endpoints, TNS -0.49 ns): three write-data bits behind SLVT hold chains, the landing head pointer copies (-13.6 ps) and seven clock gate enables (-7.7 ps); trial `engine_far_leaves` met (+0.8 ps); trial `engine_eco_tenth` -19.7 ps (13 endpoints, scan heads into channel 3) | signoff `slack` |
-| hold, top | 0 at SS, TT and FF | func met; shift -8.2 ps at FF (13 endpoints), -6.0 ps at TT, -0.5 ps at SS, host request and valid inputs; trial `engine_far_leaves` shift -24.1 ps at FF (91), func -3.4 ps (1); trial `engine_eco_tenth` shift -14.3 ps at FF (298), -4.3 ps at TT (96), func met | signoff `slack` |
-| slew | 320 ps | partition passes; top 1 pin at 324.8 ps at SS (`wire12267/A`); trial `engine_far_leaves` passes; trial `engine_eco_tenth` 1 pin, `trunk_left/A`, 327.6 ps | signoff `electrical` |
-| clock-pin slew at TT | 60 ps | both levels pass; trial `engine_far_leaves` 2 pins at 60.1 ps, trials `engine_port_leaves` and `engine_eco_tenth` pass | signoff `clocks` |
-| port-register clock skew | 41.7 ps from the mean | partition passes; top 107.1 ps at SS (35 of 616 over), 99.5 ps at TT, 95.8 ps at FF, the `rst_n` register; trial `engine_far_leaves` 48.7 ps at SS (64 over, the north edge's write data leaves); trial `engine_port_leaves` passes; trial `engine_eco_tenth` 69.0 ps at SS (16 over, the scan heads) | signoff `clocks` |
+| setup at SS, top | WNS 0 | -18.5 ps (32 endpoints, TNS -0.15 ns), the landing head pointer copies of `g_landing[3]` into `u_return_buffer.a_write_data_q` and `b_write_data_q`; `eleventh_pass` -9.6 ps (17 endpoints) | signoff `slack` |
+| hold, top | 0 at SS, TT and FF | func met; shift -1.4 ps at FF (2 endpoints, `host_req[10]` the worst); `eleventh_pass` shift -9.5 ps at FF (62) | signoff `slack` |
+| slew | 320 ps | both levels pass (also in `eleventh_pass`) | signoff `electrical` |
+| clock-pin slew at TT | 60 ps | both levels pass, the top's worst 52.6 ps | signoff `clocks` |
+| port-register clock skew | 41.7 ps from the mean | both levels pass, the top's worst 34.9 ps (also in `eleventh_pass`) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.527% | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.509%, summed 2.035% | signoff `ir`, `make ir-total` |
-| SLVT share | at most 35% of cells | 7.3% (partition), 26.2% (top; 9.4% in `eighth_pass`, before the top's hold repairs used SLVT buffers only) | `make slvt-share` |
-| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 668.8 ps, `clk_dfi` 683.7 ps, `clk_ca` 644.2 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
-| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 163.4 ps, BC 134.1 ps; shift WC `scan_clk` 163.4 ps, BC 134.1 ps; `clk_dfi` and `clk_ca` met | `make clock-report` |
-| crossing skew in each partition | 80 ps | 138.7 to 138.9 ps at WC, 92.0 to 92.2 ps at BC | `make clock-report` |
-| top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates in `ninth_pass` (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
-| partition register latency | at most 330 ps at SS | 253.0 to 343.3 ps at WC (175.1 to 244.7 ps at BC): over by 13.3 ps; the partition's databases equal those of `eighth_pass` | `runs/eighth_pass/channel_register_latency.txt` |
-| flat timing | passes in func and shift at WC and BC | func WC setup -64.5 ps; shift BC hold -8.2 ps, shift WC hold -0.5 ps; func BC passes | `make flat-timing` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.509%, summed 2.035% in `ninth_pass`; in `twelfth_pass` the top's `ir` check stopped on the four unconnected `scan_clk` buffers, so neither figure exists for it | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 7.3% (partition), 12.8% (top) | `make slvt-share` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 627.8 ps, `clk_dfi` 683.4 ps, `clk_ca` 643.9 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
+| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 123.7 ps, BC 125.4 ps; shift WC `scan_clk` 129.3 ps, BC 125.4 ps; `clk_dfi` and `clk_ca` met | `make clock-report` |
+| crossing skew in each partition | 80 ps | 138.7 to 138.9 ps at WC, 92.0 to 92.2 ps at BC; trial `channel_lockup` 49.5 ps at WC on the partition's tree-stage estimates (83.2 ps before) | `make clock-report`, `runs/channel_lockup_trial.rst` |
+| top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
+| partition register latency | at most 330 ps at SS | 253.0 to 343.3 ps at WC (175.1 to 244.7 ps at BC), over by 13.3 ps | the partition's `remap_channel_WC.latency` view file |
+| flat timing | passes in func and shift at WC and BC | func WC setup -24.5 ps; shift BC hold -1.4 ps; func BC and shift WC pass | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 649.2 ps (func WC), worst hold 3.4 ps (func BC) | `make flat-timing` |
-| DRC, LVS, equivalence, routing rules | clean at both levels | clean; the top's DRC on the command's sample of 385 of 1,924 windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl` |
+| DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean, but the top's `grid` check found the four `scan_clk` buffers on no supply net; the top's DRC ran on the command's sample of 385 of 1,924 windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | signoff `mutants` |
 | mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 | signoff `mutants` |
 | scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels) | `make scan-shift` |
-| hand-off views | both levels, checked against their layouts | written from this run's final databases and checked: LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode | `make views`, `scripts/check_views.py` |
+| hand-off views | both levels, checked against their layouts | from `ninth_pass`'s final databases: LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode, checked; not built from `twelfth_pass` | `make views`, `scripts/check_views.py` |
 
 The clock figures follow one rule. The divider registers of each partition are the roots of `clk_dfi` and `clk_ca` in func and lead the `clk_core` registers by design, so the `clk_core` insertion and skew are taken over every other register that `clk_core` clocks at both levels, and the divider registers' arrival and lead are printed on a line of their own. In shift no divided clock exists, so every register, the divider registers included, counts in the `scan_clk` figures. Crossing paths are the functional ones, so paths into scan inputs are left out, and the flat port budgets count from the register that the top's own sign-off takes as its reference.
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `ninth_pass` and `tenth_pass`, as in `eighth_pass`), the top's DRC, LVS, routing rules, equivalence, RTL comparison and gate-level simulation, the `levels` check, the top's clock-pin slew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in every pass since `eighth_pass`, `twelfth_pass` the newest), the top's DRC, LVS, routing rules, equivalence, RTL comparison and gate-level simulation, the `levels` check, the top's clocks (port-register skew and clock-pin slew) and electrical checks (`eleventh_pass` and `twelfth_pass`), the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports, SLVT share, outline, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top setup and hold in shift on the host inputs. A host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner, and hold in shift at FF and setup in func at SS leave it a narrow window. Five attempts have not closed it: the eighth pass (setup -24.1 ps, shift hold -22.1 ps), `ninth_pass` with SLVT hold buffers in every hold repair (setup -64.5 ps, shift hold -8.2 ps), trial `engine_eco_trial` (setup -7.1 ps, shift hold -30.7 ps), trial `engine_far_leaves` with SLVT buffers behind the host inputs (setup met, shift hold -24.1 ps on 91 endpoints, each with the setup slack at SS that its fix needs), and trial `engine_eco_tenth` on the tenth pass's routed top (setup -19.7 ps from the scan heads, shift hold -14.3 ps on 298 endpoints, 228 to 248 of them left by the shift steps for want of func setup slack at WC).
-- Port-register skew: the `rst_n` register, 107.1 ps late at SS in `ninth_pass`, on a far leaf that the tree stage now feeds from higher up; in trial `engine_eco_tenth` the scan head registers, 69.0 ps late at SS, whose delay chain grows with the top's by the same count in the ECO round.
-- Slew: one pin at 324.8 ps at SS in `ninth_pass`; in trial `engine_eco_tenth` one trunk pin, `trunk_left/A`, 327.6 ps, a net that the ECO round does not repair.
-- The own clock report: `clk_core` insertion 668.8 ps against 595 ps, skew 163.4 ps against 100, crossing skew 138.9 ps against 80. Flat timing fails with the top's own misses.
-- The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates in `ninth_pass`, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it now only sizes. The routed tops of `tenth_pass` and trial `engine_far_leaves` differ (the ECO round's target centre 629.1 against 585.1 ps at WC) although both ran commit 3886197's stages from the tree stage on: the trial started from the ninth pass's detailed placement, whose database file differs from the tenth pass's, and no cause is known; a trial on an older pass's databases therefore does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). Barred from RVT and LVT, the resizer's hold repair picks BUFx6f SLVT, the reason the top's settings no longer bar them.
+- Top setup into the return buffer's write data registers. The landing head pointer copies of `g_landing[3]` sit on a far leaf that the tree reaches late (605.1 ps at SS), and the gated write data registers capture about 90 ps earlier. The routed setup repair now delays each gate whose registers miss setup by whole buffers, where what those registers launch has the slack (commit 7df40e4). In `twelfth_pass` it delayed both gates by one buffer, and sign-off still read -18.5 ps; about 32 ps went between the repair and sign-off, in the touch steps' hold buffers and routing, and where is not known.
+- Top hold in shift on the host inputs. A host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner, and hold in shift at FF and setup in func at SS leave it a narrow window. The `scan_clk` chain took the miss from -9.5 ps on 62 endpoints to -1.4 ps on 2. The routed repair left 13 host inputs with 0.9 to 5.9 ps of hold and 20.0 to 26.0 ps of func setup at WC, short of what one more hold buffer costs. Seven passes and trials have not closed the top's slack (see `signoff/pending`).
+- The top's supply connections: `twelfth_pass` failed `grid` and `ir` on the four unconnected `scan_clk` buffers. Commit 9b3493f connects them and makes the final stage stop on any loose supply pin; no pass has run it, and the top's IR drop and the summed IR drop have no figure from `twelfth_pass`.
+- The own clock report: `clk_core` insertion 627.8 ps against 595 ps, `clk_core` and `scan_clk` skew up to 129.3 ps against 100, crossing skew 138.9 ps against 80. Trial `channel_lockup` found the partition's divided trees slowed by a scan lockup latch 70 um from their clock mux, and commit 8c07ddf moves it (crossing skew 83.2 to 49.5 ps at WC on the tree stage's estimates); no pass has run it. Flat timing fails with the top's own misses (func WC setup -24.5 ps, shift BC hold -1.4 ps).
+- The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it now only sizes and delays clock gates. The routed tops of `tenth_pass` and trial `engine_far_leaves` differ (the ECO round's target centre 629.1 against 585.1 ps at WC) although both ran commit 3886197's stages from the tree stage on, and no cause is known, so a trial on an older pass's databases does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). Barred from RVT and LVT, the resizer's hold repair picks BUFx6f SLVT, the reason the top's settings no longer bar them. An OpenSTA `report_checks -through` on the top's routed database did not finish in 30 minutes.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 
 ## Next pass
 
-1. Run `make signoff` from a clean checkout of commit 4504a3c (the `scan_clk` chain to the test clock mux, run only through its tree stage) and read the top's shift hold on the host inputs and the setup of the landing head pointer copies (run `eleventh_pass`: -9.5 ps and -9.6 ps). The scan head balance and the trunk split of commit e18067a closed the top's clocks and electrical items in that run.
-2. Read the host input paths of the tenth pass's routed top in OpenSTA for the func setup slack that the shift steps lack, and widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
-3. Run `make signoff` from a clean checkout of the newest commit, beside the lock.
+1. Run `make signoff` from a clean checkout of the newest commit (9b3493f or later: the `scan_clk` buffers' supplies, and the partition's lockup latch beside the divider clock mux), and read the top's setup into the return buffer's write data registers, stage by stage from the routed setup repair to sign-off, for the 32 ps that `twelfth_pass` lost there.
+2. Move the landing head pointer copies of `g_landing[3]` off their far leaf, or give the return buffer's write data a register stage nearer the landing heads, so that the path does not rest on the gates' delay.
+3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 343.3 ps), which also sets the clock report's insertion and skew.
 
 ## Release 1.0
@@ -80,7 +80,7 @@ Release 1.0 is the design of commit 681351e (RTL, bench, constraints, flow and s
 
 The own checks of that run: SLVT share, outline, summed IR drop (2.035%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and checked against the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above with its figure and cause.
 
-Run `tenth_pass` (commit 3886197) is no release: its top stopped in the ECO round. The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
+Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a) and `twelfth_pass` (commit 7df40e4) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
 
 The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
 
