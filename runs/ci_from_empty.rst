@@ -220,3 +220,21 @@ the first stages of run ``eleventh_pass`` shared the machine::
     ci: early sign-off passed
     7 passed, 0 failed
     real    15m46.456s
+
+Fourteenth run
+--------------
+
+Commit 9b3493f (the supply connections of the top's ``scan_clk`` chain; the
+commits after it add run records and documents only), cloned into an empty
+folder and run as ``env -i HOME=<empty folder> PATH=$PATH .ci/run`` while the
+own checks of run ``twelfth_pass`` shared the machine::
+
+    ci: reference model tests passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    18m44.409s
