@@ -77,9 +77,24 @@ most of it wire) and captures ``u_return_buffer.a_write_data_q[73]`` at
 with two wire buffers between the landing head and the return buffer. The
 repair read the gate's worst capture at -7.1 ps before its buffer, so about
 32 ps went between that step and sign-off, in the touch steps' hold buffers
-and the routing of their nets. Where it went was not found: an OpenSTA
-``report_checks -through`` on the touch shift step's database had not
-finished after 30 minutes and was stopped.
+and the routing of their nets. An OpenSTA ``report_checks -through`` on the
+touch shift step's database had not finished after 30 minutes and was
+stopped. Timed afterwards in the flow's own session (its extraction, WC), the
+endpoint read:
+
+====================  ==========  ========================================
+Database              slack ps    worst startpoint
+====================  ==========  ========================================
+``eco_touch_setup``   +22.2       ``g_landing[0].head_copy_q[4]``
+``eco_touch``         +22.2       ``g_landing[0].head_copy_q[4]``
+``eco_touch_shift``   +22.2       ``g_landing[0].head_copy_q[4]``
+``eco`` (routed)      -18.5       ``g_landing[3].head_copy_q[5]``
+====================  ==========  ========================================
+
+On the three databases before the last routing, ``report_checks`` printed no
+path at all through ``_45560_/Y``, the cell after the landing head on the
+worst path, although every cell and net of that path is present. The touch
+steps therefore never saw it. The cause is not known.
 
 Own checks
 ----------

@@ -53,7 +53,7 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top setup into the return buffer's write data registers. The landing head pointer copies of `g_landing[3]` sit on a far leaf that the tree reaches late (605.1 ps at SS), and the gated write data registers capture about 90 ps earlier. The routed setup repair now delays each gate whose registers miss setup by whole buffers, where what those registers launch has the slack (commit 7df40e4). In `twelfth_pass` it delayed both gates by one buffer, and sign-off still read -18.5 ps; about 32 ps went between the repair and sign-off, in the touch steps' hold buffers and routing, and where is not known.
+- Top setup into the return buffer's write data registers. The landing head pointer copies of `g_landing[3]` sit on a far leaf that the tree reaches late (605.1 ps at SS), and the gated write data registers capture about 90 ps earlier. The routed setup repair now delays each gate whose registers miss setup by whole buffers, where what those registers launch has the slack (commit 7df40e4). In `twelfth_pass` it delayed both gates by one buffer, and sign-off still read -18.5 ps; on the databases before the last routing, the flow's timer printed no path through the worst path's second cell and read the endpoint at +22.2 ps from another landing head, and the cause is not known.
 - Top hold in shift on the host inputs. A host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner, and hold in shift at FF and setup in func at SS leave it a narrow window. The `scan_clk` chain took the miss from -9.5 ps on 62 endpoints to -1.4 ps on 2. The routed repair left 13 host inputs with 0.9 to 5.9 ps of hold and 20.0 to 26.0 ps of func setup at WC, short of what one more hold buffer costs. Seven passes and trials have not closed the top's slack (see `signoff/pending`).
 - The top's supply connections: `twelfth_pass` failed `grid` and `ir` on the four unconnected `scan_clk` buffers. Commit 9b3493f connects them and makes the final stage stop on any loose supply pin; no pass has run it, and the top's IR drop and the summed IR drop have no figure from `twelfth_pass`.
 - The own clock report: `clk_core` insertion 627.8 ps against 595 ps, `clk_core` and `scan_clk` skew up to 129.3 ps against 100, crossing skew 138.9 ps against 80. Trial `channel_lockup` found the partition's divided trees slowed by a scan lockup latch 70 um from their clock mux, and commit 8c07ddf moves it (crossing skew 83.2 to 49.5 ps at WC on the tree stage's estimates); no pass has run it. Flat timing fails with the top's own misses (func WC setup -24.5 ps, shift BC hold -1.4 ps).
@@ -64,7 +64,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 ## Next pass
 
-1. Run `make signoff` from a clean checkout of the newest commit (9b3493f or later: the `scan_clk` buffers' supplies, and the partition's lockup latch beside the divider clock mux), and read the top's setup into the return buffer's write data registers, stage by stage from the routed setup repair to sign-off, for the 32 ps that `twelfth_pass` lost there.
+1. Run `make signoff` from a clean checkout of the newest commit (9b3493f or later: the `scan_clk` buffers' supplies, and the partition's lockup latch beside the divider clock mux), and find why the flow's timer times no path from `g_landing[3]`'s head copies into the return buffer's write data registers before the last routing (`runs/twelfth_pass.rst`), which kept the routed setup repair from seeing the worst path.
 2. Move the landing head pointer copies of `g_landing[3]` off their far leaf, or give the return buffer's write data a register stage nearer the landing heads, so that the path does not rest on the gates' delay.
 3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 343.3 ps), which also sets the clock report's insertion and skew.
