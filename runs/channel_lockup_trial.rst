@@ -1,5 +1,5 @@
 Trial channel_lockup: the divider registers' scan lockup
-=======================================================
+========================================================
 
 The partition's tree stage alone, from the detailed placement of run
 ``twelfth_pass`` (byte for byte that of ``eleventh_pass``), on placement

@@ -1,5 +1,5 @@
 Run twelfth_pass: a clean ``make signoff`` of commit 7df40e4
-===========================================================
+============================================================
 
 A clone of commit 7df40e4 with an empty build folder (15 cores),
 ``make -k -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``, 15:49 to
