@@ -113,6 +113,7 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch,ECO_STEP=touch))
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch_shift,ECO_STEP=touch_shift))
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch_route,ECO_STEP=touch_route,$(ROUTE_THREADS)))
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_late,ECO_STEP=late,$(ROUTE_THREADS)))
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(PROJECT_ROOT)/flow/scripts/gds.sh

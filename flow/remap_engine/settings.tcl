@@ -151,6 +151,10 @@ set eco_slew_margin 20
 # Setup repair on the routed database ahead of the touch steps (see flow/scripts/eco.tcl)
 set eco_touch_setup 1
 
+# Delay of the gated branches that still miss setup once the touch steps are routed, routed in
+# detail again (see flow/scripts/eco.tcl)
+set eco_late_setup 1
+
 # The ECO round's setup step splits each trunk net with a load over 288 ps of slew at WC, 10%
 # under sign-off's 320 ps, halfway along each of its branches (see flow/scripts/eco.tcl)
 set eco_trunk_slew_limit 288

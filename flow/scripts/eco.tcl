@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] corner.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set step $::env(ECO_STEP)
-if {$step ni {setup hold slack shift route touch_setup touch touch_shift touch_route}} {
-  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch_setup, touch, touch_shift or touch_route"
+if {$step ni {setup hold slack shift route touch_setup touch touch_shift touch_route late}} {
+  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch_setup, touch, touch_shift, touch_route or late"
 }
 set reports $build_dir/reports
 
@@ -625,8 +625,12 @@ proc pad_early_gates {step passes} {
 # Each gate whose registers capture a path under the target slack gets delay buffers ahead of its
 # clock pin, as many as the worst such path needs at the given step, but only where every path that
 # the branch's cells launch (registers and macros) keeps that delay and the margin. Hold into the
-# branch at BC is left to the touch step's mending that follows.
-proc delay_gates_for_setup {step target margin} {
+# branch at BC is left to the touch step's mending that follows. Where no mending follows, a hold
+# factor asks the inputs of the branch's cells, clock pins aside, for that many times the delay and
+# the margin of hold slack at this corner. At the fast corner the delay and, on these paths, the
+# hold slack run at about half of the slow corner's, so a factor of 1 at WC keeps about half the
+# margin there.
+proc delay_gates_for_setup {step target margin {hold_factor 0}} {
   set worst [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 10000 \
     -endpoint_path_count 1] {
@@ -666,6 +670,26 @@ proc delay_gates_for_setup {step target margin} {
     }
   }
 
+  # The worst hold slack into the cells that each of those gates clocks
+  set hold [dict create]
+  if {$hold_factor > 0} {
+    foreach pin [all_registers -clock_pins] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} continue
+      set gate [gate_of $net]
+      if {$gate eq "" || ![dict exists $worst [$gate getName]]} continue
+      foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction==input"] {
+        if {[get_full_name $input] eq [get_full_name $pin]} continue
+        set slack [get_property $input slack_min]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set name [$gate getName]
+        if {![dict exists $hold $name] || $slack < [dict get $hold $name]} {
+          dict set hold $name $slack
+        }
+      }
+    }
+  }
+
   set added 0
   dict for {name slack} $worst {
     set count [expr {int(ceil(($target - $slack) / $step))}]
@@ -673,6 +697,12 @@ proc delay_gates_for_setup {step target margin} {
     if {$spare < $count * $step + $margin} {
       puts [format "Clock gate %s: capture %.1f ps, launch %.1f ps, too little to delay by %d" \
         $name $slack $spare $count]
+      continue
+    }
+    set hold_spare [expr {[dict exists $hold $name] ? [dict get $hold $name] : 1e6}]
+    if {$hold_spare < $hold_factor * ($count * $step + $margin)} {
+      puts [format "Clock gate %s: capture %.1f ps, hold %.1f ps, too little to delay by %d" \
+        $name $slack $hold_spare $count]
       continue
     }
     for {set index 0} {$index < $count} {incr index} {
@@ -1173,4 +1203,45 @@ if {$step eq "touch_setup"} {
     write_reports touch_route
     report_clock_slew $reports/eco_touch_route.clock_slew.rpt $clock_slew_limit
   }
+}
+
+# Delay the gated branches that still miss setup once the touch steps are routed
+# Run twelfth_pass missed setup at SS by 18.5 ps from g_landing[3]'s head pointer copies into the
+# return buffer's write data registers on the routed database, where the flow's timer read the
+# same figure. On the touch steps' databases before their routing, the same timer timed no path
+# through the cell after those copies, so neither the touch setup repair nor the hold mending saw
+# the miss. Where the level asks for it, this step times the routed database at WC from its own
+# extraction, delays each clock gate whose registers capture a path under 5 ps by whole buffers,
+# as the touch setup repair does, keeping the delay and a margin of hold slack at WC on the
+# branch's inputs, and routes the changed nets in detail again. On the top's detailed route of run
+# thirteenth_pass, before the round, the write data branches read 39.0 and 40.1 ps of hold at WC.
+if {$step eq "late"} {
+  if {![info exists ::eco_late_setup] || !$::eco_late_setup} {
+    puts "The level asks for no late setup step; eco.odb stands"
+    exit
+  }
+  read_db $build_dir/eco.odb
+  read_corner WC
+  read_tree_constraints {
+    extract_routed $build_dir/eco.odb eco_late
+  }
+  report_slack eco_late_before
+  write_reports late_before
+  set before [layout_state]
+  start_incremental_route
+  delay_gates_for_setup 19.4 5 10 1
+  legalize_changed $before late
+  set changed [end_incremental_route [changed_nets $before] late]
+  if {![llength $changed]} {
+    puts "The late setup step changed no net; eco.odb stands"
+    exit
+  }
+  estimate_nets $changed
+  report_slack eco_late_estimated
+  route_changed 0
+  file delete $build_dir/eco_unrouted.odb
+  extract_routed $build_dir/eco.odb eco_late_route
+  report_slack eco_late_after
+  write_reports late
+  report_clock_slew $reports/eco_late.clock_slew.rpt $clock_slew_limit
 }
