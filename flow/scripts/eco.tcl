@@ -1092,10 +1092,13 @@ if {$step eq "setup"} {
 # buffer where its func setup slack at WC, from the slack step, keeps the buffer's slow delay and a
 # margin in hand. Only the nets that they change are routed again, and only when there are any.
 #
-# Where the level asks for it, a setup repair on the routed database comes first, in a session of
-# its own at WC that the touch step starts. The eighth pass's top met setup on the setup step's
-# placement estimates, and the routing of the nets that the step changed left the landing head
-# pointer copies' paths into the return SRAMs' registers at -21.5 ps. This repair sizes and buffers
+# A session of its own at WC, which the touch step starts, first splits the clock nets that the
+# round's routing left over their slew limit: the route step of run thirteenth_pass left 8 clock
+# pins of one partition leaf at up to 69.4 ps at WC, and sign-off read them at up to 65.8 ps at TT
+# against 60. Where the level asks for it, a setup repair on the routed database follows there.
+# The eighth pass's top met setup on the setup step's placement estimates, and the routing of
+# the nets that the step changed left the landing head pointer copies' paths into the return
+# SRAMs' registers at -21.5 ps. This repair sizes and buffers
 # on the extracted wires with a margin of 5 ps, and the touch steps time its nets from placement.
 # It first splits the clock nets and the wires that the round's routing left over their slew
 # limits: trial engine_far_leaves left two clock pins at 60.1 ps (TT), and trial
@@ -1124,10 +1127,12 @@ if {$step eq "touch_setup"} {
   set before [layout_state]
   start_incremental_route
   split_slow_clock_nets $clock_slew_limit
-  split_slow_wires
-  delay_gates_for_setup 19.4 5 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-    -skip_size_down -verbose
+  if {$::eco_touch_setup} {
+    split_slow_wires
+    delay_gates_for_setup 19.4 5 10
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+      -skip_size_down -verbose
+  }
   legalize_changed $before touch_setup
   set changed [end_incremental_route [changed_nets $before] touch_setup]
   estimate_nets $changed
@@ -1138,16 +1143,12 @@ if {$step eq "touch_setup"} {
   write_net_list $build_dir/eco_touch_setup.nets $changed
   write_stage eco_touch_setup
 } elseif {$step eq "touch"} {
-  set touch_db $build_dir/eco.odb
-  set setup_nets {}
-  if {$::eco_touch_setup} {
-    set ::env(ECO_STEP) touch_setup
-    exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
-      -log $build_dir/logs/eco_touch_setup.log $::project_root/flow/scripts/eco.tcl >@ stdout 2>@ stderr
-    set ::env(ECO_STEP) touch
-    set touch_db $build_dir/eco_touch_setup.odb
-    set setup_nets [read_net_list $build_dir/eco_touch_setup.nets]
-  }
+  set ::env(ECO_STEP) touch_setup
+  exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+    -log $build_dir/logs/eco_touch_setup.log $::project_root/flow/scripts/eco.tcl >@ stdout 2>@ stderr
+  set ::env(ECO_STEP) touch
+  set touch_db $build_dir/eco_touch_setup.odb
+  set setup_nets [read_net_list $build_dir/eco_touch_setup.nets]
   read_db $touch_db
   read_corner BC
   read_tree_constraints {
