@@ -1209,13 +1209,19 @@ if {$step eq "touch_setup"} {
 # Delay the gated branches that still miss setup once the touch steps are routed
 # Run twelfth_pass missed setup at SS by 18.5 ps from g_landing[3]'s head pointer copies into the
 # return buffer's write data registers on the routed database, where the flow's timer read the
-# same figure. On the touch steps' databases before their routing, the same timer timed no path
-# through the cell after those copies, so neither the touch setup repair nor the hold mending saw
-# the miss. Where the level asks for it, this step times the routed database at WC from its own
-# extraction, delays each clock gate whose registers capture a path under 5 ps by whole buffers,
-# as the touch setup repair does, keeping the delay and a margin of hold slack at WC on the
-# branch's inputs, and routes the changed nets in detail again. On the top's detailed route of run
-# thirteenth_pass, before the round, the write data branches read 39.0 and 40.1 ps of hold at WC.
+# same figure. The touch setup step splits the slow pins off the clock leaf that launches those
+# copies, and the touch steps then time that leaf from placement until it is routed again: in run
+# thirteenth_pass it launched them at 471.5 ps at WC there and at 568.0 ps once routed, so the
+# path read +97.2 ps on the touch setup step's database and -13.7 ps on the routed one, and
+# neither the setup repair nor the hold mending saw the miss. Where the level asks for it, this
+# step times the routed database at WC from its own extraction. It delays each clock gate whose
+# registers capture a path under 5 ps by whole buffers, as the touch setup repair does, keeping
+# the delay and a margin of hold slack at WC on the branch's inputs (on the top's detailed route
+# of run thirteenth_pass, before the round, the write data branches read 39.0 and 40.1 ps), then
+# sizes the cells of the paths still short as the touch setup repair does, and routes the changed
+# nets in detail again. On thirteenth_pass's routed top, the two write data gates took one buffer
+# each and the repair resized 9 cells, which took the clk_core paths from -13.7 ps to clear on
+# their estimates (trial engine_late_setup).
 if {$step eq "late"} {
   if {![info exists ::eco_late_setup] || !$::eco_late_setup} {
     puts "The level asks for no late setup step; eco.odb stands"
@@ -1231,6 +1237,8 @@ if {$step eq "late"} {
   set before [layout_state]
   start_incremental_route
   delay_gates_for_setup 19.4 5 10 1
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+    -skip_size_down -verbose
   legalize_changed $before late
   set changed [end_incremental_route [changed_nets $before] late]
   if {![llength $changed]} {
