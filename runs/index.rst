@@ -529,6 +529,28 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - top passes on the sampled windows
      - top 67.0%
+   * - ``thirteenth_pass.rst``
+     - 2026-12-24
+     - ade3203
+     - both
+     - whole ``make signoff`` from a clean clone; partition SIGNOFF FAIL (clock slew, 8 pins at 65.8 ps at TT), top SIGNOFF FAIL (levels, on the partition; slack open)
+     - partition +11.3 ps; top -13.7 ps (SS, func)
+     - top -0.05 ns
+     - partition +3.5 ps; top +1.8 ps (FF, shift)
+     - not read
+     - both pass on the sampled windows
+     - top 67.0%
+   * - ``engine_late_setup.rst``
+     - 2026-12-24
+     - df3611e
+     - ``remap_engine``, on the thirteenth pass's routed top
+     - late step of the ECO round alone; routed in detail, not signed off
+     - top -13.7 to +1.8 ps (WC, flow's extraction)
+     - not read
+     - +18.3 ps (WC); BC not read
+     - not read
+     - not run
+     - not read
    * - ``channel_lockup_trial.rst``
      - 2026-12-23
      - 8c07ddf
