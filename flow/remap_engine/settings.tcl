@@ -151,8 +151,8 @@ set eco_slew_margin 20
 # Setup repair on the routed database ahead of the touch steps (see flow/scripts/eco.tcl)
 set eco_touch_setup 1
 
-# Delay of the gated branches that still miss setup once the touch steps are routed, routed in
-# detail again (see flow/scripts/eco.tcl)
+# Setup repair once the touch steps are routed: delay of the gated branches that still miss setup,
+# and sizing of the paths still short, routed in detail again (see flow/scripts/eco.tcl)
 set eco_late_setup 1
 
 # The ECO round's setup step splits each trunk net with a load over 288 ps of slew at WC, 10%
