@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `twelfth_pass` (`runs/twelfth_pass.rst`), of commit 7df40e4. Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks passed), as in every pass since the eighth. Its top `remap_engine` reads SIGNOFF FAIL with 26 checks passed. `grid` and `ir` failed because the four buffers of the new `scan_clk` chain had no supply connection (fixed in commit 9b3493f, which no pass has run yet). `slack` stays open with setup -18.5 ps at SS (32 endpoints) and hold in shift -1.4 ps at FF (2 host inputs). The `scan_clk` chain cut the shift hold miss from -9.5 ps on 62 endpoints in `eleventh_pass` to -1.4 ps on 2. The setup miss moved from -9.6 to -18.5 ps on the same paths, the landing head pointer copies into the return buffer's gated write data registers. Every figure below comes from `twelfth_pass` unless its row names another run.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `thirteenth_pass` (`runs/thirteenth_pass.rst`), of commit ade3203. Its partition `remap_channel` reads SIGNOFF FAIL with 27 checks passed: `clocks` failed on 8 register clock pins at up to 65.8 ps of slew at TT, on one leaf that the ECO round's own routing left long. Its top `remap_engine` reads SIGNOFF FAIL with 27 checks passed: `levels` failed because the partition failed, and `slack` stays open with setup -13.7 ps at SS (12 endpoints). The top's hold (+1.8 ps in shift at FF), `grid` and `ir` now pass, and the partitions' crossing skew came within its budget (63.3 ps at WC against 80). Commits 74080f3 and df3611e, made after that run, split such clock leaves at both levels and repair setup once more on the top's routed database (trial `engine_late_setup`: -13.7 to +1.8 ps at WC); no clean pass has run them yet. Every figure below comes from `thirteenth_pass` unless its row names another run.
 
 ## Targets and results
 
@@ -20,54 +20,54 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
-| setup at SS, partition | WNS 0 | met, +10.0 ps | signoff `slack` |
-| hold, partition | 0 at SS, TT and FF | met, +2.8 ps | signoff `slack` |
-| setup at SS, top | WNS 0 | -18.5 ps (32 endpoints, TNS -0.15 ns), the landing head pointer copies of `g_landing[3]` into `u_return_buffer.a_write_data_q` and `b_write_data_q`; `eleventh_pass` -9.6 ps (17 endpoints) | signoff `slack` |
-| hold, top | 0 at SS, TT and FF | func met; shift -1.4 ps at FF (2 endpoints, `host_req[10]` the worst); `eleventh_pass` shift -9.5 ps at FF (62) | signoff `slack` |
+| setup at SS, partition | WNS 0 | met, +11.3 ps | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | met, +3.5 ps | signoff `slack` |
+| setup at SS, top | WNS 0 | -13.7 ps (12 endpoints, TNS -0.045 ns), the landing head pointer copies of `g_landing[3]` into `u_return_buffer.a_write_data_q`; `twelfth_pass` -18.5 ps (32 endpoints); trial `engine_late_setup` +1.8 ps at WC in the flow's timer | signoff `slack`, `runs/engine_late_setup.rst` |
+| hold, top | 0 at SS, TT and FF | met, +1.8 ps (shift at FF); `twelfth_pass` -1.4 ps (2 endpoints) | signoff `slack` |
 | slew | 320 ps | both levels pass (also in `eleventh_pass`) | signoff `electrical` |
-| clock-pin slew at TT | 60 ps | both levels pass, the top's worst 52.6 ps | signoff `clocks` |
-| port-register clock skew | 41.7 ps from the mean | both levels pass, the top's worst 34.9 ps (also in `eleventh_pass`) | signoff `clocks` |
+| clock-pin slew at TT | 60 ps | top passes; partition 65.8 ps on 8 of 13,782 pins (one leaf); passed in `twelfth_pass` | signoff `clocks` |
+| port-register clock skew | 41.7 ps from the mean | both levels pass | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
-| IR drop, partition | 1% of the supply | 0.527% | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.509%, summed 2.035% in `ninth_pass`; in `twelfth_pass` the top's `ir` check stopped on the four unconnected `scan_clk` buffers, so neither figure exists for it | signoff `ir`, `make ir-total` |
-| SLVT share | at most 35% of cells | 7.3% (partition), 12.8% (top) | `make slvt-share` |
-| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 627.8 ps, `clk_dfi` 683.4 ps, `clk_ca` 643.9 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
-| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 123.7 ps, BC 125.4 ps; shift WC `scan_clk` 129.3 ps, BC 125.4 ps; `clk_dfi` and `clk_ca` met | `make clock-report` |
-| crossing skew in each partition | 80 ps | 138.7 to 138.9 ps at WC, 92.0 to 92.2 ps at BC; trial `channel_lockup` 49.5 ps at WC on the partition's tree-stage estimates (83.2 ps before) | `make clock-report`, `runs/channel_lockup_trial.rst` |
+| IR drop, partition | 1% of the supply | 0.532% | signoff `ir`, `make ir-total` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.508%, summed 2.040% | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 7.4% (partition), 12.9% (top) | `make slvt-share` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 613.0 ps, `clk_dfi` 586.9 ps, `clk_ca` 559.2 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
+| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 129.1 ps, BC 123.8 ps; shift WC `scan_clk` 129.1 ps, BC 123.8 ps; `clk_dfi` (23.3 ps) and `clk_ca` (18.3 ps) met | `make clock-report` |
+| crossing skew in each partition | 80 ps | met: 63.3 ps at WC, 54.4 ps at BC in each partition (`twelfth_pass` 138.9 and 92.2 ps), with the lockup latch beside the divider clock mux | `make clock-report`, `runs/channel_lockup_trial.rst` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
-| partition register latency | at most 330 ps at SS | 253.0 to 343.3 ps at WC (175.1 to 244.7 ps at BC), over by 13.3 ps | the partition's `remap_channel_WC.latency` view file |
-| flat timing | passes in func and shift at WC and BC | func WC setup -24.5 ps; shift BC hold -1.4 ps; func BC and shift WC pass | `make flat-timing` |
-| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 649.2 ps (func WC), worst hold 3.4 ps (func BC) | `make flat-timing` |
-| DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean, but the top's `grid` check found the four `scan_clk` buffers on no supply net; the top's DRC ran on the command's sample of 385 of 1,924 windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
+| partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
+| flat timing | passes in func and shift at WC and BC | func WC setup -13.7 ps; func BC, shift WC and shift BC pass | `make flat-timing` |
+| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 619.4 ps (func WC), worst hold 3.2 ps (func BC) | `make flat-timing` |
+| DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | signoff `mutants` |
 | mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 | signoff `mutants` |
 | scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels) | `make scan-shift` |
-| hand-off views | both levels, checked against their layouts | from `ninth_pass`'s final databases: LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode, checked; not built from `twelfth_pass` | `make views`, `scripts/check_views.py` |
+| hand-off views | both levels, checked against their layouts | from `ninth_pass`'s final databases: LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode, checked; not built from later passes | `make views`, `scripts/check_views.py` |
 
 The clock figures follow one rule. The divider registers of each partition are the roots of `clk_dfi` and `clk_ca` in func and lead the `clk_core` registers by design, so the `clk_core` insertion and skew are taken over every other register that `clk_core` clocks at both levels, and the divider registers' arrival and lead are printed on a line of their own. In shift no divided clock exists, so every register, the divider registers included, counts in the `scan_clk` figures. Crossing paths are the functional ones, so paths into scan inputs are left out, and the flat port budgets count from the register that the top's own sign-off takes as its reference.
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in every pass since `eighth_pass`, `twelfth_pass` the newest), the top's DRC, LVS, routing rules, equivalence, RTL comparison and gate-level simulation, the `levels` check, the top's clocks (port-register skew and clock-pin slew) and electrical checks (`eleventh_pass` and `twelfth_pass`), the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports, SLVT share, outline, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's timing (setup and hold met in every pass since `eighth_pass`), the top's hold, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the top's clocks and electrical checks, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and in shift, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top setup into the return buffer's write data registers. The landing head pointer copies of `g_landing[3]` sit on a far leaf that the tree reaches late (605.1 ps at SS), and the gated write data registers capture about 90 ps earlier. The routed setup repair now delays each gate whose registers miss setup by whole buffers, where what those registers launch has the slack (commit 7df40e4). In `twelfth_pass` it delayed both gates by one buffer, and sign-off still read -18.5 ps; on the databases before the last routing, the flow's timer printed no path through the worst path's second cell and read the endpoint at +22.2 ps from another landing head, and the cause is not known.
-- Top hold in shift on the host inputs. A host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner, and hold in shift at FF and setup in func at SS leave it a narrow window. The `scan_clk` chain took the miss from -9.5 ps on 62 endpoints to -1.4 ps on 2. The routed repair left 13 host inputs with 0.9 to 5.9 ps of hold and 20.0 to 26.0 ps of func setup at WC, short of what one more hold buffer costs. Seven passes and trials have not closed the top's slack (see `signoff/pending`).
-- The top's supply connections: `twelfth_pass` failed `grid` and `ir` on the four unconnected `scan_clk` buffers. Commit 9b3493f connects them and makes the final stage stop on any loose supply pin; no pass has run it, and the top's IR drop and the summed IR drop have no figure from `twelfth_pass`.
-- The own clock report: `clk_core` insertion 627.8 ps against 595 ps, `clk_core` and `scan_clk` skew up to 129.3 ps against 100, crossing skew 138.9 ps against 80. Trial `channel_lockup` found the partition's divided trees slowed by a scan lockup latch 70 um from their clock mux, and commit 8c07ddf moves it (crossing skew 83.2 to 49.5 ps at WC on the tree stage's estimates); no pass has run it. Flat timing fails with the top's own misses (func WC setup -24.5 ps, shift BC hold -1.4 ps).
-- The partition's register latency, 343.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it now only sizes and delays clock gates. The routed tops of `tenth_pass` and trial `engine_far_leaves` differ (the ECO round's target centre 629.1 against 585.1 ps at WC) although both ran commit 3886197's stages from the tree stage on, and no cause is known, so a trial on an older pass's databases does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only; sign-off holds `scan_en` constant). Barred from RVT and LVT, the resizer's hold repair picks BUFx6f SLVT, the reason the top's settings no longer bar them. An OpenSTA `report_checks -through` on the top's routed database did not finish in 30 minutes.
+- Partition clock slew at TT: 8 pins of one leaf (`u_entries.gen_entry[5].beat1_q`) at up to 65.8 ps against 60 in `thirteenth_pass`. The ECO round's route step, which routes every flip-flop's scan and data nets again, left that leaf long, and no later step at the partition split clock nets. Commit 74080f3 splits them at both levels in the touch setup session, ahead of the hold mending; on that pass's routed partition it moved the 9 pins onto a sibling buffer and kept hold at BC at +3.4 ps.
+- Top setup into the return buffer's write data registers: -13.7 ps at SS (12 endpoints) in `thirteenth_pass`. The landing head pointer copies of `g_landing[3]` sit on a far leaf whose routed wire takes about 117 ps, and the touch setup step split two pins off that leaf, so the touch steps timed it from placement, 96.5 ps early, and read the path at +97.2 ps. This was also the way of `twelfth_pass`'s -18.5 ps. Commits 7656a1d and df3611e add a late step after the last routing, which delays the gates and sizes the paths still short on the routed database (trial `engine_late_setup`: +1.8 ps at WC in the flow's timer).
+- The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest). Flat timing fails in func at WC with the top's setup above.
+- The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
+- The host window stays narrow: a host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner. `thirteenth_pass` met hold in shift (+1.8 ps at FF), with 8 host inputs left by the routed repair at 3.3 to 5.7 ps of hold in the flow's timer for want of func setup slack.
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. The routed tops of `tenth_pass` and trial `engine_far_leaves` differ (the ECO round's target centre 629.1 against 585.1 ps at WC) although both ran commit 3886197's stages from the tree stage on, and no cause is known, so a trial on an older pass's databases does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The touch steps time every net that they change from placement until the last routing, which a long clock leaf can put about 100 ps off. Three routing jobs and a sign-off side by side ran the machine out of memory once (the kernel stopped one detailed route).
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 
 ## Next pass
 
-1. Run `make signoff` from a clean checkout of the newest commit (9b3493f or later: the `scan_clk` buffers' supplies, and the partition's lockup latch beside the divider clock mux), and find why the flow's timer times no path from `g_landing[3]`'s head copies into the return buffer's write data registers before the last routing (`runs/twelfth_pass.rst`), which kept the routed setup repair from seeing the worst path.
-2. Move the landing head pointer copies of `g_landing[3]` off their far leaf, or give the return buffer's write data a register stage nearer the landing heads, so that the path does not rest on the gates' delay.
+1. Run `make signoff` from a clean checkout of the newest commit (df3611e or later: the clock leaf split at both levels and the top's late setup step), with no other routing job beside it.
+2. Split the top's far clock leaf that launches `g_landing[3]`'s head pointer copies at the tree stage, or give the return buffer's write data a register stage nearer the landing heads, so that the path does not rest on the late step.
 3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
-4. Shorten the top's trunk and the partition's deepest leaves (register latency 343.3 ps), which also sets the clock report's insertion and skew.
+4. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
 
 ## Release 1.0
 
@@ -80,7 +80,7 @@ Release 1.0 is the design of commit 681351e (RTL, bench, constraints, flow and s
 
 The own checks of that run: SLVT share, outline, summed IR drop (2.035%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and checked against the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above with its figure and cause.
 
-Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a) and `twelfth_pass` (commit 7df40e4) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
+Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a), `twelfth_pass` (commit 7df40e4) and `thirteenth_pass` (commit ade3203) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The thirteenth gave both levels SIGNOFF FAIL: the partition on clock slew at TT, the top on `levels` with slack open. The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
 
 The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
 
