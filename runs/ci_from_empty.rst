@@ -238,3 +238,21 @@ own checks of run ``twelfth_pass`` shared the machine::
     ci: early sign-off passed
     7 passed, 0 failed
     real    18m44.409s
+
+Fifteenth run
+-------------
+
+Commit 5c554d6 (the clock leaf split at both levels and the top's late setup
+step, with the records of run ``thirteenth_pass``), cloned into an empty
+folder and run as ``HOME=<empty folder> .ci/run`` while the top's sign-off of
+run ``fourteenth_pass`` shared the machine::
+
+    ci: reference model tests passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    elapsed 1090 s (18m10s)
