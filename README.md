@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `thirteenth_pass` (`runs/thirteenth_pass.rst`), of commit ade3203. Its partition `remap_channel` reads SIGNOFF FAIL with 27 checks passed: `clocks` failed on 8 register clock pins at up to 65.8 ps of slew at TT, on one leaf that the ECO round's own routing left long. Its top `remap_engine` reads SIGNOFF FAIL with 27 checks passed: `levels` failed because the partition failed, and `slack` stays open with setup -13.7 ps at SS (12 endpoints). The top's hold (+1.8 ps in shift at FF), `grid` and `ir` now pass, and the partitions' crossing skew came within its budget (63.3 ps at WC against 80). Commits 74080f3 and df3611e, made after that run, split such clock leaves at both levels and repair setup once more on the top's routed database (trial `engine_late_setup`: -13.7 to +1.8 ps at WC); no clean pass has run them yet. Every figure below comes from `thirteenth_pass` unless its row names another run.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `thirteenth_pass` (`runs/thirteenth_pass.rst`), of commit ade3203. Its partition `remap_channel` reads SIGNOFF FAIL with 27 checks passed: `clocks` failed on 8 register clock pins at up to 65.8 ps of slew at TT, on one leaf that the ECO round's own routing left long. Its top `remap_engine` reads SIGNOFF FAIL with 27 checks passed: `levels` failed because the partition failed, and `slack` stays open with setup -13.7 ps at SS (12 endpoints). The top's hold (+1.8 ps in shift at FF), `grid` and `ir` now pass, and the partitions' crossing skew came within its budget (63.3 ps at WC against 80). Commits 74080f3 and df3611e, made after that run, split such clock leaves at both levels and repair setup once more on the top's routed database. Run `fourteenth_pass` (`runs/fourteenth_pass.rst`) built them, resumed once after an out-of-memory stop and so not from a clean checkout: the partition reads **SIGNOFF PASS** (28 checks), and the top meets setup at SS (+7.4 ps) but misses hold in shift at FF on 14 host request inputs (-7.2 ps) and port-register skew (45.9 ps against 41.7, the scan heads early). Every figure below comes from `thirteenth_pass` unless its row names another run.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 ## Next pass
 
-1. Run `make signoff` from a clean checkout of the newest commit (df3611e or later: the clock leaf split at both levels and the top's late setup step), with no other routing job beside it.
+1. Run `make signoff` from a clean checkout of the newest commit (df3611e or later: the clock leaf split at both levels and the top's late setup step), with no other routing job beside it, and find where the scan heads' clock lost about 60 ps between the ECO round's estimate and sign-off in `fourteenth_pass`.
 2. Split the top's far clock leaf that launches `g_landing[3]`'s head pointer copies at the tree stage, or give the return buffer's write data a register stage nearer the landing heads, so that the path does not rest on the late step.
 3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
