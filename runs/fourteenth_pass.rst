@@ -27,8 +27,9 @@ Verdicts
   host request inputs, ``host_req[14]`` into ``u_host_port.req_pin_q[14]``
   the worst. ``clocks`` fails on port-register skew: ``scan_head_q[7]`` at
   491.5 ps against the mean of 537.4 ps at SS, 45.9 ps against 41.7, 40 of
-  616 port registers over. The final verdict waits on ``drc`` and ``levels``;
-  with ``clocks`` failed it cannot be SIGNOFF PASS.
+  616 port registers over. Verdict SIGNOFF FAIL, 27 checks passed (``levels``
+  and ``drc`` among them), ``clocks`` failed, ``slack`` open. The own checks
+  had not ended when this record was written and are not reported here.
 
 Top setup
 ---------

@@ -555,12 +555,12 @@ it includes the four channels, and the top has no utilization target.
      - 2026-12-24
      - df3611e (resumed in the build of a clean clone of 74080f3)
      - both
-     - whole ``make signoff``, the ECO rounds and later run again after an out-of-memory stop; partition SIGNOFF PASS, top fails ``clocks`` (port skew 45.9 ps), slack open
+     - whole ``make signoff``, the ECO rounds and later run again after an out-of-memory stop; partition SIGNOFF PASS, top SIGNOFF FAIL (``clocks``: port skew 45.9 ps; slack open)
      - partition +11.6 ps; top +7.4 ps (SS, func)
      - 0
      - partition +3.4 ps; top -7.2 ps (FF, shift)
      - not read
-     - partition passes on the sampled windows
+     - both pass on the sampled windows
      - not read
    * - ``channel_lockup_trial.rst``
      - 2026-12-23

@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `thirteenth_pass` (`runs/thirteenth_pass.rst`), of commit ade3203. Its partition `remap_channel` reads SIGNOFF FAIL with 27 checks passed: `clocks` failed on 8 register clock pins at up to 65.8 ps of slew at TT, on one leaf that the ECO round's own routing left long. Its top `remap_engine` reads SIGNOFF FAIL with 27 checks passed: `levels` failed because the partition failed, and `slack` stays open with setup -13.7 ps at SS (12 endpoints). The top's hold (+1.8 ps in shift at FF), `grid` and `ir` now pass, and the partitions' crossing skew came within its budget (63.3 ps at WC against 80). Commits 74080f3 and df3611e, made after that run, split such clock leaves at both levels and repair setup once more on the top's routed database. Run `fourteenth_pass` (`runs/fourteenth_pass.rst`) built them, resumed once after an out-of-memory stop and so not from a clean checkout: the partition reads **SIGNOFF PASS** (28 checks), and the top meets setup at SS (+7.4 ps) but misses hold in shift at FF on 14 host request inputs (-7.2 ps) and port-register skew (45.9 ps against 41.7, the scan heads early). Every figure below comes from `thirteenth_pass` unless its row names another run.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `thirteenth_pass` (`runs/thirteenth_pass.rst`), of commit ade3203. Its partition `remap_channel` reads SIGNOFF FAIL with 27 checks passed: `clocks` failed on 8 register clock pins at up to 65.8 ps of slew at TT, on one leaf that the ECO round's own routing left long. Its top `remap_engine` reads SIGNOFF FAIL with 27 checks passed: `levels` failed because the partition failed, and `slack` stays open with setup -13.7 ps at SS (12 endpoints). The top's hold (+1.8 ps in shift at FF), `grid` and `ir` now pass, and the partitions' crossing skew came within its budget (63.3 ps at WC against 80). Commits 74080f3 and df3611e, made after that run, split such clock leaves at both levels and repair setup once more on the top's routed database. Run `fourteenth_pass` (`runs/fourteenth_pass.rst`) built them, resumed once after an out-of-memory stop and so not from a clean checkout: the partition reads **SIGNOFF PASS** (28 checks), and the top reads SIGNOFF FAIL with 27 checks passed: it meets setup at SS (+7.4 ps) but misses hold in shift at FF on 14 host request inputs (-7.2 ps) and port-register skew (45.9 ps against 41.7, the scan heads early). Every figure below comes from `thirteenth_pass` unless its row names another run.
 
 ## Targets and results
 
