@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] corner.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set step $::env(ECO_STEP)
-if {$step ni {setup hold slack shift route touch_setup touch touch_shift touch_route late}} {
-  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch_setup, touch, touch_shift, touch_route or late"
+if {$step ni {setup hold slack shift route touch_setup touch touch_shift touch_route late late_setup late_hold}} {
+  error "ECO_STEP is $step, not setup, hold, slack, shift, route, touch_setup, touch, touch_shift, touch_route,\
+    late, late_setup or late_hold"
 }
 set reports $build_dir/reports
 
@@ -414,6 +415,20 @@ proc write_setup_slack {file} {
   puts "Wrote the func setup slack of $count pins to $file"
 }
 
+# Setup slack in func at WC of every input pin of the level's cells, the worst of the paths through it
+proc write_pin_setup_slack {file} {
+  set channel [open $file w]
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    puts $channel "[get_full_name $pin] $slack"
+    incr count
+  }
+  close $channel
+  puts "Wrote the func setup slack of $count input pins to $file"
+}
+
 proc read_setup_slack {file} {
   set slack [dict create]
   set channel [open $file]
@@ -476,6 +491,58 @@ proc mend_shift_hold {setup_slack cell slow_delay margin passes {label "Shift ho
     if {![dict exists $added $name]} {
       puts "$label left at $name: $reason"
     }
+  }
+}
+
+# Mend hold near the start of each short path
+# A clock gate that the late step delays for setup makes every path into its registers shorter,
+# also those that share the endpoint with the setup path that it mends, so a hold buffer on the
+# endpoint would take back what the delay gave. On each path under the margin this puts the buffer
+# on the first input pin after the startpoint whose func setup slack at WC, from the late setup
+# session, keeps the buffer's slow delay and the margin in hand, and takes that delay off the
+# pins after it on the path.
+proc mend_hold_upstream {pin_slack cell slow_delay margin passes label} {
+  set count 0
+  set left [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set placed 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      if {[$endpoint is_top_level_port] || [forwarded_clock [get_property $path startpoint_clock]]} continue
+      set pins {}
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+        lappend pins [get_full_name $pin]
+      }
+      set chosen ""
+      foreach name $pins {
+        set slack [expr {[dict exists $pin_slack $name] ? [dict get $pin_slack $name] : -1e6}]
+        if {$chosen eq "" && $slack - $slow_delay >= $margin} {
+          set chosen $name
+        }
+        if {$chosen ne ""} {
+          dict set pin_slack $name [expr {$slack - $slow_delay}]
+        }
+      }
+      set name [get_full_name $endpoint]
+      if {$chosen eq ""} {
+        dict set left $name [format "%.1f ps, no pin on the path with %.1f ps of setup" \
+          [get_property $path slack] [expr {$slow_delay + $margin}]]
+        continue
+      }
+      delay_pin [get_pins $chosen] $cell
+      dict unset left $name
+      incr placed
+    }
+    puts "$label pass $pass: $placed hold buffers"
+    incr count $placed
+    if {!$placed} break
+  }
+  puts "$label: $count hold buffers"
+  dict for {name reason} $left {
+    puts "$label left at $name: $reason"
   }
 }
 
@@ -1222,11 +1289,43 @@ if {$step eq "touch_setup"} {
 # nets in detail again. On thirteenth_pass's routed top, the two write data gates took one buffer
 # each and the repair resized 9 cells, which took the clk_core paths from -13.7 ps to clear on
 # their estimates (trial engine_late_setup).
+#
+# The hold check on a delayed branch's inputs is taken at WC, where those paths keep more slack
+# than at FF. In run fifteenth_pass the delay of u_a_data_gate met setup at SS (+1.8 ps) and left
+# the paths from synth_value_q into a_write_data_q 11.0 ps short of hold at FF (40 endpoints),
+# paths that share their endpoints with the setup paths that the delay mended. The step therefore
+# runs in three sessions: the setup session at WC writes its database unrouted with each input
+# pin's func setup slack, a session at BC mends hold near the start of each short path
+# (mend_hold_upstream), and this session routes the changes of both. On fifteenth_pass's routed
+# top the BC session placed 71 hold buffers, and sign-off read setup +5.9 ps at SS and hold
+# +2.4 ps at FF, with the port registers' skew passing (trial engine_late_hold).
 if {$step eq "late"} {
   if {![info exists ::eco_late_setup] || !$::eco_late_setup} {
     puts "The level asks for no late setup step; eco.odb stands"
     exit
   }
+  file delete -force $build_dir/eco_late_setup.odb $build_dir/eco_late_hold.odb
+  foreach session {late_setup late_hold} {
+    set ::env(ECO_STEP) $session
+    exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+      -log $build_dir/logs/eco_$session.log $::project_root/flow/scripts/eco.tcl >@ stdout 2>@ stderr
+    if {![file exists $build_dir/eco_$session.odb]} {
+      puts "The late setup step changed no net; eco.odb stands"
+      exit
+    }
+  }
+  set ::env(ECO_STEP) late
+  read_db $build_dir/eco_late_hold.odb
+  read_corner WC
+  route_changed 0
+  file delete $build_dir/eco_unrouted.odb
+  read_tree_constraints {
+    extract_routed $build_dir/eco.odb eco_late_route
+  }
+  report_slack eco_late_after
+  write_reports late
+  report_clock_slew $reports/eco_late.clock_slew.rpt $clock_slew_limit
+} elseif {$step eq "late_setup"} {
   read_db $build_dir/eco.odb
   read_corner WC
   read_tree_constraints {
@@ -1242,15 +1341,31 @@ if {$step eq "late"} {
   legalize_changed $before late
   set changed [end_incremental_route [changed_nets $before] late]
   if {![llength $changed]} {
-    puts "The late setup step changed no net; eco.odb stands"
     exit
   }
   estimate_nets $changed
   report_slack eco_late_estimated
-  route_changed 0
-  file delete $build_dir/eco_unrouted.odb
-  extract_routed $build_dir/eco.odb eco_late_route
-  report_slack eco_late_after
-  write_reports late
-  report_clock_slew $reports/eco_late.clock_slew.rpt $clock_slew_limit
+  write_pin_setup_slack $build_dir/eco_late.slack
+  write_net_list $build_dir/eco_late_setup.nets $changed
+  write_stage eco_late_setup
+} elseif {$step eq "late_hold"} {
+  set setup_nets [read_net_list $build_dir/eco_late_setup.nets]
+  read_db $build_dir/eco_late_setup.odb
+  read_corner BC
+  read_tree_constraints {
+    extract_routed $build_dir/eco_late_setup.odb eco_late_hold
+    estimate_nets $setup_nets
+  }
+  report_slack eco_late_hold_before
+  write_reports late_hold_before
+  set before [layout_state]
+  start_incremental_route
+  mend_hold_upstream [read_setup_slack $build_dir/eco_late.slack] $::eco_hold_buffer $::eco_hold_buffer_slow_delay \
+    2 4 "Late hold"
+  legalize_changed $before late_hold
+  set changed [end_incremental_route [changed_nets $before] late_hold]
+  estimate_nets $changed
+  report_slack eco_late_hold_after
+  write_reports late_hold
+  write_stage eco_late_hold
 }
