@@ -51,7 +51,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The divider stage costs 130 to 170 ps at SS, so divided-clock registers landed that far after the ``clk_core`` registers that feed them, against the 80 ps crossing-skew limit.
      - medium
      - The ``clk_dfi`` and ``clk_ca`` trees are shallow spines, and the last ``clk_core`` stage for the outgoing data and command sits beside the media registers. The divider registers take ``clk_core`` ahead of the partition's tree, which cut the lag of the divided clocks at the crossings from 240 to 400 ps to about 120 ps (run ``channel_clock_tree``). The tree stage then pads the divided branches to the crossing registers and keeps the clock muxes' test inputs and the forwarding gates off the tree.
-     - ``make clock-report`` (crossing skew at WC and BC, flat) on both routed levels: 60.9 to 61.7 ps at WC and 50.5 ps at BC in every partition, against 80 ps (run ``third_pass``). The second pass gave 167 to 170 ps at WC, before the divided branches were padded and the test inputs of the clock muxes were taken off the tree.
+     - ``make clock-report`` (crossing skew at WC and BC, flat) on both routed levels: 60.9 to 61.7 ps at WC and 50.5 ps at BC in every partition, against 80 ps (run ``third_pass``); 63.3 ps at WC and 54.4 ps at BC in run ``fifteenth_pass``. The second pass gave 167 to 170 ps at WC, before the divided branches were padded and the test inputs of the clock muxes were taken off the tree.
    * - R9
      - The partition's cell area was set at 4,700 um2, but the queue's 8,192 scan flip-flops alone take about 3,000 um2, which gave 58% utilization in the first outline.
      - medium
@@ -111,7 +111,7 @@ The plan was reviewed against the requirements by working concrete cases through
 Clock plan
 ----------
 
-The plan's clock paragraph was reviewed in the same way after the third pass, with that pass's flat clock report at hand. The rows below give the faults found and the revised plan, which :doc:`specification` now states under Clock tree. Each check in the last column ran on the eighth pass (``runs/eighth_pass.rst``), whose figures are given beside it, with the fifth pass's in brackets.
+The plan's clock paragraph was reviewed in the same way after the third pass, with that pass's flat clock report at hand. The rows below give the faults found and the revised plan, which :doc:`specification` now states under Clock tree. Each check in the last column ran on run ``fifteenth_pass`` (``runs/fifteenth_pass.rst``), a clean ``make signoff`` of commit a12946a, whose figures are given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -126,24 +126,24 @@ The plan's clock paragraph was reviewed in the same way after the third pass, wi
      - With a trunk of 230 ps and a partition tree of 330 ps, the partitions' registers land near 560 ps, so the top's registers need at least 460 ps to stay within 100 ps of skew. Registers tapped off the trunk with a few tens of picoseconds of leaf land 200 ps or more early.
      - high
      - The top's registers take their clock from a branch with one shared delay at its root, ahead of any fan-out, and short equal leaves after it. The delay is counted within the 595 ps insertion limit.
-     - ``make clock-report``, flat, at WC and BC; ninth pass: the top's registers behind one shared delay at the root of their branch, ``clk_core`` 505.4 to 668.8 ps over the block at WC, skew 163.4 ps (BC: 326.9 to 461.0 ps, skew 134.1 ps), not met
+     - ``make clock-report``, flat, at WC and BC; fifteenth pass: the top's registers behind one shared delay at the root of their branch, ``clk_core`` 483.9 to 613.0 ps over the block at WC, skew 129.1 ps (BC: 315.1 to 438.9 ps, skew 123.8 ps), not met
    * - C2
      - Balancing the top to the latency in the partition's timing view put the top's registers at 775.9 ps, while the partitions' registers were at 532 to 632 ps (run ``third_pass``).
      - high
      - The partition's view carries its measured register latency, minimum and maximum at both corners, from the routed partition. The top is balanced again after every change of the partition's tree, and the skew figure is taken from the flat clock report.
-     - ``make clock-report``, flat; the view's latency compared with the partition's own clock report; ninth pass: the view carries 253.0 to 343.3 ps at WC, measured on the routed partition, and the top's ECO round read it and rebalanced the shared delay; skew 163.4 ps at WC (134.1 ps at BC), not met
+     - ``make clock-report``, flat; the view's latency compared with the partition's own clock report; fifteenth pass: the view carries 243.3 to 333.3 ps at WC, measured on the routed partition, and the top's ECO round read it and rebalanced the shared delay; skew 129.1 ps at WC (123.8 ps at BC), not met
    * - C3
      - In shift mode each divided clock's mux passes the partition's clock port straight to the divided branches. It skips the divider's clock-to-output and the cell on which the clock is defined, so those registers lead the ``clk_core`` registers by about 90 to 140 ps at SS.
      - high
      - The shift input of each divided clock's mux carries a delay matched to the divider stage that it bypasses.
-     - ``make clock-report`` in shift mode at both corners; ninth pass: ``scan_clk`` skew 163.4 ps at WC and 134.1 ps at BC, not met
+     - ``make clock-report`` in shift mode at both corners; fifteenth pass: ``scan_clk`` skew 129.1 ps at WC and 123.8 ps at BC, not met
    * - C4
      - Leaving the divider registers out of the ``clk_core`` skew holds only in func mode. In shift mode they are ordinary ``scan_clk`` scan flip-flops at about 250 ps, against leaves near 560 ps, which gives 300 ps of skew against the 100 ps limit.
      - high
      - In func mode the divider registers stay pass-through points of the tree and are reported on a line of their own. In shift mode they take their clock through ``u_register_clock`` from a point matched to the ``clk_core`` leaves and count in the ``scan_clk`` skew.
-     - ``make clock-report`` in shift mode; ``make scan-shift``; ninth pass: the divider registers come 95.8 ps after the earliest ``scan_clk`` leaf of their partition at WC and 57.9 ps at BC, within the block's spread (the latest ``scan_clk`` pin is a landing head pointer copy at the top at WC), while the block's skew is not met; every chain shifts (scan shift passes)
+     - ``make clock-report`` in shift mode; ``make scan-shift``; fifteenth pass: the divider registers come 45.2 ps after the earliest ``scan_clk`` leaf of their partition at WC and 33.9 ps at BC, within the block's spread (the latest ``scan_clk`` pin is channel 1's ``u_entries.gen_entry[0].beat1_q[16]``), while the block's skew is not met; every chain shifts (scan shift passes)
    * - C5
      - ``scan_clk`` enters on the west edge and the test mux sits at the north-centre clock pin, so shift insertion is about 190 ps more than func insertion.
      - low
      - ``scan_clk`` is held to the 100 ps skew limit and has no insertion limit of its own.
-     - ``make clock-report`` in shift mode; ninth pass: ``scan_clk`` insertion 760.7 to 924.0 ps at WC (490.7 to 624.7 ps at BC), reported without a limit
+     - ``make clock-report`` in shift mode; fifteenth pass: ``scan_clk`` insertion 611.8 to 740.9 ps at WC (411.2 to 535.0 ps at BC), reported without a limit

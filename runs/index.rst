@@ -562,6 +562,39 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - both pass on the sampled windows
      - not read
+   * - ``fifteenth_pass.rst``
+     - 2026-12-24
+     - a12946a
+     - both
+     - clean ``make signoff``; partition SIGNOFF PASS, top SIGNOFF OPEN (slack: hold at FF)
+     - partition +11.6 ps; top +1.8 ps (SS, func)
+     - 0
+     - partition +3.4 ps; top -11.0 ps (FF, func and shift, 40 endpoints)
+     - not read
+     - both pass on the sampled windows
+     - partition 55.4%; top 67.0%
+   * - ``engine_port_window.rst``
+     - 2026-12-24
+     - uncommitted changes to a12946a
+     - ``remap_engine``, on the fourteenth pass's detailed route
+     - ECO round and final stage; sign-off ``slack`` and ``clocks`` only
+     - +5.0 ps (SS)
+     - 0
+     - -6.0 ps (FF, shift, 15 endpoints)
+     - not read
+     - not run
+     - not read
+   * - ``engine_late_hold.rst``
+     - 2026-12-24
+     - 2c6b1f9
+     - ``remap_engine``, on the fifteenth pass's routed top
+     - late step and final stage; sign-off ``slack`` and ``clocks`` only
+     - +5.9 ps (SS)
+     - 0
+     - +2.4 ps (FF)
+     - not read
+     - not run
+     - not read
    * - ``channel_lockup_trial.rst``
      - 2026-12-23
      - 8c07ddf
@@ -578,6 +611,6 @@ The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``third_pass`` (``make channel-picture``,
 ``make engine-picture``), and ``remap_channel_final.png`` and
-``remap_engine_final.png`` the routed levels of ``ninth_pass`` (partition) and ``twelfth_pass`` (top) (``PICTURE_STAGE=final``): macros
+``remap_engine_final.png`` the routed levels of ``fifteenth_pass`` (``PICTURE_STAGE=final``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `thirteenth_pass` (`runs/thirteenth_pass.rst`), of commit ade3203. Its partition `remap_channel` reads SIGNOFF FAIL with 27 checks passed: `clocks` failed on 8 register clock pins at up to 65.8 ps of slew at TT, on one leaf that the ECO round's own routing left long. Its top `remap_engine` reads SIGNOFF FAIL with 27 checks passed: `levels` failed because the partition failed, and `slack` stays open with setup -13.7 ps at SS (12 endpoints). The top's hold (+1.8 ps in shift at FF), `grid` and `ir` now pass, and the partitions' crossing skew came within its budget (63.3 ps at WC against 80). Commits 74080f3 and df3611e, made after that run, split such clock leaves at both levels and repair setup once more on the top's routed database. Run `fourteenth_pass` (`runs/fourteenth_pass.rst`) built them, resumed once after an out-of-memory stop and so not from a clean checkout: the partition reads **SIGNOFF PASS** (28 checks), and the top reads SIGNOFF FAIL with 27 checks passed: it meets setup at SS (+7.4 ps) but misses hold in shift at FF on 14 host request inputs (-7.2 ps) and port-register skew (45.9 ps against 41.7, the scan heads early). Every figure below comes from `thirteenth_pass` unless its row names another run.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `fifteenth_pass` (`runs/fifteenth_pass.rst`), of commit a12946a. Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks). Its top `remap_engine` reads SIGNOFF OPEN with 28 checks passed (`clocks`, `levels`, `drc`, `grid` and `ir` among them): setup is met at SS (+1.8 ps), and `slack` stays open on hold at FF, -11.0 ps on 40 endpoints in func and in shift, the return buffer's `synth_value_q` into `a_write_data_q`, which the ECO round's late step shortened when it delayed that write data gate for setup. Commit 2c6b1f9 mends hold at BC after that step; trial `engine_late_hold` (`runs/engine_late_hold.rst`) on this run's routed top read setup +5.9 ps at SS and hold +2.4 ps at FF in sign-off, with `clocks` passing, and a clean `make signoff` of that commit has not ended yet. Every figure below comes from `fifteenth_pass` unless its row names another run.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
-| setup at SS, partition | WNS 0 | met, +11.3 ps | signoff `slack` |
-| hold, partition | 0 at SS, TT and FF | met, +3.5 ps | signoff `slack` |
-| setup at SS, top | WNS 0 | -13.7 ps (12 endpoints, TNS -0.045 ns), the landing head pointer copies of `g_landing[3]` into `u_return_buffer.a_write_data_q`; `twelfth_pass` -18.5 ps (32 endpoints); trial `engine_late_setup` +1.8 ps at WC in the flow's timer | signoff `slack`, `runs/engine_late_setup.rst` |
-| hold, top | 0 at SS, TT and FF | met, +1.8 ps (shift at FF); `twelfth_pass` -1.4 ps (2 endpoints) | signoff `slack` |
+| setup at SS, partition | WNS 0 | met, +11.6 ps | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | met, +3.4 ps | signoff `slack` |
+| setup at SS, top | WNS 0 | met, +1.8 ps, `g_landing[3]`'s head pointer copies into the return buffer's write data (`thirteenth_pass` -13.7 ps); trial `engine_late_hold` +5.9 ps | signoff `slack`, `runs/engine_late_hold.rst` |
+| hold, top | 0 at SS, TT and FF | -11.0 ps at FF, func and shift (40 endpoints, `synth_value_q` into `a_write_data_q`); host inputs in shift +1.9 ps; trial `engine_late_hold` +2.4 ps | signoff `slack`, `runs/engine_late_hold.rst` |
 | slew | 320 ps | both levels pass (also in `eleventh_pass`) | signoff `electrical` |
-| clock-pin slew at TT | 60 ps | top passes; partition 65.8 ps on 8 of 13,782 pins (one leaf); passed in `twelfth_pass` | signoff `clocks` |
-| port-register clock skew | 41.7 ps from the mean | both levels pass | signoff `clocks` |
+| clock-pin slew at TT | 60 ps | both pass: partition 53.5 ps, top 52.8 ps | signoff `clocks` |
+| port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.532% | signoff `ir`, `make ir-total` |
 | IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.508%, summed 2.040% | signoff `ir`, `make ir-total` |
@@ -36,7 +36,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | crossing skew in each partition | 80 ps | met: 63.3 ps at WC, 54.4 ps at BC in each partition (`twelfth_pass` 138.9 and 92.2 ps), with the lockup latch beside the divider clock mux | `make clock-report`, `runs/channel_lockup_trial.rst` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
 | partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
-| flat timing | passes in func and shift at WC and BC | func WC setup -13.7 ps; func BC, shift WC and shift BC pass | `make flat-timing` |
+| flat timing | passes in func and shift at WC and BC | shift WC passes; func WC setup -11.8 ps (the top's `scan_head_q[13]` into channel 3's first scan flip-flop, which the partition's view reads 47 ps more leniently); func BC and shift BC hold -11.0 ps (the top's hold above) | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 619.4 ps (func WC), worst hold 3.2 ps (func BC) | `make flat-timing` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
@@ -49,23 +49,24 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's timing (setup and hold met in every pass since `eighth_pass`), the top's hold, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the top's clocks and electrical checks, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and in shift, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `fifteenth_pass`, a clean run), the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and in shift at WC, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Partition clock slew at TT: 8 pins of one leaf (`u_entries.gen_entry[5].beat1_q`) at up to 65.8 ps against 60 in `thirteenth_pass`. The ECO round's route step, which routes every flip-flop's scan and data nets again, left that leaf long, and no later step at the partition split clock nets. Commit 74080f3 splits them at both levels in the touch setup session, ahead of the hold mending; on that pass's routed partition it moved the 9 pins onto a sibling buffer and kept hold at BC at +3.4 ps.
-- Top setup into the return buffer's write data registers: -13.7 ps at SS (12 endpoints) in `thirteenth_pass`. The landing head pointer copies of `g_landing[3]` sit on a far leaf whose routed wire takes about 117 ps, and the touch setup step split two pins off that leaf, so the touch steps timed it from placement, 96.5 ps early, and read the path at +97.2 ps. This was also the way of `twelfth_pass`'s -18.5 ps. Commits 7656a1d and df3611e add a late step after the last routing, which delays the gates and sizes the paths still short on the routed database (trial `engine_late_setup`: +1.8 ps at WC in the flow's timer).
-- The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest). Flat timing fails in func at WC with the top's setup above.
+- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`) was started and had not ended when this was written.
+- The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
+- The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
+- Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- The host window stays narrow: a host input's budget counts from a reference register's clock pin, so each path loses the 5% derates of both clock latencies at each corner. `thirteenth_pass` met hold in shift (+1.8 ps at FF), with 8 host inputs left by the routed repair at 3.3 to 5.7 ps of hold in the flow's timer for want of func setup slack.
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. The routed tops of `tenth_pass` and trial `engine_far_leaves` differ (the ECO round's target centre 629.1 against 585.1 ps at WC) although both ran commit 3886197's stages from the tree stage on, and no cause is known, so a trial on an older pass's databases does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The touch steps time every net that they change from placement until the last routing, which a long clock leaf can put about 100 ps off. Three routing jobs and a sign-off side by side ran the machine out of memory once (the kernel stopped one detailed route).
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. A trial on an older pass's databases does not stand for a clean pass: `fourteenth_pass`, resumed after an out-of-memory stop, routed a different partition and top than the clean `fifteenth_pass` of the same flow. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
+- The hand-off views in `build/views` were last built from `ninth_pass`; `make views` has not run on a later pass.
 
 ## Next pass
 
-1. Run `make signoff` from a clean checkout of the newest commit (df3611e or later: the clock leaf split at both levels and the top's late setup step), with no other routing job beside it, and find where the scan heads' clock lost about 60 ps between the ECO round's estimate and sign-off in `fourteenth_pass`.
-2. Split the top's far clock leaf that launches `g_landing[3]`'s head pointer copies at the tree stage, or give the return buffer's write data a register stage nearer the landing heads, so that the path does not rest on the late step.
+1. Record run `sixteenth_pass` (a clean `make signoff` of commit 2c6b1f9). Where both levels read SIGNOFF PASS, run `signoff run --release` on each, `make views` on its build, and record release 1.0 from it.
+2. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
 3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
 
@@ -80,7 +81,7 @@ Release 1.0 is the design of commit 681351e (RTL, bench, constraints, flow and s
 
 The own checks of that run: SLVT share, outline, summed IR drop (2.035%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and checked against the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above with its figure and cause.
 
-Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a), `twelfth_pass` (commit 7df40e4) and `thirteenth_pass` (commit ade3203) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The thirteenth gave both levels SIGNOFF FAIL: the partition on clock slew at TT, the top on `levels` with slack open. The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
+Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a), `twelfth_pass` (commit 7df40e4), `thirteenth_pass` (commit ade3203), `fourteenth_pass` (commit df3611e, resumed, so not from a clean checkout) and `fifteenth_pass` (commit a12946a) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The thirteenth gave both levels SIGNOFF FAIL: the partition on clock slew at TT, the top on `levels` with slack open. The fourteenth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL on port-register skew with slack open. The fifteenth gave the partition SIGNOFF PASS and the top SIGNOFF OPEN, with slack open on hold at FF (-11.0 ps). The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
 
 The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
 
