@@ -256,3 +256,21 @@ run ``fourteenth_pass`` shared the machine::
     ci: early sign-off passed
     7 passed, 0 failed
     elapsed 1090 s (18m10s)
+
+Sixteenth run
+-------------
+
+Commit c692843 (the late step's hold session at BC, with the records of run
+``fifteenth_pass``), cloned into an empty folder and run as
+``HOME=<empty folder> .ci/run`` while the clean ``make signoff`` of commit
+2c6b1f9 shared the machine::
+
+    ci: reference model tests passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    elapsed 1123 s (18m43s)

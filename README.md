@@ -97,7 +97,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 to 19 minutes on a shared machine (run `ci_from_empty`, fifteenth, commit 5c554d6: 7 passed in 18m10s) |
+| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 to 19 minutes on a shared machine (run `ci_from_empty`, sixteenth, commit c692843: 7 passed in 18m43s) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
 | `make signoff` | both levels to GDS, then `signoff run` in full at both levels (the partition's beside the rest of the top's flow; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the own checks, the scan shift simulation and the four-state check; hours, outside CI |
 | `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
