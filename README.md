@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `fifteenth_pass` (`runs/fifteenth_pass.rst`), of commit a12946a. Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks). Its top `remap_engine` reads SIGNOFF OPEN with 28 checks passed (`clocks`, `levels`, `drc`, `grid` and `ir` among them): setup is met at SS (+1.8 ps), and `slack` stays open on hold at FF, -11.0 ps on 40 endpoints in func and in shift, the return buffer's `synth_value_q` into `a_write_data_q`, which the ECO round's late step shortened when it delayed that write data gate for setup. Commit 2c6b1f9 mends hold at BC after that step; trial `engine_late_hold` (`runs/engine_late_hold.rst`) on this run's routed top read setup +5.9 ps at SS and hold +2.4 ps at FF in sign-off, with `clocks` passing, and a clean `make signoff` of that commit has not ended yet. Every figure below comes from `fifteenth_pass` unless its row names another run.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `fifteenth_pass` (`runs/fifteenth_pass.rst`), of commit a12946a. Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks). Its top `remap_engine` reads SIGNOFF OPEN with 28 checks passed (`clocks`, `levels`, `drc`, `grid` and `ir` among them): setup is met at SS (+1.8 ps), and `slack` stays open on hold at FF, -11.0 ps on 40 endpoints in func and in shift, the return buffer's `synth_value_q` into `a_write_data_q`, which the ECO round's late step shortened when it delayed that write data gate for setup. Commit 2c6b1f9 mends hold at BC after that step; trial `engine_late_hold` (`runs/engine_late_hold.rst`) on this run's routed top read setup +5.9 ps at SS and hold +2.4 ps at FF in sign-off, with `clocks` passing, and in run `sixteenth_pass`, a clean `make signoff` of that commit, the partition reads SIGNOFF PASS again while the top's sign-off had not run when this was written. Every figure below comes from `fifteenth_pass` unless its row names another run.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`) was started and had not ended when this was written.
+- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`, started 06:40 on 2026-12-24) gave the partition SIGNOFF PASS again (28 checks, setup +11.6 ps, hold +3.4 ps); the top was in its ECO round's late step, and its sign-off had not run, when this was written.
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
 - The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
 - Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
