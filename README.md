@@ -53,12 +53,12 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`, started 06:40 on 2026-12-24) gave the partition SIGNOFF PASS again (28 checks, setup +11.6 ps, hold +3.4 ps); the top was in its ECO round's late step, and its sign-off had not run, when this was written.
+- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`, started 06:40 on 2026-12-24) gave the partition SIGNOFF PASS again (28 checks, setup +11.6 ps, hold +3.4 ps); the top was in its ECO round's late step, and its sign-off had not run, when this was written. Its late step resized 40 cells and delayed no gate, as in `fourteenth_pass`, and its routed shift hold step left the host request inputs at -7.1 to -1.3 ps in the flow's timer (see the detailed placement under flow weaknesses).
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
 - The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
 - Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. A trial on an older pass's databases does not stand for a clean pass: `fourteenth_pass`, resumed after an out-of-memory stop, routed a different partition and top than the clean `fifteenth_pass` of the same flow. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once.
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. The top's detailed placement does not repeat: from the same global placement and scan stitching, `fifteenth_pass` mirrored 13,819 instances and `sixteenth_pass` 13,821 (same thread count, logs otherwise equal up to that stage), and the two runs' ECO rounds then started from trunks 17.5 ps apart at the partition pins (251.7 and 269.2 ps at WC), took 2 and 3 top delay buffers, and went the two ways that `thirteenth_pass` and `fourteenth_pass` went before them (late gate delays with the hold miss at FF, or 40 resized cells with the host request inputs short of hold in shift). A trial on an older pass's databases therefore does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 - The hand-off views in `build/views` were last built from `ninth_pass`; `make views` has not run on a later pass.
