@@ -53,7 +53,7 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`, started 06:40 on 2026-12-24) gave the partition SIGNOFF PASS again (28 checks, setup +11.6 ps, hold +3.4 ps); the top was in its ECO round's late step, and its sign-off had not run, when this was written. Its late step resized 40 cells and delayed no gate, as in `fourteenth_pass`, and its routed shift hold step left the host request inputs at -7.1 to -1.3 ps in the flow's timer (see the detailed placement under flow weaknesses).
+- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`, started 06:40 on 2026-12-24) gave the partition SIGNOFF PASS again (28 checks, setup +11.6 ps, hold +3.4 ps); the top was in its ECO round's late step, and its sign-off had not run, when this was written. Its late step resized 40 cells and delayed no gate, as in `fourteenth_pass` (see the detailed placement under flow weaknesses), and the top's sign-off, still running its last checks when this was written, had failed `slack` (hold in shift at FF -7.2 ps on 14 host request inputs, `host_req[14]` the worst) and `clocks` (port-register skew 45.9 ps, `scan_head_q[7]` at 491.5 ps against the mean of 537.4 ps at SS, 40 of 616 over), the figures of `fourteenth_pass`, so that run is no release either.
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
 - The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
 - Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 ## Next pass
 
-1. Record run `sixteenth_pass` (a clean `make signoff` of commit 2c6b1f9). Where both levels read SIGNOFF PASS, run `signoff run --release` on each, `make views` on its build, and record release 1.0 from it.
+1. Record run `sixteenth_pass` in full (`/var/cache/pass19.log` and its build, if they survive). Make the top's detailed placement repeat (it runs `detailed_placement` twice and `optimize_mirroring`), then close the branch that `fourteenth_pass` and `sixteenth_pass` took: balance the scan heads again on the routed wires and pad port leaves against the port registers' own mean (trial `engine_port_window`), and the host request inputs' hold in shift. Then run a clean `make signoff`, and where both levels pass, `signoff run --release` on each and `make views`.
 2. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
 3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
 4. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
