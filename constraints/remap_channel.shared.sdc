@@ -138,8 +138,8 @@ if {$sdc_mode ne "shift"} {
 
 # Forwarded clock ports
 # State that the shared edges of the two forwarded clocks leave within 100 ps of each other.
-# The delays put both checks on one edge without a multicycle. OpenSTA traces no data path into a
-# port that a clock drives, so the skew reports judge the alignment and these delays keep check_setup clean.
+# OpenSTA times no data path into a port on which a generated clock is defined, so these delays
+# only keep check_setup clean. The own check 'make forwarded-clocks' measures the alignment.
 if {$sdc_mode in {func flow}} {
   set forward_skew 100
   set_output_delay -clock clk_dfi_out -max [expr {$dfi_period - $forward_skew}] [get_ports media_ca_clk]

@@ -30,10 +30,9 @@ set_output_delay -clock clk_ca_out -max $shift_half $media_command
 set_output_delay -clock clk_ca_out -min 0 $media_command
 
 # Forwarded clock ports
-# The timer checks each forwarded clock as data against the other one's next rising edge for
-# setup, which in shift comes half a period after a falling edge, and the same edge for hold.
-# Allow 200 ps of skew each way, less the 300 ps setup uncertainty, because the 5% derates get
-# no credit on a clock that is data and alone part the two 0.8 ns branches by about 80 ps.
+# State the shift window of 200 ps between the two forwarded clocks. OpenSTA times no data path
+# into a port on which a generated clock is defined, so these delays only keep check_setup clean.
+# The own check 'make forwarded-clocks' measures the alignment.
 set forward_skew 200
 set forward_max [expr {$scan_period / 2 - 300 - $forward_skew}]
 set_output_delay -clock clk_dfi_out -max $forward_max [get_ports media_ca_clk]

@@ -123,8 +123,8 @@ if {$sdc_mode ne "shift"} {
 
 # Forwarded clock ports
 # State that the shared edges of each channel's two forwarded clocks leave within 100 ps of each
-# other. The delays put both checks on one edge without a multicycle. OpenSTA traces no data path into
-# a port that a clock drives, so the skew reports judge the alignment and these delays keep check_setup clean.
+# other. OpenSTA times no data path into a port on which a generated clock is defined, so these
+# delays only keep check_setup clean. The own check 'make forwarded-clocks' measures the alignment.
 if {$sdc_mode ne "shift"} {
   set forward_skew 100
   foreach channel $channels {

@@ -34,9 +34,10 @@ foreach channel $channels {
 }
 
 # Forwarded clock ports
-# Give them the channel's shift window against each other, 200 ps of skew each way and half the
-# period less the 300 ps uncertainty. No path reaches a port that carries a clock here, so these
-# delays only keep check_setup clean and the shared media bound on these ports covers nothing.
+# State the channel's shift window of 200 ps between the two clocks. OpenSTA times no data path
+# into a port on which a generated clock is defined, so these delays only keep check_setup clean,
+# and the shared media bound on these ports covers nothing. The own check 'make forwarded-clocks'
+# measures the alignment.
 set forward_skew 200
 set forward_max [expr {$scan_period / 2 - 300 - $forward_skew}]
 foreach channel $channels {

@@ -28,11 +28,13 @@ define orfs
 	  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs RTL_FILE_LIST=$(RTL_FILE_LIST) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(2)
 endef
 
+# Each stage runs with address-space randomization off (setarch -R), so that an order that a tool
+# keys on heap addresses repeats between runs at the same thread count.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  ORFS_VARS=$(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl NETLIST=$(FLOW_BUILD)/$(1)/synth.v $(4) \
-	  openroad -exit -no_init -no_splash -threads $(or $(5),$(THREADS)) -log $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log \
+	  setarch x86_64 -R openroad -exit -no_init -no_splash -threads $(or $(5),$(THREADS)) -log $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log \
 	  $(PROJECT_ROOT)/flow/scripts/$(2).tcl
 endef
 

@@ -15,7 +15,7 @@ module channel_config
   input  logic [5:0]             s4_slot,
   input  logic [ENTRY_BITS-1:0]  s4_entry,
   output logic                   config_retire,
-  output logic                   config_busy,
+  output logic                   config_write_busy,
 
   // write data of the entry
   input  logic [QUEUE_DEPTH-1:0] entry_data_ready,
@@ -83,6 +83,7 @@ module channel_config
 
   state_t state;
 
+  logic        config_busy;
   logic        config_write;
   logic        data_ready;
   logic        start;
@@ -97,8 +98,10 @@ module channel_config
   logic        flag_swap_abandoned;
   logic        locked_history;
 
+  // A configuration access waits in S4; only a write holds off a swap
   assign config_busy = s4_valid && s4_op[1];
   assign config_write = s4_op[0];
+  assign config_write_busy = config_busy && config_write;
   assign value_entry = s4_entry;
 
   // Wait for the write data and for every earlier request to settle

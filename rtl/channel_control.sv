@@ -115,7 +115,7 @@ module channel_control
   logic        swap_abandoned;
 
   logic        config_retire;
-  logic        config_busy;
+  logic        config_write_busy;
   logic        config_table_valid;
   logic        config_table_write;
   logic [10:0] config_table_region;
@@ -255,7 +255,7 @@ module channel_control
     .cold_region     (cold_region),
     .cold_count      (cold_count),
     .increments_idle (increments_idle),
-    .config_busy     (config_busy),
+    .config_write_busy (config_write_busy),
     .check_valid     (check_valid),
     .check_region    (check_region),
     .check_done      (check_done),
@@ -373,7 +373,7 @@ module channel_control
     .s4_slot           (s4_slot),
     .s4_entry          (s4_entry),
     .config_retire     (config_retire),
-    .config_busy       (config_busy),
+    .config_write_busy (config_write_busy),
     .entry_data_ready  (entry_data_ready),
     .entry_value       (entry_value),
     .value_entry       (value_entry),

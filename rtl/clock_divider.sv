@@ -27,11 +27,13 @@ module clock_divider (
 
   // Divide while running, park both outputs low when stopped.
   // clk_ca toggles with each rising edge of clk_dfi, so every rising edge
-  // of clk_ca is also a rising edge of clk_dfi.
+  // of clk_ca is also a rising edge of clk_dfi. When stopped, clk_ca ends a
+  // high phase that began on the edge before (dfi_q high) before it falls,
+  // so that every high phase of clk_ca lasts two clk cycles.
   always_ff @(posedge register_clk) begin
     if (!run) begin
       dfi_q <= 1'b0;
-      ca_q <= 1'b0;
+      ca_q <= ca_q & dfi_q;
     end else begin
       dfi_q <= !dfi_q;
       ca_q <= ca_q ^ !dfi_q;

@@ -249,7 +249,7 @@ module config_decoder
   // has completed, so that no earlier table or counter access is judged
   // against the new value. The region_shift check then starts from
   // registers one cycle later.
-  assign resolve = hold_q && value_valid_q && (hold_index_q == 2'd3 || settled_q);
+  assign resolve = hold_q && value_valid_q && settled_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -19,7 +19,7 @@ module swap_sequencer
   input  logic [10:0] cold_region,
   input  logic [31:0] cold_count,
   input  logic        increments_idle,
-  input  logic        config_busy,
+  input  logic        config_write_busy,
 
   // current count of the hot region
   output logic        check_valid,
@@ -102,13 +102,13 @@ module swap_sequencer
                      && cold_valid
                      && (hot_physical != cold_region)
                      && increments_idle
-                     && !config_busy;
+                     && !config_write_busy;
     end
   end
 
   // Confirm the choice once the current count has been read
   assign proceed = swap_enable
-                && !config_busy
+                && !config_write_busy
                 && hot_valid
                 && (hot_logical == candidate_logical)
                 && (hot_physical == candidate_physical)
@@ -136,7 +136,7 @@ module swap_sequencer
       search_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (decision_ready && !config_busy) begin
+          if (decision_ready && !config_write_busy) begin
             state <= CHECK;
           end
         end
@@ -227,9 +227,11 @@ module swap_sequencer
     end
   end
 
-  // Step through the chunks from offset 0
+  // Step through the chunks from offset 0. The count starts at 0 from the
+  // edge on which swap_active rises, and keeps its value through the table
+  // update, where the overlay still reads it.
   always_ff @(posedge clk) begin
-    if (state == SEARCH) begin
+    if (reset || (state == COMPARE && proceed) || state == SEARCH) begin
       chunk_index <= '0;
     end else if (state == COPY && chunk_done) begin
       chunk_index <= chunk_index + 1'b1;

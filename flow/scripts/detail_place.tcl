@@ -13,10 +13,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 
 # Repair setup and legalize again
+# optimize_mirroring is left out: it orders nets of equal wire length by heap address, so that
+# two clean runs of the top mirrored 13,819 and 13,821 instances and went different ways after.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
-optimize_mirroring
 
 # Stop on any illegal cell or macro
 set violations [check_placement -verbose -report_file_name $build_dir/reports/detail_place.placement.rpt]

@@ -633,16 +633,22 @@ proc rebalance_top_delay {step} {
     lassign [top_register_range] low high
     puts [format "Top registers now %.1f to %.1f ps" $low $high]
   }
-  if {[[ord::get_db_block] findInst scan_head_delay_1] ne "NULL"} {
-    lassign [top_register_range] low high mean
-    set head [scan_head_mean]
-    set head_count [expr {round(($mean - $head) / $step)}]
-    puts [format "Scan heads at %.1f ps against the top registers' mean of %.1f ps: %d more delay buffers" \
-      $head $mean [expr {max(0, $head_count)}]]
-    if {$head_count > 0} {
-      extend_chain scan_head_delay $head_count scan_head_delay_eco
-      puts [format "Scan heads now at %.1f ps" [scan_head_mean]]
-    }
+  rebalance_scan_heads $step scan_head_delay_eco
+}
+
+# Extend the scan heads' delay chain until their mean meets the mean of the top's registers
+proc rebalance_scan_heads {step name} {
+  if {[[ord::get_db_block] findInst scan_head_delay_1] eq "NULL"} {
+    return
+  }
+  lassign [top_register_range] low high mean
+  set head [scan_head_mean]
+  set head_count [expr {round(($mean - $head) / $step)}]
+  puts [format "Scan heads at %.1f ps against the top registers' mean of %.1f ps: %d more delay buffers" \
+    $head $mean [expr {max(0, $head_count)}]]
+  if {$head_count > 0} {
+    extend_chain scan_head_delay $head_count $name
+    puts [format "Scan heads now at %.1f ps" [scan_head_mean]]
   }
 }
 
@@ -1195,6 +1201,11 @@ if {$step eq "touch_setup"} {
   start_incremental_route
   split_slow_clock_nets $clock_slew_limit
   if {$::eco_touch_setup} {
+    # The setup step balanced the scan heads on estimated wires; their two long wires across the
+    # strip can route faster than estimated (554.3 ps estimated, 523.2 ps routed in fourteenth_pass),
+    # which left them up to 46 ps ahead of the port registers' mean in sign-off. Balance them again
+    # on the routed wires.
+    rebalance_scan_heads 19.4 scan_head_delay_touch
     split_slow_wires
     delay_gates_for_setup 19.4 5 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
