@@ -28,6 +28,10 @@ module clock_monitor (
   int      reset_count;
   int      stop_delay;
   int      restart_lead;
+  longint  last_high_cycle;
+  int      stop_edge;
+  int      low_phase;
+  int      latest_stop_edge [4];
 
   // start of judging
   bit      settled;
@@ -55,6 +59,10 @@ module clock_monitor (
   int       first_dfi_lead;
   int       phase_checks;
 
+  // high phase lengths, channel by channel, -1 while a phase began unseen
+  int       dfi_high [4];
+  int       ca_high [4];
+
   task automatic report_error(input string text);
     error_count++;
     if (error_count <= 20) begin
@@ -79,6 +87,9 @@ module clock_monitor (
     reset_count = 0;
     stop_delay = 0;
     restart_lead = 0;
+    last_high_cycle = 0;
+    stop_edge = 0;
+    low_phase = -1;
     settled = 0;
     reset_seen = 0;
     armed_before = 0;
@@ -101,6 +112,11 @@ module clock_monitor (
     ca_lead = 0;
     first_dfi_lead = -1;
     phase_checks = 0;
+    for (int n = 0; n < 4; n++) begin
+      latest_stop_edge[n] = -1;
+      dfi_high[n] = -1;
+      ca_high[n] = -1;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -157,7 +173,36 @@ module clock_monitor (
       judge_edges(dfi_rose, ca_rose);
     end
     judging = armed && settled;
+    judge_widths();
   end
+
+  // Check every high phase of every channel: one clk_core cycle for mN_dfi_clk, two for
+  // mN_ca_clk, also where the clocks stop in reset
+  task automatic judge_widths();
+    for (int n = 0; n < 4; n++) begin
+      if (!judging) begin
+        dfi_high[n] = -1;
+        ca_high[n] = -1;
+      end else begin
+        if (dfi_clk[n] === 1'b1) begin
+          if (dfi_high[n] >= 0) dfi_high[n]++;
+        end else begin
+          if (dfi_high[n] > 0 && dfi_high[n] != 1) begin
+            report_error($sformatf("m%0d_dfi_clk high phase of %0d clk_core cycles, not 1", n, dfi_high[n]));
+          end
+          dfi_high[n] = 0;
+        end
+        if (ca_clk[n] === 1'b1) begin
+          if (ca_high[n] >= 0) ca_high[n]++;
+        end else begin
+          if (ca_high[n] > 0 && ca_high[n] != 2) begin
+            report_error($sformatf("m%0d_ca_clk high phase of %0d clk_core cycles, not 2", n, ca_high[n]));
+          end
+          ca_high[n] = 0;
+        end
+      end
+    end
+  endtask
 
   // Check the rates, the phases and the stop and restart around each reset
   task automatic judge_edges(input bit dfi_rose, input bit ca_rose);
@@ -192,6 +237,8 @@ module clock_monitor (
       seen_stop = 0;
       seen_restart = 0;
       last_rise_cycle = last_dfi_rise;
+      last_high_cycle = cycle;
+      low_phase = last_ca_rise >= 0 ? int'((cycle - last_ca_rise) % 4) : -1;
     end
     if (in_reset) begin
       if (!seen_stop) begin
@@ -212,10 +259,19 @@ module clock_monitor (
       if (seen_stop && !seen_restart && armed && (dfi_clk !== 4'b0 || ca_clk !== 4'b0)) begin
         report_error("media clocks not low while stopped");
       end
+      if (!seen_stop && (dfi_clk !== 4'b0 || ca_clk !== 4'b0)) begin
+        last_high_cycle = cycle;
+      end
     end
     if (rst_sampled === 1'b1 && in_reset) begin
       in_reset = 0;
       high_cycle = cycle;
+
+      // count the edge that leaves every media clock low, from the one that sampled rst_n low
+      stop_edge = int'(last_high_cycle + 1 - low_cycle);
+      if (low_phase >= 0 && stop_edge > latest_stop_edge[low_phase]) begin
+        latest_stop_edge[low_phase] = stop_edge;
+      end
       reset_count++;
       waiting_restart = !seen_restart;
       if (seen_restart) check_reset();

@@ -21,6 +21,13 @@ module config_tests;
   localparam int HELD_CYCLES = 300;
   localparam int FLAGS_GAP = 64;
 
+  // Swap start under status reads: the reads run for POLL_WINDOW cycles after swap_enable,
+  // and the swap must be seen active within START_LIMIT cycles
+  localparam int POLL_PERIODS [3] = '{1, 2, 4};
+  localparam int POLL_WINDOW = 1000;
+  localparam int POLL_BACKLOG = 4;
+  localparam int START_LIMIT = 200;
+
   function automatic void check(input int space, input int index, input int channel = 0);
     void'(remap_engine_tb.config_expect(space, index, channel));
   endfunction
@@ -52,6 +59,96 @@ module config_tests;
     renormalization_cancelled();
     table_write_cancels_renormalization();
     other_writes_keep_cold_result();
+  endtask
+
+  // Status reads alone never hold off a swap.
+  task automatic swap_under_polls();
+    foreach (POLL_PERIODS[i]) begin
+      #0;
+      swap_start_under_polls(1, 12, POLL_PERIODS[i]);
+    end
+  endtask
+
+  // Make region 12 hot with three writes, let a sweep finish, set swap_enable and read
+  // swap_state every period cycles. The start is the cycle, counted from the swap_enable write,
+  // in which the first read that shows the swap active returns. The first media command after
+  // the write is the swap's first copy read, since the host sends no other traffic.
+  task automatic swap_start_under_polls(input int ch, input int region, input int period);
+    int a;
+    int b;
+    int ids [$];
+    int polls;
+    longint enabled;
+    longint started;
+    longint first_command;
+    longint commands;
+    longint finished;
+    line_t line;
+    logic [31:0] value;
+
+    $display("config: reset, swap_threshold 3, three writes to region %0d of channel %0d", region, ch);
+    remap_engine_tb.reset_engine();
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 3);
+    for (int offset = 0; offset < 3; offset++) begin
+      remap_engine_tb.write_line(line_address(ch, region, offset, 4), random_line());
+    end
+    remap_engine_tb.settle();
+    remap_engine_tb.wait_cycles(SWEEP_WAIT);
+
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
+    if (!remap_engine_tb.model.predict_swap(ch, a, b)) begin
+      remap_engine_tb.fail($sformatf("the reference expects no swap on channel %0d", ch));
+      return;
+    end
+    remap_engine_tb.model.start_swap(ch, a, b);
+    enabled = remap_engine_tb.cycle;
+    commands = remap_engine_tb.media_commands();
+
+    // Read swap_state every period cycles, with a few reads at most waiting at the host port
+    started = 0;
+    first_command = 0;
+    polls = 0;
+    while ((started == 0 || first_command == 0) && remap_engine_tb.cycle - enabled < POLL_WINDOW) begin
+      #0;
+      if (remap_engine_tb.host.requests.size() < POLL_BACKLOG) begin
+        ids.push_back(push_poll(SPACE_STATUS, STATUS_SWAP_STATE, ch));
+        polls++;
+      end
+      remap_engine_tb.wait_cycles(period);
+      if (first_command == 0 && remap_engine_tb.media_commands() != commands) begin
+        first_command = remap_engine_tb.cycle - enabled;
+      end
+      while (ids.size() != 0 && remap_engine_tb.reads.has_response(ids[0])) begin
+        line = remap_engine_tb.reads.take_response(ids.pop_front());
+        if (line[0] && started == 0) started = remap_engine_tb.cycle - enabled;
+      end
+    end
+    while (ids.size() != 0) begin
+      remap_engine_tb.wait_response(ids.pop_front(), line);
+      if (line[0] && started == 0) started = remap_engine_tb.cycle - enabled;
+    end
+    $display("config: swap_state read every %0d cycles, %0d reads, swap seen active in cycle %0d after swap_enable, first swap command in cycle %0d",
+             period, polls, started, first_command);
+    if (started == 0 || started > START_LIMIT) begin
+      remap_engine_tb.fail($sformatf("the swap of channel %0d did not start within %0d cycles of swap_enable with swap_state read at a period of %0d cycles",
+                                     ch, START_LIMIT, period));
+    end
+
+    // Let the swap finish, then check it and the data of both regions
+    do begin
+      #0;
+      remap_engine_tb.wait_cycles(50);
+      remap_engine_tb.config_peek(SPACE_STATUS, STATUS_SWAP_COUNT, ch, value);
+    end while (value == remap_engine_tb.model.swap_count[ch] && remap_engine_tb.cycle - enabled < SWAP_LIMIT);
+    finished = remap_engine_tb.cycle - enabled;
+    $display("config: swap finished by cycle %0d after swap_enable", finished);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+    remap_engine_tb.model.finish_swap(ch, 0);
+    check(SPACE_STATUS, STATUS_SWAP_COUNT, ch);
+    check(SPACE_STATUS, STATUS_SWAP_PAIR, ch);
+    read_region(ch, a);
+    read_region(ch, b);
+    remap_engine_tb.drain();
   endtask
 
   // Reset values, refused accesses and the error bits of status.

@@ -74,6 +74,7 @@ module media_model
   longint      read_count;
   longint      write_count;
   longint      cancel_count;
+  longint      return_count;
   int          cancel_at_beat [4];
   longint      command_count;
   realtime     command_time;
@@ -87,6 +88,18 @@ module media_model
 
   function automatic bit busy();
     return writing || reading || reads.size() != 0;
+  endfunction
+
+  // Change this channel's read latency. Reads already issued keep the latency that they
+  // were issued with.
+  function automatic void set_latency(input real nanoseconds);
+    if (nanoseconds < 20.0 || nanoseconds > 100.0) begin
+      $display("media%0d ERROR latency %0.1f ns is outside 20 ns to 100 ns", CHANNEL, nanoseconds);
+      error_count++;
+      return;
+    end
+    latency_ns = nanoseconds;
+    latency_edges = $rtoi(latency_ns / (2.0 * period_ns));
   endfunction
 
   task automatic report_error(input string text);
@@ -133,6 +146,7 @@ module media_model
     read_count = 0;
     write_count = 0;
     cancel_count = 0;
+    return_count = 0;
     for (int i = 0; i < 4; i++) cancel_at_beat[i] = 0;
     command_count = 0;
     command_time = 0;
@@ -316,7 +330,10 @@ module media_model
       rdata_valid = 1;
       rdata = read_buffer[128*read_beat +: 128];
       read_beat++;
-      if (read_beat == 4) reading = 0;
+      if (read_beat == 4) begin
+        reading = 0;
+        return_count++;
+      end
     end else if (due) begin
       read_buffer = reads[0].data;
       void'(reads.pop_front());

@@ -10,6 +10,14 @@ module order_tests;
   localparam int SWAP_LIMIT = 40000;
   localparam int SWAP_SHIFT = 5;
 
+  // Global register writes behind slow reads: reads on channel 1 take FENCE_SLOW_NS at the
+  // media, and the requests behind the write go to channel 3, whose media answer in
+  // FENCE_FAST_NS, so a request that overtakes the write reaches the media first.
+  localparam int FENCE_READS = 8;
+  localparam int FENCE_LIMIT = 3000;
+  localparam real FENCE_SLOW_NS = 100.0;
+  localparam real FENCE_FAST_NS = 20.0;
+
   // a small set of lines, two per channel, so that random traffic meets on one address often
   function automatic logic [31:0] hot_address();
     int pick;
@@ -30,6 +38,11 @@ module order_tests;
   task automatic ordering();
     logic [31:0] line;
     line = line_address(1, 77, 3, 4);
+
+    for (int index = GLOBAL_REGION_SHIFT; index <= GLOBAL_STATUS; index++) begin
+      #0;
+      global_write_fence(index);
+    end
 
     $display("ordering: read after write, write after write, write after read on one line");
     remap_engine_tb.write_line(line, random_line());
@@ -79,6 +92,78 @@ module order_tests;
 
     counter_forwarding();
     swap_traffic();
+  endtask
+
+  // Eight reads to channel 1, a write of its own value to a global register, then a read and a
+  // write to channel 3. The write must wait for every earlier request to complete at the media,
+  // so no channel 3 command may appear before the last beat of the eighth read has returned.
+  task automatic global_write_fence(input int index);
+    real latency [CHANNELS];
+    longint returned;
+    longint commands;
+    longint pushed;
+    longint last_return;
+    longint first_command;
+    longint returned_at_command;
+    longint issued;
+    longint issued_at_command;
+    logic [31:0] value;
+
+    remap_engine_tb.settle();
+    latency[1] = remap_engine_tb.media1.latency_ns;
+    latency[3] = remap_engine_tb.media3.latency_ns;
+    remap_engine_tb.media1.set_latency(FENCE_SLOW_NS);
+    remap_engine_tb.media3.set_latency(FENCE_FAST_NS);
+    case (index)
+      GLOBAL_REGION_SHIFT: value = 32'(remap_engine_tb.model.region_shift);
+      GLOBAL_SWAP_THRESHOLD: value = remap_engine_tb.model.swap_threshold;
+      GLOBAL_SWAP_ENABLE: value = 32'(remap_engine_tb.model.swap_enable);
+      default: value = 32'd0;
+    endcase
+    $display("ordering: %0d reads to channel 1 at %0.0f ns, global register %0d written with %0d, then channel 3 at %0.0f ns",
+             FENCE_READS, FENCE_SLOW_NS, index, value, FENCE_FAST_NS);
+
+    // Queue the requests back to back
+    returned = remap_engine_tb.media1.return_count;
+    commands = remap_engine_tb.media3.command_count;
+    issued = remap_engine_tb.media1.read_count;
+    pushed = remap_engine_tb.cycle;
+    for (int i = 0; i < FENCE_READS; i++) begin
+      remap_engine_tb.read_line(line_address(1, 90 + index, i, 4), $sformatf("read %0d ahead of global register %0d", i, index));
+    end
+    remap_engine_tb.config_write(SPACE_GLOBAL, index, value);
+    remap_engine_tb.read_line(line_address(3, 90 + index, 0, 4), $sformatf("read behind global register %0d", index));
+    remap_engine_tb.write_line(line_address(3, 90 + index, 1, 4), random_line());
+
+    // Sample the media counts on rising edges, half a cycle after the models move them
+    last_return = 0;
+    first_command = 0;
+    returned_at_command = 0;
+    issued_at_command = 0;
+    while ((first_command == 0 || last_return == 0) && remap_engine_tb.cycle - pushed < FENCE_LIMIT) begin
+      @(posedge remap_engine_tb.clk_core);
+      if (last_return == 0 && remap_engine_tb.media1.return_count - returned >= FENCE_READS) begin
+        last_return = remap_engine_tb.cycle - pushed;
+      end
+      if (first_command == 0 && remap_engine_tb.media3.command_count != commands) begin
+        first_command = remap_engine_tb.cycle - pushed;
+        returned_at_command = remap_engine_tb.media1.return_count - returned;
+        issued_at_command = remap_engine_tb.media1.read_count - issued;
+      end
+    end
+    $display("ordering: global register %0d, last channel 1 read data in cycle %0d, first channel 3 command in cycle %0d, with %0d of %0d reads issued and %0d returned",
+             index, last_return, first_command, issued_at_command, FENCE_READS, returned_at_command);
+    if (first_command == 0) begin
+      remap_engine_tb.fail($sformatf("no channel 3 command within %0d cycles of the write of global register %0d",
+                                     FENCE_LIMIT, index));
+    end else if (last_return == 0 || last_return >= first_command) begin
+      remap_engine_tb.fail($sformatf("a request behind the write of global register %0d reached channel 3's media after %0d of %0d earlier reads had returned",
+                                     index, returned_at_command, FENCE_READS));
+    end
+
+    remap_engine_tb.settle();
+    remap_engine_tb.media1.set_latency(latency[1]);
+    remap_engine_tb.media3.set_latency(latency[3]);
   endtask
 
   // Back-to-back host writes that update one counter word, regions p and p^1 share a word,

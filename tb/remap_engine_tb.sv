@@ -568,6 +568,7 @@ module remap_engine_tb;
       "renormalization": configs.renormalization_cancelled();
       "renormalization_table": configs.table_write_cancels_renormalization();
       "cold_kept": configs.other_writes_keep_cold_result();
+      "swap_polls": configs.swap_under_polls();
       "ordering": orders.ordering();
       "backpressure": orders.backpressure();
       "reset": resets.run();

@@ -41,6 +41,7 @@ module reset_tests;
   task automatic run();
     mid_traffic();
     cut_bursts();
+    ca_phases();
 
     // Require a divider phase verdict for every reset, the power-up one included
     if (remap_engine_tb.clocks.phase_checks != remap_engine_tb.reset_check.reset_count) begin
@@ -120,6 +121,35 @@ module reset_tests;
       remap_engine_tb.read_line(line_address(0, 91, delay, 4), "line written again, after settling");
     end
     remap_engine_tb.drain();
+  endtask
+
+  // Reset once at each phase of mN_ca_clk; the clock monitor judges every high phase as the
+  // clocks stop, and the stop and restart edges are reported for each phase.
+  task automatic ca_phases();
+    bit [3:0] phases_seen;
+    int phase;
+    phases_seen = '0;
+    for (int step = 0; step < 4; step++) begin
+      #0;
+      remap_engine_tb.settle();
+
+      // drop rst_n so that it is sampled low step + 1 edges after a rise of m0_ca_clk
+      @(posedge remap_engine_tb.ca_clk[0]);
+      repeat (step) @(posedge remap_engine_tb.clk_core);
+      remap_engine_tb.begin_reset(40);
+      remap_engine_tb.end_reset();
+      phase = remap_engine_tb.clocks.low_phase;
+      if (phase >= 0) phases_seen[phase] = 1;
+      $display("reset: rst_n sampled low %0d edges after a rise of mN_ca_clk, media clocks low from edge %0d after it, first rises on edges %0d (dfi) and %0d (ca) after rst_n was sampled high",
+               phase, remap_engine_tb.clocks.stop_edge, remap_engine_tb.clocks.dfi_lead,
+               remap_engine_tb.clocks.ca_lead);
+    end
+    if (phases_seen != 4'b1111) begin
+      remap_engine_tb.fail($sformatf("resets met mN_ca_clk phases %b, not all four", phases_seen));
+    end
+    $display("reset: media clocks low for good from edges %0d %0d %0d %0d at mN_ca_clk phases 0 to 3",
+             remap_engine_tb.clocks.latest_stop_edge[0], remap_engine_tb.clocks.latest_stop_edge[1],
+             remap_engine_tb.clocks.latest_stop_edge[2], remap_engine_tb.clocks.latest_stop_edge[3]);
   endtask
 
 endmodule

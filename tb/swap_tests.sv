@@ -86,6 +86,7 @@ module swap_tests;
     end
     tracker_and_choice();
     pair_hits();
+    chunk_from_start();
   endtask
 
   function automatic void check_hot(input int ch);
@@ -371,6 +372,114 @@ module swap_tests;
     remap_engine_tb.wait_cycles(SWEEP_WAIT);
     void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
     remap_engine_tb.drain();
+  endtask
+
+  // Queue a read of swap_state whose value the caller judges
+  function automatic int push_state_read(input int ch);
+    line_t mask;
+    logic [5:0] tag;
+    int id;
+    mask = '1;
+    mask[31:0] = '0;
+    tag = remap_engine_tb.take_tag();
+    id = remap_engine_tb.next_id;
+    remap_engine_tb.next_id++;
+    remap_engine_tb.reads.expect_line(id, tag, '0, mask, 1, $sformatf("swap_state of channel %0d", ch));
+    remap_engine_tb.host.push_request(request_word(OP_CONFIG, config_address(SPACE_STATUS, STATUS_SWAP_STATE, 0, ch)),
+                                      tag);
+    return id;
+  endfunction
+
+  // Two swaps of 64-line regions, four chunks each, on channel 2, right after a reset. The
+  // eight-chunk swap before the reset and then the first of the two leave a chunk count past
+  // the last chunk, and swap_state must read chunk 0 from the first active cycle all the same.
+  // Chunk 4 is accepted only after chunk 3, because the count steps past the last chunk as
+  // its copy ends and keeps that value through the table update.
+  task automatic chunk_from_start();
+    int ch;
+    int a;
+    int b;
+    int chunk;
+    int last_chunk;
+    int active_reads;
+    int ids [$];
+    int start;
+    bit seen_active;
+    bit ended;
+    line_t line;
+    logic [31:0] value;
+    ch = 2;
+
+    $display("swap: reset, region_shift 6, threshold 4, two swaps on channel %0d with swap_state read behind every request", ch);
+    remap_engine_tb.reset_engine();
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_REGION_SHIFT, 6);
+    remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_THRESHOLD, 4);
+
+    for (int round = 0; round < 2; round++) begin
+      #0;
+      write_region(ch, 70 + round, 4);
+      remap_engine_tb.settle();
+      remap_engine_tb.wait_cycles(SWEEP_WAIT);
+
+      remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 1);
+      if (!remap_engine_tb.model.predict_swap(ch, a, b)) begin
+        remap_engine_tb.fail($sformatf("round %0d: the reference expects no swap on channel %0d", round, ch));
+        return;
+      end
+      $display("swap: round %0d, regions %0d and %0d of channel %0d to be exchanged", round, a, b, ch);
+      remap_engine_tb.model.start_swap(ch, a, b);
+
+      // read swap_state behind every host read of the pair until the swap has ended
+      seen_active = 0;
+      ended = 0;
+      last_chunk = 0;
+      active_reads = 0;
+      start = int'(remap_engine_tb.cycle);
+      while (!ended && remap_engine_tb.cycle - start < SWAP_LIMIT) begin
+        #0;
+        ids.delete();
+        ids.push_back(push_state_read(ch));
+        for (int i = 0; i < 20; i++) begin
+          remap_engine_tb.read_line(line_address(ch, i % 2 ? b : a, $urandom_range(63), 6));
+          ids.push_back(push_state_read(ch));
+        end
+        foreach (ids[i]) begin
+          remap_engine_tb.wait_response(ids[i], line);
+          value = line[31:0];
+          if (!value[0]) begin
+            if (value != 0) remap_engine_tb.fail($sformatf("swap_state %h with no swap active", value));
+            if (seen_active) ended = 1;
+            continue;
+          end
+          chunk = int'(value[30:16]);
+          active_reads++;
+          if (ended) begin
+            remap_engine_tb.fail($sformatf("round %0d: swap_state %h, active again after the swap ended", round, value));
+          end else if ((value & 32'h8000_FFFE) != 0 || chunk > 4 || (chunk == 4 && last_chunk != 3)) begin
+            remap_engine_tb.fail($sformatf("round %0d: swap_state %h, not a chunk of a four-chunk swap", round, value));
+          end else if (!seen_active && chunk != 0) begin
+            remap_engine_tb.fail($sformatf("round %0d: swap_state %h as the swap started, not chunk 0", round, value));
+          end else if (chunk < last_chunk || chunk > last_chunk + 1) begin
+            remap_engine_tb.fail($sformatf("round %0d: swap_state %h after chunk %0d", round, value, last_chunk));
+          end
+          if (!seen_active) $display("swap: round %0d active at cycle %0d, swap_state %h", round, remap_engine_tb.cycle, value);
+          seen_active = 1;
+          last_chunk = chunk;
+        end
+      end
+      $display("swap: round %0d, %0d reads while active, last chunk %0d", round, active_reads, last_chunk);
+      if (!seen_active) remap_engine_tb.fail($sformatf("round %0d: no read of swap_state found the swap active", round));
+
+      wait_swap_count(ch, remap_engine_tb.model.swap_count[ch] + 1);
+      remap_engine_tb.model.finish_swap(ch, 0);
+      remap_engine_tb.config_write(SPACE_GLOBAL, GLOBAL_SWAP_ENABLE, 0);
+      void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_COUNT, ch));
+      void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_PAIR, ch));
+      void'(remap_engine_tb.config_expect(SPACE_STATUS, STATUS_SWAP_STATE, ch));
+      read_region(ch, a);
+      read_region(ch, b);
+      remap_engine_tb.drain();
+    end
   endtask
 
 endmodule
