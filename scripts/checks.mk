@@ -32,10 +32,13 @@ CLOCK_CORE_INSERTION_PS := 595
 CLOCK_DIVIDED_INSERTION_PS := 714
 CLOCK_SKEW_PS := 100
 CLOCK_CROSSING_SKEW_PS := 80
+FORWARD_SKEW_PS := 100
+FORWARD_SHIFT_SKEW_PS := 200
 SLVT_LIMIT_PCT := 35
 IR_LIMIT_PCT := 3.0
 
-.PHONY: own-checks own-check-cases flat-timing clock-report slvt-share outline ir-total placed-parasitics
+.PHONY: own-checks own-check-cases flat-timing clock-report forwarded-clocks slvt-share outline ir-total \
+  placed-parasitics
 
 FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) CHANNEL_NETLIST=$(abspath $(CHANNEL_NETLIST)) ENGINE_NETLIST=$(abspath $(ENGINE_NETLIST)) \
   CHANNEL_SPEF=$(abspath $(CHANNEL_SPEF)) ENGINE_SPEF=$(abspath $(ENGINE_SPEF)) CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
@@ -45,13 +48,17 @@ CLOCK_LIMITS = CLOCK_CORE_INSERTION_PS=$(CLOCK_CORE_INSERTION_PS) CLOCK_DIVIDED_
   CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_CROSSING_SKEW_PS=$(CLOCK_CROSSING_SKEW_PS)
 FLAT_TIMING = $(STA) -no_init -exit scripts/flat_timing.tcl
 CLOCK_REPORT = $(STA) -no_init -exit scripts/clock_report.tcl
+FORWARD_LIMITS = FORWARD_SKEW_PS=$(FORWARD_SKEW_PS) FORWARD_SHIFT_SKEW_PS=$(FORWARD_SHIFT_SKEW_PS)
+FORWARD_CLOCKS = $(STA) -no_init -exit scripts/forwarded_clocks.tcl
 OUTLINE = $(OPENROAD_CHECK) scripts/outline.tcl
 IR_TOTAL = cd $(CHECK_ROOT) && $(PYTHON_EXE) scripts/ir_total.py --limit $(IR_LIMIT_PCT)
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,WC BC,flat-timing-$(mode)-$(corner)))
 CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,WC BC,clock-report-$(mode)-$(corner)))
+FORWARD_RUNS := $(foreach level,channel engine,$(foreach mode,func shift,$(foreach corner,WC BC,\
+  forwarded-clocks-$(level)-$(mode)-$(corner))))
 
 own-checks:
-	$(CHECK_MAKE) -k flat-timing clock-report slvt-share outline ir-total
+	$(CHECK_MAKE) -k flat-timing clock-report forwarded-clocks slvt-share outline ir-total
 
 # Flat timing of both levels, a session for each mode and corner
 # A session holds one corner, because with several a divided clock's latency mixes them. Each
@@ -83,6 +90,27 @@ $(CLOCK_RUNS): clock-report-%:
 	$(FLAT_ENV) $(CLOCK_LIMITS) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  CHECK_REPORTS=$(CHECK_BUILD)/clocks $(CLOCK_REPORT) > $(CHECK_BUILD)/clock_report_$*.log 2>&1 \
 	  || { tail -n 30 $(CHECK_BUILD)/clock_report_$*.log; exit 1; }
+
+# Forwarded clock alignment at the partition's pins and the top's ports, in both modes at both corners
+# The partition is timed alone and the top flat, a session for each level, mode and corner.
+FORWARD_DIR := $(CHECK_BUILD)/forwarded_clocks
+forwarded-clocks:
+	@rm -f $(FORWARD_DIR)/*.rows
+	@$(CHECK_MAKE) -k -j$(THREADS) --output-sync=target $(FORWARD_RUNS); status=$$?; \
+	  echo "Late rising arrival of the forwarded clocks at the ports:"; \
+	  printf "%-13s %-5s %-6s %-13s %8s %8s %8s %6s  %s\n" level mode corner channel "dfi ps" "ca ps" "diff ps" \
+	    limit verdict; \
+	  cat $(FORWARD_DIR)/*.rows 2>/dev/null; exit $$status
+
+$(FORWARD_RUNS): forwarded-clocks-%:
+	@mkdir -p $(FORWARD_DIR)
+	@rm -f $(FORWARD_DIR)/remap_$(subst -,_,$*).rows
+	$(FLAT_ENV) $(FORWARD_LIMITS) CHECK_LEVEL=remap_$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
+	  CHECK_CORNER=$(word 3,$(subst -, ,$*)) CHECK_REPORTS=$(FORWARD_DIR) $(FORWARD_CLOCKS) \
+	  > $(CHECK_BUILD)/forwarded_clocks_$*.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|forwarded_clocks)" $(CHECK_BUILD)/forwarded_clocks_$*.log; \
+	  grep -q "^forwarded_clocks:" $(CHECK_BUILD)/forwarded_clocks_$*.log || tail -n 30 $(CHECK_BUILD)/forwarded_clocks_$*.log; \
+	  exit $$status
 
 # SLVT share of each level's standard cells
 CELL_LEFS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -163,6 +191,14 @@ own-check-cases:
 	  $(FLAT_ENV) $(CLOCK_LIMITS) CHECK_CASE=tests/cases/clock_divider_late.tcl CHECK_MODE=shift CHECK_CORNER=WC \
 	  CHECK_REPORTS=$(CASES)/clock_divider_late $(CLOCK_REPORT), \
 	  clock_divider_late, FAIL skew scan_clk: .* to u_channel3/u_clocks.u_divider)
+	$(call expect_failure, the clk_ca forwarding gate of the partition 300 ps late, \
+	  $(FLAT_ENV) $(FORWARD_LIMITS) CHECK_CASE=tests/cases/forwarded_ca_clock_slow.tcl CHECK_LEVEL=remap_channel \
+	  CHECK_MODE=func CHECK_CORNER=WC CHECK_REPORTS=$(CASES)/forwarded_ca_clock_slow_channel $(FORWARD_CLOCKS), \
+	  forwarded_ca_clock_slow_channel, FAIL forwarded remap_channel: rising edges)
+	$(call expect_failure, the clk_ca forwarding gate of u_channel1 300 ps late in shift, \
+	  $(FLAT_ENV) $(FORWARD_LIMITS) CHECK_CASE=tests/cases/forwarded_ca_clock_slow.tcl CHECK_LEVEL=remap_engine \
+	  CHECK_MODE=shift CHECK_CORNER=BC CHECK_REPORTS=$(CASES)/forwarded_ca_clock_slow_engine $(FORWARD_CLOCKS), \
+	  forwarded_ca_clock_slow_engine, FAIL forwarded u_channel1: rising edges)
 	cd $(CHECK_ROOT) && sed -f tests/cases/channel_divider_renamed.sed $(CHANNEL_NETLIST) \
 	  > $(CASES)/channel_divider_renamed.v
 	cd $(CHECK_ROOT) && sed -f tests/cases/channel_divider_renamed.sed $(subst %,SS,$(CHANNEL_SPEF)) \
