@@ -35,8 +35,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R5
      - A read holds its return slot for the media latency plus about 20 cycles, so 64 slots cover only about 90 ns of all-read traffic at full rate, whatever the queue depth.
      - medium
-     - The covered latency is stated as the smaller of the queue and return-slot bounds, and the benches run at it. The all-read shortfall against 100 ns is a consequence of the 64-line buffer.
-     - bench runs ``test=workload``, ``test=read_stream``, ``test=write_stream``, each printing its rate at its covered latency (60, 60 and 100 ns at a queue depth of 12)
+     - The covered latency is stated as the smaller of the queue and return-slot bounds, and the benches run at it. At 16 entries the all-read shortfall against 100 ns is a consequence of the 64-line buffer.
+     - bench runs ``test=workload``, ``test=read_stream``, ``test=write_stream``, each printing its rate at its covered latency (60, 60 and 100 ns at a queue depth of 12, where the queue entries keep the covered latency of mixed traffic below the 75 ns that the requirement scales to)
    * - R6
      - After a swap, a write to ``region_shift`` changed the split of every address, and lines of swapped regions were read from the wrong media lines.
      - medium

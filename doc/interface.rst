@@ -8,7 +8,7 @@ Clocks and reset
 
 Every host-side port is synchronous to ``clk_core`` (1,200 MHz). Each media channel has two clocks of its own, generated inside its partition and sent out with the data: ``mN_dfi_clk`` (``clk_core`` divided by 2) and ``mN_ca_clk`` (divided by 4). Both divided clocks rise on a rising edge of ``clk_core``, and every rising edge of ``mN_ca_clk`` is also a rising edge of ``mN_dfi_clk``.
 
-``rst_n`` is the only reset. It is active low and synchronous to ``clk_core``, and you must hold it low for at least 32 ``clk_core`` cycles. The divided domains are reset by the same signal, so no domain can be reset alone. A reset discards every request that the engine has accepted, including reads whose data has not yet been returned, and it clears every register below to its reset value.
+``rst_n`` is the only reset. It is active low and synchronous to ``clk_core``, and you must hold it low for at least 32 ``clk_core`` cycles. A release of ``rst_n`` may be of any length. After a short one the media clocks can run for a few cycles with the media valids low. The divided domains are reset by the same signal, so no domain can be reset alone. A reset discards every request that the engine has accepted, including reads whose data has not yet been returned, and it clears every register below to its reset value.
 
 .. list-table:: Port behaviour around reset
    :header-rows: 1
@@ -26,7 +26,7 @@ Every host-side port is synchronous to ``clk_core`` (1,200 MHz). Each media chan
      - low on at least one ``mN_ca_clk`` rising edge before the media clocks stop
      - low
    * - ``mN_dfi_clk``, ``mN_ca_clk``
-     - run for 8 ``clk_core`` cycles after the partition enters reset, then stop low; the dividers start again 8 cycles before the partition leaves reset, and each media clock gives its first rising edge one period of its own later
+     - run on after ``rst_n`` is sampled low, and fall for the last time no later than the 14th ``clk_core`` edge after the one that samples it, each high phase whole; after ``rst_n`` is sampled high, ``mN_dfi_clk`` first rises on the 7th edge and ``mN_ca_clk`` on the 9th
      - running
    * - ``mN_rdata_valid``, ``mN_rdata``
      - ignored
@@ -42,7 +42,7 @@ The media clocks of all four channels stop on the same ``clk_core`` edge and sta
 Host port
 ---------
 
-The host port has three valid/ready channels. A transfer takes place on a rising edge of ``clk_core`` at which both valid and ready are high. Every host input and output is registered at the pin. The host must hold a presented transfer unchanged until it is accepted.
+The host port has three valid/ready channels. A transfer takes place on a rising edge of ``clk_core`` at which both valid and ready are high. Every host input and output is registered at the pin. The host must hold a presented transfer unchanged until it is accepted. The engine likewise holds a presented read beat, with ``host_rdata_valid``, unchanged until you take it.
 
 .. list-table:: Host port
    :header-rows: 1
@@ -102,14 +102,14 @@ The host port has three valid/ready channels. A transfer takes place on a rising
 
 A line is 512 bits and moves as two 256-bit beats, bits 255:0 first. Each write (opcode 01) and each configuration write takes exactly one line of write data, and each read (opcode 00) and each configuration read gives exactly one line of read data. Write data is matched to write requests in request order. It can arrive before or after its request, up to 64 lines ahead, and the engine accepts write data without waiting for any later request. You must therefore not hold write data back until a later request has been accepted. The engine can accept one request per cycle.
 
-Read data comes back in request order, whatever channel served each request. ``host_rdata_tag`` carries the request's tag on both beats, and ``host_rdata_last`` marks the second beat. The engine holds up to 64 lines of read data for you, and it stops accepting reads while all 64 return slots are taken.
+Read data comes back in request order, whatever channel served each request. ``host_rdata_tag`` carries the request's tag on both beats, and ``host_rdata_last`` marks the second beat. Each read and each configuration read takes one of 64 return slots, and the engine stops accepting such requests while all 64 are taken. While you take no read data, the engine accepts at most 69 requests that return a line.
 
 Address split
 ~~~~~~~~~~~~~
 
 For a read or write, address bits 1:0 select the channel, and bits 31:2 are the channel line address. The channel line address is split at ``region_shift`` (``s``, 4 to 19) into a logical region index (11 bits, channel line address bits ``s+10:s``) and an offset (bits ``s-1:0``). Bits above ``s+10`` must be zero.
 
-A request whose bits 45:32, or whose address bits above the region index, are not zero is an address error. It is not sent to any channel. A read with an address error returns a line of zeros in its place in the read order. A write with an address error consumes its line of write data and writes nothing. Either sets ``status.address_error``. A request with opcode 11 consumes no write data, returns nothing and sets ``status.opcode_error``.
+A request whose bits 45:32, or whose address bits above the region index, are not zero is an address error. It is not sent to any channel. A read with an address error returns a line of zeros in its place in the read order. A write with an address error consumes its line of write data and writes nothing. Either sets ``status.address_error``. A request with opcode 11 consumes no write data and returns nothing. It sets only ``status.opcode_error``, whatever its other bits.
 
 Media line address
 ~~~~~~~~~~~~~~~~~~
@@ -138,6 +138,8 @@ Each channel sends its commands to the media in the order of their requests, and
      - sees the write's effect (the engine holds later requests until the write has taken effect)
    * - configuration read after requests to the same channel
      - sees every earlier request's effect on that channel's table and counters
+   * - ``status`` read after an erroneous request
+     - sees its bit
    * - write to a global register
      - waits until every earlier request has completed at the media, then takes effect (``region_shift`` can be refused)
    * - read data of different channels
@@ -193,19 +195,19 @@ Global registers (space 0)
      - ``swap_enable``
      - RW
      - 0
-     - bit 0 allows new swaps
+     - bit 0 allows new swaps. Other bits are ignored and read 0.
    * - 3
      - ``status``
      - RW1C
      - 0
-     - bit 0 ``shift_refused``, bit 1 ``address_error``, bit 2 ``opcode_error``, bit 3 ``config_error``
+     - bit 0 ``shift_refused``, bit 1 ``address_error``, bit 2 ``opcode_error``, bit 3 ``config_error``. Other bits are ignored and read 0.
    * - 4
      - ``queue_depth``
      - RO
      - 12
      - entries in each channel's media request queue
 
-A write to any global register waits until every earlier request has completed at the media, so a ``swap_enable`` write never overtakes the table writes of a restore, and the requests after it wait until the new value has reached every channel. A write to ``region_shift`` then takes effect only if ``swap_enable`` is 0, no channel has a swap active, no swap has completed and no table entry has been written since reset, and the value is between 4 and 19. Otherwise the register keeps its value and ``status.shift_refused`` is set. The rule exists because a new split moves every line of a remapped region.
+A write to any global register waits until every earlier request has completed at the media, so a ``swap_enable`` write never overtakes the table writes of a restore, and the requests after it wait until the new value has reached every channel. A read has completed at the media when its last data beat has arrived, and a write when its last data beat has left. A write to ``region_shift`` then takes effect only if ``swap_enable`` is 0, no channel has a swap active, no swap has completed and no table entry has been written since reset, and the written 32-bit value is between 4 and 19. Otherwise the register keeps its value and ``status.shift_refused`` is set. The rule exists because a new split moves every line of a remapped region.
 
 Clearing ``swap_enable`` stops new swaps only. A swap that is already active runs to its end, including its table update.
 
@@ -225,7 +227,7 @@ These accesses travel through the channel's own request path, so they are ordere
      - swaps completed since reset, wrapping
    * - 1
      - ``swap_state``
-     - bit 0 a swap is active, bits 30:16 active chunk number
+     - bit 0 a swap is active, bits 30:16 the number of chunks copied (the active chunk while one is active), 0 from the first cycle of the swap
    * - 2
      - ``swap_pair``
      - bits 10:0 logical region A, bits 26:16 logical region B, of the active or last swap
@@ -234,22 +236,24 @@ These accesses travel through the channel's own request path, so they are ordere
      - bits 10:0 logical region, bits 26:16 physical region, bit 31 valid
    * - 4
      - ``hot_count``
-     - host writes counted for the hot region (a lower bound)
+     - host writes counted for the hot region (a lower bound), 0 while ``hot`` is not valid
    * - 5
      - ``cold``
      - bits 10:0 physical region, bit 31 valid
    * - 6
      - ``cold_count``
-     - wear count of the cold region when it was swept
+     - wear count of the cold region when it was swept, 0 while ``cold`` is not valid
    * - 7
      - ``flags``
      - RW1C: bit 0 ``access_refused``, bit 1 ``swap_abandoned``
 
-A table entry (space 2) holds the physical region of a logical region in bits 10:0. A wear counter (space 3) holds the 32-bit count of media writes to a physical region. Table and counter accesses are refused while ``swap_enable`` is 1 or a swap is active in that channel: a refused read returns zero with the refused bit, a refused write changes nothing, and either sets ``flags.access_refused``. To save the wear-leveling state before power-down, clear ``swap_enable``, read ``swap_state`` until no swap is active, and then read the table and counters. Restore them after reset the same way, before setting ``swap_enable``.
+Each reads 0 after reset.
+
+A table entry (space 2) holds the physical region of a logical region in bits 10:0. A wear counter (space 3) holds the 32-bit count of media writes to a physical region. Table and counter accesses are refused while ``swap_enable`` is 1 or a swap is active in that channel: a refused read returns zero with the refused bit, a refused write changes nothing, and either sets ``flags.access_refused``, not ``status.config_error``. To save the wear-leveling state before power-down, clear ``swap_enable``, read ``swap_state`` until no swap is active, and then read the table and counters. Restore them after reset the same way, before setting ``swap_enable``.
 
 A swap counts as active from the cycle in which its start conditions hold, through the table sweep that finds its partner (or its abandonment), until its overlay has been removed after the table update. ``swap_state`` bit 0 and ``cfg_locked`` follow the same definition.
 
-Firmware must keep the table a permutation. A table or counter write clears both trackers, invalidates the cold result and cancels a pending renormalization, so no swap or renormalization can act on a choice made before the write.
+Firmware must keep the table a permutation. A table or counter write clears both trackers, invalidates the cold result and cancels a pending renormalization, so no swap or renormalization can act on a choice made before the write. A renormalizing sweep that has started runs to its end. A counter access waits for it and keeps its written value, and a table write does not stop it.
 
 Wear leveling
 -------------
@@ -346,14 +350,16 @@ The channel sends at most one command on each ``mN_ca_clk`` edge. Two reads are 
 
 Write data follows its command on the next four ``mN_dfi_clk`` rising edges, quarter 0 (line bits 127:0) first, with ``mN_wdata_valid`` high on all four. If ``mN_wdata_valid`` is low on any of the four edges, the media must discard that write. Each write command starts a new count of four beats. A write cut short by a reset is therefore cancelled, and the next write after reset is stored whole.
 
-The media returns the data of each read 20 ns to 100 ns after the command, as four beats on consecutive ``mN_dfi_clk`` rising edges with ``mN_rdata_valid`` high, quarter 0 first, in command order.
+The media returns the data of each read 20 ns to 100 ns from the ``mN_ca_clk`` edge of the command to the ``mN_dfi_clk`` edge of its first beat, as four beats on consecutive ``mN_dfi_clk`` rising edges with ``mN_rdata_valid`` high, quarter 0 first, in command order.
 
 Latency and throughput
 ----------------------
 
 An engine with empty queues moves a request from its capture at the host pins (cycle 0) into its channel's media request queue at cycle 3, and the request is ready to issue at cycle 6, against the specification's limit of 8 cycles. A write's data follows its request over the write bus, so a write whose data arrived first is ready at cycle 7. The media then samples the command no later than cycle 15 for a read and cycle 16 for a write, because the command waits for the next ``clk_ca`` edge.
 
-The host port sustains one 64-byte line every two ``clk_core`` cycles (32 bytes a cycle, 38.4 GB/s) of mixed reads and writes at random addresses, outside swaps, with media read latency up to the covered latency below. A read holds a queue entry until its last data beat has been captured and a return slot until its data has left the host port. The covered latency is the largest media read latency at which the stated rate is held.
+The host port sustains one 64-byte line every two ``clk_core`` cycles (32 bytes a cycle, 38.4 GB/s) of mixed reads and writes at random addresses, and of reads only or writes only on consecutive lines, outside swaps, with media read latency up to the covered latency below. A read holds a queue entry from its acceptance until its last data beat has been captured, and a return slot until its line moves into the host port's read skid buffer. The covered latency is the largest media read latency at which the stated rate is held.
+
+At ``QUEUE_DEPTH`` = 12 the requirement of 100 ns at 16 entries scales to 75 ns (100 ns x 12 / 16). The engine misses it. Each queue entry is held by a read from acceptance until its data has returned, so 12 entries a channel cover at most about 78 cycles (65 ns) of round trip, and random addresses, which load the channels unevenly, cover a little less. Reads only and writes only hold the rate when the requests spread evenly over the channels, as consecutive lines do, because each channel's media bus carries exactly a quarter of the host rate in one direction.
 
 .. list-table:: Covered media read latency at ``QUEUE_DEPTH`` = 12
    :header-rows: 1
@@ -361,15 +367,53 @@ The host port sustains one 64-byte line every two ``clk_core`` cycles (32 bytes 
    * - Traffic
      - Covered latency
      - Bound
-   * - half reads, half writes
-     - 60 ns
+   * - half reads, half writes, random addresses
+     - 60 to 65 ns, against 75 ns required
      - queue entries, held by reads for the latency plus about 18 cycles and by writes until their data has left
-   * - reads only
+   * - reads only, consecutive lines
      - 60 ns
-     - queue entries; the 64 return slots alone would cover about 90 ns
-   * - writes only
+     - queue entries. The 64 return slots alone would cover about 90 ns.
+   * - writes only, consecutive lines
      - 100 ns
      - no read latency is involved
+
+The rates below are measured at uniformly random channel, region and offset with a fixed media read latency. For the mixed rows a request is offered every cycle, read data is always taken, and write data runs up to 64 lines ahead.
+
+.. list-table:: Rate at random addresses, ``QUEUE_DEPTH`` = 12
+   :header-rows: 1
+
+   * - Traffic
+     - Media read latency
+     - Lines a cycle
+     - Bytes a cycle
+   * - half reads, half writes
+     - 55 ns
+     - 0.527
+     - 33.7
+   * - half reads, half writes
+     - 65 ns
+     - 0.499
+     - 31.9
+   * - half reads, half writes
+     - 75 ns
+     - 0.475
+     - 30.4
+   * - half reads, half writes
+     - 90 ns
+     - 0.438
+     - 28.0
+   * - half reads, half writes
+     - 100 ns
+     - 0.422
+     - 27.0
+   * - reads only
+     - 60 ns
+     - 0.413
+     - 26.4
+   * - writes only
+     - 100 ns
+     - 0.452
+     - 28.9
 
 Above the covered latency the engine still works, at a lower rate.
 

@@ -135,7 +135,7 @@ Each channel issues its commands in the order of their issue places, one per ``c
 Covered latency
 ~~~~~~~~~~~~~~~
 
-At full rate a channel carries one line every 8 core cycles. A read holds its queue entry for the media latency plus about 18 core cycles, and its return slot for the media latency plus about 20. The latency that the queue covers at full rate is therefore about ``QUEUE_DEPTH`` x 8 - 18 core cycles, which is 78 cycles (65 ns) at a depth of 12. The 64 return slots cover about 64 x 2 - 20 = 108 cycles (90 ns) of all-read traffic at any depth, and about twice that for half reads. Random addresses load the four channels unevenly, so the measured covered latency is a little lower: 60 ns for half reads and for reads only, from the bench's workload and read-stream runs at 55 to 100 ns. Writes leave their entry once their data has gone, so write-only traffic holds the full rate at 100 ns.
+At full rate a channel carries one line every 8 core cycles. A read holds its queue entry from acceptance until its last data beat has been captured, which is the media latency plus about 18 core cycles, and its return slot for the media latency plus about 20. The latency that the queue covers at full rate is therefore about ``QUEUE_DEPTH`` x 8 - 18 core cycles, which is 78 cycles (65 ns) at a depth of 12. The 64 return slots cover about 64 x 2 - 20 = 108 cycles (90 ns) of all-read traffic at any depth, and about twice that for half reads. Random addresses load the four channels unevenly, so the measured covered latency of half reads and half writes is a little lower, 60 to 65 ns (the bench's workload run moves 32.76 bytes a cycle at 60 ns). The requirement of 100 ns at 16 entries scales to 75 ns at 12, which the queue does not cover. At 75 ns mixed traffic at random addresses moves 0.475 lines a cycle (30.4 bytes), and the other measured rates are in :doc:`interface`. Reads only cover 60 ns when the requests spread evenly over the channels, as consecutive lines do in the bench's read-stream run. Writes leave their entry once their data has gone, so writes only on consecutive lines hold the full rate at 100 ns.
 
 Memories
 --------
@@ -177,14 +177,14 @@ Every media write increments the counter of its physical region. An increment re
 
 The hot tracker counts host writes only, and only since the last swap ended. Counting swap writes would make the region that has just received cold data the hottest at once. The cold sweep reads the counters in idle bank cycles and keeps the lowest, from a complete sweep that started after the last swap ended. The exact rules, and the conditions for a swap to start, are in :doc:`interface`.
 
-A swap of logical regions A and B proceeds in chunks of 16 line offsets. The sequencer takes no queue entry. A chunk marker takes an issue place in the channel's issue order like a host request, and when it reaches the head the chunk's 32 reads, and then its 32 crossed writes, go to the media through the same command slots as host commands, with their data in the copy buffer. A host request on A or B resolves against the progress pointer in the cycle in which it takes its issue place. An offset inside the active chunk is held at the overlay stage until the chunk's last crossed write has issued, and the lookup pipeline stalls behind it. This cannot deadlock, because the sequencer needs nothing that the held request owns. After the last chunk the two table entries are rewritten, and the overlay is removed only once no lookup that read the old entries is still in the pipeline.
+A swap of logical regions A and B proceeds in chunks of 16 line offsets. The sequencer takes no queue entry. A chunk marker takes an issue place in the channel's issue order like a host request, and when it reaches the head the chunk's 32 reads and 32 crossed writes, each write after the reads of both lines at its offset, go to the media through the same command slots as host commands, with their data in the copy buffer. A host request on A or B resolves against the progress pointer in the cycle in which it takes its issue place. An offset inside the active chunk is held at the overlay stage until the chunk's last crossed write has issued, and the lookup pipeline stalls behind it. This cannot deadlock, because the sequencer needs nothing that the held request owns. After the last chunk the two table entries are rewritten, and the overlay is removed only once no lookup that read the old entries is still in the pipeline.
 
 The issue order, the overlay and the table update carry the channel's data-ordering rules. They are model-checked with Murphi (``make model``) in two models: one of the messages between host requests, the issue order and the swap sequencer, and one of the lookup pipeline cycle by cycle.
 
 Configuration
 -------------
 
-A configuration access is a request with opcode 10. The global registers ``region_shift``, ``swap_threshold`` and ``swap_enable`` live in the top and reach the partitions as registered static ports. After a configuration write the decoder holds every later request until the write has reached the partitions' registers. Status, table and counter accesses go through the channel's request path, and a partition holds its later lookups behind a table or counter write until it has taken effect. A ``region_shift`` write moves every line of a remapped region, so it takes effect only in the conditions that :doc:`interface` gives.
+A configuration access is a request with opcode 10. The global registers live in the top, and ``region_shift``, ``swap_threshold`` and ``swap_enable`` reach the partitions as registered static ports. A write to any global register, ``status`` included, waits until every earlier request has completed at the media, and the decoder holds every later request until the write has reached the partitions' registers. Channel status, table and counter accesses go through the channel's request path, and a partition holds its later lookups behind a table or counter write until it has taken effect. While a configuration write waits in the channel, the channel starts no swap. Configuration reads never delay a swap. A ``region_shift`` write moves every line of a remapped region, so it takes effect only in the conditions that :doc:`interface` gives.
 
 Floorplan
 ---------

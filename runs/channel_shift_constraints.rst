@@ -21,10 +21,16 @@ clock gate ``u_clocks.u_dfi_forward`` and met a capture half a period later::
 
 The shift mode file now makes both ports generated clocks of ``scan_clk``
 (``clk_dfi_out``, ``clk_ca_out``), as func does with the divided clocks, and
-the media outputs count from them with half the period. The timer still
-checks each forwarded clock as data against the other one, so the two ports
-get a window of 200 ps to 4.5 ns against each other in shift. The top's
-shift file does the same for its sixteen media clock ports.
+the media outputs count from them with half the period. The top's shift file
+does the same for its eight media clock ports. Both files also give each
+channel's two clock ports output delays against each other, a window of
+200 ps in shift. OpenSTA times no data path into a port on which a generated
+clock is defined, so these delays only keep ``check_setup`` clean. The
+alignment is measured by the own check ``make forwarded-clocks``, which takes
+the rising arrivals at both forwarded clock ports of each channel, at the
+partition pins and at the top's ports, at WC and BC in func and shift, and
+holds their difference to 100 ps in func and 200 ps in shift. No run has
+measured it yet.
 
 Media inputs and the divided branches
 -------------------------------------

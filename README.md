@@ -10,8 +10,8 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| host throughput, mixed reads and writes | at least 32 bytes a cycle | 32.76, at the covered latency of 60 ns; reads alone 32.0, writes alone 32.0 | bench runs `test=workload`, `test=read_stream`, `test=write_stream`, signoff `bench` |
-| covered media read latency (queue depth 12) | 12 to 24 entries, latency scaling with depth | mixed 60 ns, reads 60 ns, writes 100 ns | bench runs `test=workload`, `test=read_stream`, `test=write_stream` |
+| host throughput, mixed reads and writes | at least 32 bytes a cycle | 32.76 at 60 ns; **missed** at the required 75 ns, 30.4 (0.475 lines a cycle at random addresses, see the next row); reads alone 32.0 at 60 ns and writes alone 32.0 at 100 ns on consecutive lines; at random addresses reads alone 26.4 at 60 ns (0.413 lines a cycle) and writes alone 28.9 at 100 ns (0.452) | bench runs `test=workload`, `test=read_stream`, `test=write_stream`, signoff `bench`; `doc/interface.rst` |
+| covered media read latency (queue depth 12) | 12 to 24 entries, 100 ns at 16 scaling with depth: 75 ns at 12 | **missed**: mixed traffic at random addresses holds 32 bytes a cycle up to about 60 to 65 ns (0.527 lines a cycle at 55 ns, 0.499 at 65, 0.475 at 75, 0.438 at 90, 0.422 at 100); each queue entry is held from acceptance until its read data has returned, so 12 entries a channel cover at most `QUEUE_DEPTH` x 8 - 18 = 78 core cycles (65 ns) of round trip; reads alone 60 ns and writes alone 100 ns on consecutive lines | bench runs `test=workload`, `test=read_stream`, `test=write_stream`; `doc/interface.rst` |
 | latency, host capture to channel queue | at most 8 core cycles | 3 to the queue, 6 ready to issue (7 for a write); media command at 15 | RTL assertions; bench run `test=latency` |
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | a table or counter write cancels a pending renormalization | always | holds, also when the sweep ends while the write is in flight (fixed in commit 0849f63) | bench runs `test=renormalization`, `test=renormalization_table` |
@@ -83,7 +83,7 @@ The own checks of that run: SLVT share, outline, summed IR drop (2.035%), the fo
 
 Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a), `twelfth_pass` (commit 7df40e4), `thirteenth_pass` (commit ade3203), `fourteenth_pass` (commit df3611e, resumed, so not from a clean checkout) and `fifteenth_pass` (commit a12946a) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The thirteenth gave both levels SIGNOFF FAIL: the partition on clock slew at TT, the top on `levels` with slack open. The fourteenth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL on port-register skew with slack open. The fifteenth gave the partition SIGNOFF PASS and the top SIGNOFF OPEN, with slack open on hold at FF (-11.0 ps). The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
 
-The shipped queue depth is 12, whose covered media read latency is 60 ns for mixed and all-read traffic and 100 ns for all-write traffic.
+The shipped queue depth is 12. Its covered media read latency is 60 to 65 ns for mixed traffic at random addresses and 60 ns for all-read traffic on consecutive lines, short of the 75 ns that the requirement scales to at that depth (0.475 lines a cycle at 75 ns), because each queue entry is held until its read data has returned. All-write traffic on consecutive lines holds the rate at 100 ns.
 
 ## RTL freeze
 
