@@ -58,8 +58,8 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
 - Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. The top's detailed placement does not repeat: from the same global placement and scan stitching, `fifteenth_pass` mirrored 13,819 instances and `sixteenth_pass` 13,821 (same thread count, logs otherwise equal up to that stage), and the two runs' ECO rounds then started from trunks 17.5 ps apart at the partition pins (251.7 and 269.2 ps at WC), took 2 and 3 top delay buffers, and went the two ways that `thirteenth_pass` and `fourteenth_pass` went before them (late gate delays with the hold miss at FF, or 40 resized cells with the host request inputs short of hold in shift). A trial on an older pass's databases therefore does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once.
-- Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. A table write during a renormalizing sweep that has already started does not cancel it, which the interface's word "pending" allows but does not state.
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once.
+- Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. The `swap_state` test catches a stale chunk number that is visible for one cycle only because a waiting status read happens to start in that cycle in every seed tried (1 to 5), which nothing in the bench forces. At read periods of 1 and 2 cycles the swap test under status reads offers about the same read density, because at most four requests wait at the host port. The status-write fence test resolves order to one clock cycle, with 24 cycles of margin on the repaired RTL.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 - The hand-off views in `build/views` were last built from `ninth_pass`; `make views` has not run on a later pass.
 
@@ -87,7 +87,7 @@ The shipped queue depth is 12. Its covered media read latency is 60 to 65 ns for
 
 ## RTL freeze
 
-RTL freeze was declared at commit 4e0c16d. Commit 30f3726 changed the RTL after it, with the third pass's reports as its reason: the register stage ahead of the return SRAMs, the host port's count of beats in flight with a six-entry read skid, and the divider registers' own clock mux (review finding C4). Commit 0849f63 changed it again, with a failing bench test as its reason: a table or counter write now invalidates the cold result from its start, so that a sweep that ends while the write is in flight cannot start a renormalization. Commit 435e028 changed it a third time, with the sixth pass's setup report (-91.4 ps from one head pointer bit into the return SRAMs' write data) as its reason: each landing head is selected through eight copies of its pointer. The outline is the one fixed at the freeze and now locked as goals: partition 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8% from the third pass's placed 14,246.8 um2), top 512.928 x 360.72 um with the partitions 10.08 um apart and a 120 um north strip, which routing, not area, sets (run `engine_north_strip`).
+RTL freeze was declared at commit 4e0c16d. Commit 30f3726 changed the RTL after it, with the third pass's reports as its reason: the register stage ahead of the return SRAMs, the host port's count of beats in flight with a six-entry read skid, and the divider registers' own clock mux (review finding C4). Commit 0849f63 changed it again, with a failing bench test as its reason: a table or counter write now invalidates the cold result from its start, so that a sweep that ends while the write is in flight cannot start a renormalization. Commit 435e028 changed it a third time, with the sixth pass's setup report (-91.4 ps from one head pointer bit into the return SRAMs' write data) as its reason: each landing head is selected through eight copies of its pointer. Commit 18066ad changed it a fourth time, with four failing cases at the ports as its reason, each with a bench test that fails on the old RTL (`tests/cases/bench_status_write_no_fence.patch`, `bench_ca_clock_cut_in_reset.patch`, `bench_config_reads_hold_swap.patch`, `bench_swap_state_stale_chunk.patch`): a write to `status` now waits for every earlier request like the other global registers, `mN_ca_clk` finishes its last high phase before it stops in reset, only a configuration write waiting in a channel holds off its swap decision, and `swap_state`'s chunk number clears in reset and as the swap starts. The outline is the one fixed at the freeze and now locked as goals: partition 116.64 x 233.28 um (core 114.48 x 231.12 um, 53.8% from the third pass's placed 14,246.8 um2), top 512.928 x 360.72 um with the partitions 10.08 um apart and a 120 um north strip, which routing, not area, sets (run `engine_north_strip`).
 
 ## Tools
 
@@ -103,7 +103,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
 | `make views`, `make views-check-cases` | hand-off views of both levels in `build/views`: GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF at WC, TC and BC, then their check against the layout; and the bad views that the check must reject |
 | `make scan-shift`, `make scan-shift-cases` | the scan shift simulation through every chain of each level's routed netlist, and its bad cases |
-| `make own-checks`, `make own-check-cases` | flat timing with the media ports' table, clock insertion and skew in func and shift at WC and BC (`make clock-report`), SLVT share, outline and summed IR drop, from the sign-off runs' outputs, and their bad cases |
+| `make own-checks`, `make own-check-cases` | flat timing with the media ports' table, clock insertion and skew in func and shift at WC and BC (`make clock-report`), the forwarded clocks' alignment at the partition pins and the top's ports (`make forwarded-clocks`), SLVT share, outline and summed IR drop, from the sign-off runs' outputs, and their bad cases |
 | `make four-state` | the four-state simulation after reset (Icarus) |
 | `make bench-cases` | the bench on each fault case in `tests/cases/bench_*.patch` (Verilator), where the run that the case names must fail; about 3.5 minutes a case, outside CI |
 | `make model` | reference model tests and the Murphi models (outside CI) |
