@@ -78,7 +78,6 @@
       "+test=latency +latency_ns=20",
       "+test=swap +latency_ns=60",
       "+test=config +latency_ns=40",
-      "+test=swap_polls +latency_ns=40",
       "+test=ordering +latency_ns=50",
       "+test=ordering +latency_ns=100 +seed=3",
       "+test=backpressure +latency_ns=80 +seed=2",

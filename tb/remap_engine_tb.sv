@@ -563,12 +563,14 @@ module remap_engine_tb;
       "read_stream": streams.read_stream();
       "write_stream": streams.write_stream();
       "latency": streams.latency();
-      "swap": swaps.run();
+      "swap": begin
+        swaps.run();
+        configs.swap_under_polls();
+      end
       "config": configs.run();
       "renormalization": configs.renormalization_cancelled();
       "renormalization_table": configs.table_write_cancels_renormalization();
       "cold_kept": configs.other_writes_keep_cold_result();
-      "swap_polls": configs.swap_under_polls();
       "ordering": orders.ordering();
       "backpressure": orders.backpressure();
       "reset": resets.run();
