@@ -41,6 +41,10 @@ endef
 STAMP := $(PROJECT_ROOT)/flow/stamp.sh
 FLOW_FILES := $(PROJECT_ROOT)/flow/dont_use.mk $(PROJECT_ROOT)/flow/stamp.sh
 
+# Levels whose ECO round ends with the shift hold of the gated registers' scan inputs
+# (flow/scripts/scan_hold.tcl), which the round's own shift steps do not time
+SCAN_HOLD_LEVELS := remap_engine
+
 # Fast-corner hold repair after global route
 # It routes the whole level globally again in a session of its own and times the routed wires.
 ROUTE_HOLD_LEVELS := remap_channel remap_engine
@@ -78,6 +82,7 @@ $(FLOW_BUILD)/$(1)/%.stamp: FORCE
 	$(STAMP) $$@ $(FLOW_FILES) $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/$$*.tcl \
 	  $$(if $$(filter cts global_route eco,$$*),$(TIMING_SCRIPTS)) \
 	  $$(if $$(filter eco,$$*),$(PROJECT_ROOT)/flow/scripts/extract.tcl $(PROJECT_ROOT)/flow/scripts/eco_route.tcl) \
+	  $$(if $$(filter eco,$$*),$$(if $$(filter $(1),$(SCAN_HOLD_LEVELS)),$(PROJECT_ROOT)/flow/scripts/scan_hold.tcl)) \
 	  $$(if $$(filter global_place,$$*),$$(foreach extra,$$($(1)_PLACE_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
 	  $$(if $$(filter scan_stitch,$$*),$$(foreach extra,$$($(1)_STITCH_EXTRA),$(PROJECT_ROOT)/flow/scripts/$$(extra).tcl)) \
 	  $$(if $$(filter views,$$*),$(PROJECT_ROOT)/constraints/$(1).view.sdc) \
@@ -116,6 +121,7 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/detail_route.odb $(FLOW_BUILD)/$(
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch_shift,ECO_STEP=touch_shift))
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_touch_route,ECO_STEP=touch_route,$(ROUTE_THREADS)))
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(call run_stage,$(1),eco,_late,ECO_STEP=late,$(ROUTE_THREADS)))
+	$$(if $$(filter $(1),$(SCAN_HOLD_LEVELS)),$$(call run_stage,$(1),scan_hold,,,$(ROUTE_THREADS)))
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(PROJECT_ROOT)/flow/scripts/gds.sh
