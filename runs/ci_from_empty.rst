@@ -274,3 +274,43 @@ Commit c692843 (the late step's hold session at BC, with the records of run
     ci: early sign-off passed
     7 passed, 0 failed
     elapsed 1123 s (18m43s)
+
+Seventeenth run
+---------------
+
+Commit f37dc22 (the repaired RTL of 18066ad with its bench tests, the
+forwarded clock check and the documents), cloned into an empty folder on a
+newly laid machine and run as ``env -i HOME=<empty folder> PATH=$PATH
+.ci/run`` while run ``seventeenth_pass`` shared the machine. The top's
+function checks failed on ``design``: the bench listed 13 runs, and sign-off
+allows 12 (``fail bench/runs: 13 runs (at most 12)``)::
+
+    ci: reference model tests passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks FAILED (log in build/ci)
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    6 passed, 1 failed
+    real    19m51.236s
+
+Commit e56d845 runs the swaps under status reads inside the ``swap`` run, so
+the bench lists 12 runs again and the partition's bench covers them too.
+
+Eighteenth run
+--------------
+
+Commit c5c6779 (the scan input hold stage of the top's ECO round), cloned into
+an empty folder and run as ``env -i HOME=<empty folder> PATH=$PATH .ci/run``
+while the sign-off of run ``seventeenth_pass`` shared the machine::
+
+    ci: reference model tests passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    19m0.783s

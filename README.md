@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest such run is `fifteenth_pass` (`runs/fifteenth_pass.rst`), of commit a12946a. Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks). Its top `remap_engine` reads SIGNOFF OPEN with 28 checks passed (`clocks`, `levels`, `drc`, `grid` and `ir` among them): setup is met at SS (+1.8 ps), and `slack` stays open on hold at FF, -11.0 ps on 40 endpoints in func and in shift, the return buffer's `synth_value_q` into `a_write_data_q`, which the ECO round's late step shortened when it delayed that write data gate for setup. Commit 2c6b1f9 mends hold at BC after that step; trial `engine_late_hold` (`runs/engine_late_hold.rst`) on this run's routed top read setup +5.9 ps at SS and hold +2.4 ps at FF in sign-off, with `clocks` passing, and in run `sixteenth_pass`, a clean `make signoff` of that commit, the partition reads SIGNOFF PASS again while the top's sign-off had not run when this was written. Every figure below comes from `fifteenth_pass` unless its row names another run.
+**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest run is `seventeenth_pass` (`runs/seventeenth_pass.rst`), the layout of the repaired RTL of commit 18066ad from a clean clone, resumed as commit c5c6779 after its first sign-off of the top (the top's new `scan_hold` stage ran by hand with make's command on the routed `eco.odb`, then the top's final stage and both sign-offs). Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks, setup +9.4 ps, hold +4.4 ps), and `signoff run --release` on it reads **SIGNOFF PASS** (29 checks). Its top `remap_engine` had passed every check that had ended when this was written, `slack` (setup +4.0 ps at SS, hold +2.0 ps at FF), `clocks`, `bench`, `gatesim`, `equiv`, `lvs` and `mutants` among them, with `drc` and `ir` still running, and its own checks still running. Figures below come from `seventeenth_pass` where the row names it, else from `fifteenth_pass`.
 
 ## Targets and results
 
@@ -20,10 +20,10 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
-| setup at SS, partition | WNS 0 | met, +11.6 ps | signoff `slack` |
-| hold, partition | 0 at SS, TT and FF | met, +3.4 ps | signoff `slack` |
-| setup at SS, top | WNS 0 | met, +1.8 ps, `g_landing[3]`'s head pointer copies into the return buffer's write data (`thirteenth_pass` -13.7 ps); trial `engine_late_hold` +5.9 ps | signoff `slack`, `runs/engine_late_hold.rst` |
-| hold, top | 0 at SS, TT and FF | -11.0 ps at FF, func and shift (40 endpoints, `synth_value_q` into `a_write_data_q`); host inputs in shift +1.9 ps; trial `engine_late_hold` +2.4 ps | signoff `slack`, `runs/engine_late_hold.rst` |
+| setup at SS, partition | WNS 0 | met, +9.4 ps (`seventeenth_pass`) | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | met, +4.4 ps (`seventeenth_pass`) | signoff `slack` |
+| setup at SS, top | WNS 0 | met, +4.0 ps, `host_wdata[100]` into `u_host_port.write_beat[100]` (`seventeenth_pass`) | signoff `slack` |
+| hold, top | 0 at SS, TT and FF | met, +2.0 ps at FF in shift (`host_wdata[72]`), +2.1 ps in func (`synth_value_q[5]` into `a_write_data_q[5]`), after the `scan_hold` stage mended `scan_in[18]` (-0.3 ps before it) (`seventeenth_pass`) | signoff `slack`, `runs/seventeenth_pass.rst` |
 | slew | 320 ps | both levels pass (also in `eleventh_pass`) | signoff `electrical` |
 | clock-pin slew at TT | 60 ps | both pass: partition 53.5 ps, top 52.8 ps | signoff `clocks` |
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
@@ -38,10 +38,11 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
 | flat timing | passes in func and shift at WC and BC | shift WC passes; func WC setup -11.8 ps (the top's `scan_head_q[13]` into channel 3's first scan flip-flop, which the partition's view reads 47 ps more leniently); func BC and shift BC hold -11.0 ps (the top's hold above) | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 619.4 ps (func WC), worst hold 3.2 ps (func BC) | `make flat-timing` |
+| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins: 18.8 ps (func WC), 13.7 ps (func BC), 10.4 ps (shift WC), 11.6 ps (shift BC) (`seventeenth_pass`); top ports: own checks still running | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
-| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | signoff `mutants` |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 | signoff `mutants` |
+| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`seventeenth_pass`; survivors in `runs/seventeenth_pass.rst`) | signoff `mutants` |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`seventeenth_pass`; survivors in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels) | `make scan-shift` |
 | hand-off views | both levels, checked against their layouts | from `ninth_pass`'s final databases: LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode, checked; not built from later passes | `make views`, `scripts/check_views.py` |
 
@@ -49,26 +50,29 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `fifteenth_pass`, a clean run), the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and in shift at WC, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `seventeenth_pass`, also with `--release`), the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, hold, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and in shift at WC, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Top hold at FF: -11.0 ps on 40 endpoints in `fifteenth_pass`, the return buffer's `synth_value_q` into `a_write_data_q`, in func and in shift. The ECO round's late step delayed the write data gate `u_a_data_gate` by one buffer to meet setup (+1.8 ps at SS) and checked the branch's inputs' hold at WC only. Commit 2c6b1f9 adds a hold session at BC to that step, which buffers the first pin of each short path that can pay for it; trial `engine_late_hold` on that run's routed top read hold +2.4 ps and setup +5.9 ps in sign-off. The row `remap_engine:slack` left `signoff/pending` with that commit, so a run that misses the top's slack again reads SIGNOFF FAIL. A clean `make signoff` of 2c6b1f9 (run `sixteenth_pass`, started 06:40 on 2026-12-24) gave the partition SIGNOFF PASS again (28 checks, setup +11.6 ps, hold +3.4 ps); the top was in its ECO round's late step, and its sign-off had not run, when this was written. Its late step resized 40 cells and delayed no gate, as in `fourteenth_pass` (see the detailed placement under flow weaknesses), and the top's sign-off, still running its last checks when this was written, had failed `slack` (hold in shift at FF -7.2 ps on 14 host request inputs, `host_req[14]` the worst) and `clocks` (port-register skew 45.9 ps, `scan_head_q[7]` at 491.5 ps against the mean of 537.4 ps at SS, 40 of 616 over), the figures of `fourteenth_pass`, so that run is no release either.
+- The top's sign-off in `seventeenth_pass`: `drc` and `ir` and the own checks had not ended when this was written, so the top is not signed off. The run is a resumed one (see Status), so it is no release even if the top passes; a clean `make signoff` of the newest commit is the next release candidate.
+- Covered media read latency at the shipped queue depth of 12: about 60 to 65 ns for mixed traffic at random addresses against the 75 ns that the requirement scales to (0.475 lines a cycle at 75 ns). The figures and the cause are in the targets table and `doc/interface.rst`.
+- Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
 - The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
 - Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once.
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The comment of `flow/scripts/scan_hold.tcl` was corrected after `seventeenth_pass` ran it, which changes the top's `eco` stamp, so `make` on the newest commit redoes the top's ECO round.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. The `swap_state` test catches a stale chunk number that is visible for one cycle only because a waiting status read happens to start in that cycle in every seed tried (1 to 5), which nothing in the bench forces. At read periods of 1 and 2 cycles the swap test under status reads offers about the same read density, because at most four requests wait at the host port. The status-write fence test resolves order to one clock cycle, with 24 cycles of margin on the repaired RTL.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 - The hand-off views in `build/views` were last built from `ninth_pass`; `make views` has not run on a later pass.
 
 ## Next pass
 
-1. Record run `sixteenth_pass` in full (`/var/cache/pass19.log` and its build, if they survive). Make the top's detailed placement repeat (it runs `detailed_placement` twice and `optimize_mirroring`), then close the branch that `fourteenth_pass` and `sixteenth_pass` took: balance the scan heads again on the routed wires and pad port leaves against the port registers' own mean (trial `engine_port_window`), and the host request inputs' hold in shift. Then run a clean `make signoff`, and where both levels pass, `signoff run --release` on each and `make views`.
-2. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
-3. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
-4. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
+1. Record the end of `seventeenth_pass` (the top's `drc`, `ir` and own checks, `/var/cache/pass20*.log`). Then run a clean `make signoff` of the newest commit, and where both levels pass, `signoff run --release` on each and `make views`. Run `sixteenth_pass` (commit 2c6b1f9) was lost with its machine before its top's sign-off ended, and is recorded only by the figures above.
+2. Give the surviving mutants better tests, and give the partition's ECO round the same scan input hold session as the top.
+3. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
+4. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
+5. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
 
 ## Release 1.0
 
@@ -97,7 +101,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 to 19 minutes on a shared machine (run `ci_from_empty`, sixteenth, commit c692843: 7 passed in 18m43s) |
+| `.ci/run` | the test command (also `make test`): model tests, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 to 20 minutes on a shared machine (run `ci_from_empty`, eighteenth, commit c5c6779: 7 passed in 19m01s) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
 | `make signoff` | both levels to GDS, then `signoff run` in full at both levels (the partition's beside the rest of the top's flow; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the own checks, the scan shift simulation and the four-state check; hours, outside CI |
 | `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
