@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest run is `seventeenth_pass` (`runs/seventeenth_pass.rst`), the layout of the repaired RTL of commit 18066ad from a clean clone, resumed as commit c5c6779 after its first sign-off of the top (the top's new `scan_hold` stage ran by hand with make's command on the routed `eco.odb`, then the top's final stage and both sign-offs). Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks, setup +9.4 ps, hold +4.4 ps), and `signoff run --release` on it reads **SIGNOFF PASS** (29 checks). Its top `remap_engine` had passed every check that had ended when this was written, `slack` (setup +4.0 ps at SS, hold +2.0 ps at FF), `clocks`, `bench`, `gatesim`, `equiv`, `lvs` and `mutants` among them, with `drc` and `ir` still running, and its own checks still running. Figures below come from `seventeenth_pass` where the row names it, else from `fifteenth_pass`.
+**Status: both levels SIGNOFF PASS in a resumed run, not yet released.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest run is `seventeenth_pass` (`runs/seventeenth_pass.rst`), the layout of the repaired RTL of commit 18066ad from a clean clone, resumed as commit c5c6779 after its first sign-off of the top (the top's new `scan_hold` stage ran by hand with make's command on the routed `eco.odb`, then the top's final stage and both sign-offs with the make targets' commands). Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks, setup +9.4 ps, hold +4.4 ps), also with `signoff run --release` (29 checks). Its top `remap_engine` reads **SIGNOFF PASS** (29 checks, setup +4.0 ps at SS, hold +2.0 ps at FF, IR drop 1.676%); the top's `--release` run was started at 23:12 and had not ended when this was written. Among the own checks, flat timing, the forwarded clocks, SLVT share, outline, summed IR drop, the scan shift simulation and the four-state check pass, and the clock report fails (insertion, skew and crossing skew, in `signoff/pending`). Because the run was resumed, a clean `make signoff` of the newest commit must repeat these verdicts before a release is built from it. Figures below come from `seventeenth_pass` where the row names it, else from `fifteenth_pass`.
 
 ## Targets and results
 
@@ -28,17 +28,17 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | clock-pin slew at TT | 60 ps | both pass: partition 53.5 ps, top 52.8 ps | signoff `clocks` |
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
-| IR drop, partition | 1% of the supply | 0.532% | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.508%, summed 2.040% | signoff `ir`, `make ir-total` |
-| SLVT share | at most 35% of cells | 7.4% (partition), 12.9% (top) | `make slvt-share` |
-| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 613.0 ps, `clk_dfi` 586.9 ps, `clk_ca` 559.2 ps | `make clock-report`, `runs/clock_report_func_WC.txt` |
-| clock skew, flat | 100 ps for each clock over the block | func WC `clk_core` 129.1 ps, BC 123.8 ps; shift WC `scan_clk` 129.1 ps, BC 123.8 ps; `clk_dfi` (23.3 ps) and `clk_ca` (18.3 ps) met | `make clock-report` |
-| crossing skew in each partition | 80 ps | met: 63.3 ps at WC, 54.4 ps at BC in each partition (`twelfth_pass` 138.9 and 92.2 ps), with the lockup latch beside the divider clock mux | `make clock-report`, `runs/channel_lockup_trial.rst` |
+| IR drop, partition | 1% of the supply | 0.566% (`seventeenth_pass`) | signoff `ir`, `make ir-total` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.676%, summed 2.242% (`seventeenth_pass`) | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 9.0% (partition), 13.7% (top) (`seventeenth_pass`) | `make slvt-share` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 597.9 ps (missed), `clk_dfi` 616.4 ps, `clk_ca` 570.8 ps (`seventeenth_pass`) | `make clock-report` |
+| clock skew, flat | 100 ps for each clock over the block | `clk_core` and `scan_clk` 119.7 ps at WC and BC (missed), from the top's earliest leaves to channel 2's `u_entries.gen_entry[0].beat1_q[63]`; `clk_dfi` 50.8 ps and `clk_ca` 29.9 ps met (`seventeenth_pass`) | `make clock-report` |
+| crossing skew in each partition | 80 ps | missed at WC, 107.5 ps in each partition from `u_media.quarter[124]` to `u_media.media_wdata[103]`, met at BC (`seventeenth_pass`; `fifteenth_pass` 63.3 ps) | `make clock-report` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
 | partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
-| flat timing | passes in func and shift at WC and BC | shift WC passes; func WC setup -11.8 ps (the top's `scan_head_q[13]` into channel 3's first scan flip-flop, which the partition's view reads 47 ps more leniently); func BC and shift BC hold -11.0 ps (the top's hold above) | `make flat-timing` |
-| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 619.4 ps (func WC), worst hold 3.2 ps (func BC) | `make flat-timing` |
-| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins: 18.8 ps (func WC), 13.7 ps (func BC), 10.4 ps (shift WC), 11.6 ps (shift BC) (`seventeenth_pass`); top ports: own checks still running | `make forwarded-clocks` |
+| flat timing | passes in func and shift at WC and BC | passes in all four sessions: func WC setup +4.0 ps, func BC hold +0.9 ps, shift BC hold +2.0 ps (`seventeenth_pass`) | `make flat-timing` |
+| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 527.5 ps (func WC), worst hold 0.9 ps (func BC) (`seventeenth_pass`) | `make flat-timing` |
+| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 18.8 ps (func WC), 13.7 ps (func BC), 10.4 ps (shift WC), 11.6 ps (shift BC); top ports 18.1 to 18.5 ps (func WC), 13.5 to 13.6 ps (func BC), 9.6 to 10.0 ps (shift WC), 11.4 to 11.5 ps (shift BC) (`seventeenth_pass`) | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`seventeenth_pass`; survivors in `runs/seventeenth_pass.rst`) | signoff `mutants` |
@@ -54,12 +54,11 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- The top's sign-off in `seventeenth_pass`: `drc` and `ir` and the own checks had not ended when this was written, so the top is not signed off. The run is a resumed one (see Status), so it is no release even if the top passes; a clean `make signoff` of the newest commit is the next release candidate.
+- Run `seventeenth_pass` was resumed (see Status), so it is no release; a clean `make signoff` of the newest commit is the next release candidate.
 - Covered media read latency at the shipped queue depth of 12: about 60 to 65 ns for mixed traffic at random addresses against the 75 ns that the requirement scales to (0.475 lines a cycle at 75 ns). The figures and the cause are in the targets table and `doc/interface.rst`.
 - Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
-- The own clock report: `clk_core` insertion 613.0 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 129.1 ps at WC and 123.8 ps at BC against 100, from the top's `u_write_staging.b_line_q[4]` (earliest) to channel 1's `u_entries.gen_entry[0].beat1_q[16]` (latest), the same in `thirteenth_pass` and `fifteenth_pass`.
-- Flat timing in func at WC: -11.8 ps from the top's `scan_head_q[13]` into channel 3's `write_data[157]` scan input. Inside the partition the path passes four RVT hold buffers, which take 200 ps at SS on the slow edge that the top's long wire gives them, while the top's sign-off reads the same input by the partition's view at +35.1 ps: the view is about 47 ps optimistic on this scan input. Flat hold at BC fails with the top's hold above.
+- The own clock report in `seventeenth_pass`: `clk_core` insertion 597.9 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 119.7 ps against 100, and crossing skew 107.5 ps against 80 ps at WC in each partition (`u_media.quarter[124]` to `u_media.media_wdata[103]`), listed in `signoff/pending`.
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
 - Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The comment of `flow/scripts/scan_hold.tcl` was corrected after `seventeenth_pass` ran it, which changes the top's `eco` stamp, so `make` on the newest commit redoes the top's ECO round.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. The `swap_state` test catches a stale chunk number that is visible for one cycle only because a waiting status read happens to start in that cycle in every seed tried (1 to 5), which nothing in the bench forces. At read periods of 1 and 2 cycles the swap test under status reads offers about the same read density, because at most four requests wait at the host port. The status-write fence test resolves order to one clock cycle, with 24 cycles of margin on the repaired RTL.
