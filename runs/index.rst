@@ -566,12 +566,12 @@ it includes the four channels, and the top has no utilization target.
      - 2026-12-24
      - c5c6779 (resumed in the build of a clean clone of 18066ad)
      - both
-     - ``make signoff``, stopped after the top's first sign-off, then the top's ``scan_hold`` stage, final stage and both sign-offs again; partition SIGNOFF PASS (also ``--release``); top: every check that had ended passed, ``drc`` and ``ir`` running when recorded
+     - ``make signoff``, stopped after the top's first sign-off, then the top's ``scan_hold`` stage, final stage and both sign-offs again; partition SIGNOFF PASS (also ``--release``); top SIGNOFF PASS
      - partition +9.4 ps; top +4.0 ps (SS, func)
      - 0
      - partition +4.4 ps; top +2.0 ps (FF, shift)
      - not read
-     - partition passes; top running
+     - both pass on the sampled windows
      - not read
    * - ``fifteenth_pass.rst``
      - 2026-12-24

@@ -77,17 +77,17 @@ Verdicts
   the register clock's inverter), ``swap_copy.sv:55`` (``chunk_valid`` stuck
   at 1) and ``swap_sequencer.sv:201`` (bit 26 of ``swap_count + 1`` stuck
   at 0).
-- ``remap_engine``: every check that had ended when this was written passed:
-  ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``,
-  ``equiv``, ``crossings``, ``lvs``, ``macros``, ``coverage``,
-  ``parasitics``, ``electrical``, ``slack`` (setup +4.0 ps at SS from
-  ``host_wdata[100]``, hold +2.0 ps at FF in shift from ``host_wdata[72]``
-  and +2.1 ps in func from ``synth_value_q[5]``), ``corners``, ``rtl``,
-  ``power``, ``bench`` (16 items), ``exceptions``, ``clocks``,
-  ``constrained``, ``sdc``, ``gatesim``, ``routing`` and ``mutants`` (29 of
-  30 and 19 of 20; survivors ``swap_sequencer.sv:220``, ``state == COMPARE``
-  inverted in the logic of ``swap_physical_a``, and ``media_queue.sv:374``,
-  ``track_write_ptr[4]`` inverted). ``drc`` and ``ir`` were still running.
+- ``remap_engine``: **SIGNOFF PASS**, 29 checks passed. Setup +4.0 ps at SS
+  from ``host_wdata[100]``, hold +2.0 ps at FF in shift from
+  ``host_wdata[72]`` and +2.1 ps in func from ``synth_value_q[5]``,
+  ``clocks``, ``levels``, ``drc``, ``grid`` and ``ir`` (1.676%) pass, mutants
+  29 of 30 and 19 of 20 (survivors ``swap_sequencer.sv:220``,
+  ``state == COMPARE`` inverted in the logic of ``swap_physical_a``, and
+  ``media_queue.sv:374``, ``track_write_ptr[4]`` inverted). Its
+  ``--release`` run was started once this verdict was in.
+
+So both levels are signed off in this build, but the run was resumed, so it
+is no release.
 
 Forwarded clocks
 ----------------
@@ -104,13 +104,31 @@ shift  WC      397.7    387.3   10.4        200
 shift  BC      261.9    250.3   11.6        200
 =====  ======  =======  ======  ==========  =====
 
-The top's ports are measured by the own checks, which were still running.
+At the top's ports, flat, every channel's pair is 18.1 to 18.5 ps apart in
+func at WC, 13.5 to 13.6 ps at BC, 9.6 to 10.0 ps in shift at WC and 11.4 to
+11.5 ps at BC, all within the limits.
+
+Own checks
+----------
+
+Flat timing passes in all four sessions (func WC setup +4.0 ps, func BC hold
++0.9 ps, shift BC hold +2.0 ps; the media ports' worst setup 527.5 ps and
+worst hold 0.9 ps). SLVT share (9.0% and 13.7% of cells), outline, the
+summed IR drop (0.566% + 1.676% = 2.242%), the scan shift simulation of both
+levels and the four-state check pass. The clock report fails::
+
+    clock       flops   min ps   max ps  skew ps  max limit skew lim
+    clk_core    64119    478.2    597.9    119.7        595      100
+    FAIL crossing skew u_channel0: 107.5 ps, limit 80 ps
+
+The crossing skew, 63.3 ps in ``fifteenth_pass``, runs from
+``u_media.quarter[124]`` to ``u_media.media_wdata[103]`` in each partition
+and is met at BC.
 
 Not done
 --------
 
-The own checks, the scan shift simulation and the four-state check of this
-build were still running, and ``make views`` and the top's release run were
-not run, when this record was written. The bad cases of the forwarded clock
-check were run on estimated parasitics of this run's placed databases, not
-on its sign-off outputs.
+``make views`` and ``make own-check-cases`` were not run on this build, and
+the bad cases of the forwarded clock check ran on estimated parasitics of
+this run's placed databases, not on its sign-off outputs. The top's release
+run had not ended when this record was written.
