@@ -84,7 +84,7 @@ Release 1.0 is the design of commit 681351e (RTL, bench, constraints, flow and s
 
 The own checks of that run: SLVT share, outline, summed IR drop (2.035%), the four-state check and the scan shift simulation pass; the clock report and flat timing fail with the figures above. The hand-off views of both levels were written from the run's final databases by `make views` and checked against the layouts (`scripts/check_views.py`), in `build/views` of that build. `signoff run --release` was not run, because the top does not pass. Every open item is in the list above with its figure and cause.
 
-Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a), `twelfth_pass` (commit 7df40e4), `thirteenth_pass` (commit ade3203), `fourteenth_pass` (commit df3611e, resumed, so not from a clean checkout) and `fifteenth_pass` (commit a12946a) are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The thirteenth gave both levels SIGNOFF FAIL: the partition on clock slew at TT, the top on `levels` with slack open. The fourteenth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL on port-register skew with slack open. The fifteenth gave the partition SIGNOFF PASS and the top SIGNOFF OPEN, with slack open on hold at FF (-11.0 ps). The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
+Runs `tenth_pass` (commit 3886197), `eleventh_pass` (commit e18067a), `twelfth_pass` (commit 7df40e4), `thirteenth_pass` (commit ade3203), `fourteenth_pass` (commit df3611e, resumed, so not from a clean checkout), `fifteenth_pass` (commit a12946a), `sixteenth_pass` and `seventeenth_pass` are no release. The tenth pass's top stopped in the ECO round. The eleventh and twelfth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL, the eleventh on two spent pending rows with slack open, and the twelfth on `grid` and `ir` (four unconnected buffers) with slack open. The thirteenth gave both levels SIGNOFF FAIL: the partition on clock slew at TT, the top on `levels` with slack open. The fourteenth gave the partition SIGNOFF PASS and the top SIGNOFF FAIL on port-register skew with slack open. The fifteenth gave the partition SIGNOFF PASS and the top SIGNOFF OPEN, with slack open on hold at FF (-11.0 ps). The sixteenth (commit 2c6b1f9) gave the partition SIGNOFF PASS and its top failed `slack` and `clocks` before the machine was replaced. The seventeenth (commit c5c6779, resumed in the build of a clean clone of 18066ad) gave both levels SIGNOFF PASS, but a resumed run is no release. The earlier releases of this document rested on runs `eighth_pass` (commit 6385a73: partition SIGNOFF PASS in a second run, top SIGNOFF FAIL with 23 checks passed), `fifth_pass` and `release_e6d481e`; their records stay in `runs/`.
 
 The shipped queue depth is 12. Its covered media read latency is 60 to 65 ns for mixed traffic at random addresses and 60 ns for all-read traffic on consecutive lines, short of the 75 ns that the requirement scales to at that depth (0.475 lines a cycle at 75 ns), because each queue entry is held until its read data has returned. All-write traffic on consecutive lines holds the rate at 100 ns.
 
