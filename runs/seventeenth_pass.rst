@@ -125,10 +125,17 @@ The crossing skew, 63.3 ps in ``fifteenth_pass``, runs from
 ``u_media.quarter[124]`` to ``u_media.media_wdata[103]`` in each partition
 and is met at BC.
 
+Hand-off views and bad cases
+----------------------------
+
+``make views`` on this build wrote the hand-off views of both levels, and
+``scripts/check_views.py`` found them in agreement with the layouts.
+``make own-check-cases`` on this build's sign-off outputs rejected all 17 bad
+cases, among them the forwarded clock check's two (the ca forwarding gate
+300 ps late, at the partition in func at WC and at the top's ``u_channel1``
+in shift at BC).
+
 Not done
 --------
 
-``make views`` and ``make own-check-cases`` were not run on this build, and
-the bad cases of the forwarded clock check ran on estimated parasitics of
-this run's placed databases, not on its sign-off outputs. The top's release
-run had not ended when this record was written.
+The top's release run had not ended when this record was written.
