@@ -50,7 +50,7 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `seventeenth_pass`, also with `--release`), the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, hold, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing of the media ports and in shift at WC, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `seventeenth_pass`, also with `--release`), the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, hold, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing in func and shift at WC and BC with the media ports, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
