@@ -84,7 +84,7 @@ Verdicts
   29 of 30 and 19 of 20 (survivors ``swap_sequencer.sv:220``,
   ``state == COMPARE`` inverted in the logic of ``swap_physical_a``, and
   ``media_queue.sv:374``, ``track_write_ptr[4]`` inverted). Its
-  ``--release`` run was started once this verdict was in.
+  ``--release`` run reads SIGNOFF PASS (30 checks).
 
 So both levels are signed off in this build, but the run was resumed, so it
 is no release.
@@ -135,7 +135,10 @@ cases, among them the forwarded clock check's two (the ca forwarding gate
 300 ps late, at the partition in func at WC and at the top's ``u_channel1``
 in shift at BC).
 
-Not done
---------
+Release runs
+------------
 
-The top's release run had not ended when this record was written.
+``signoff run --release`` on this build reads SIGNOFF PASS at both levels:
+29 checks at the partition and 30 at the top, ``record`` among them. The run
+itself was resumed, so these verdicts stand for this build and are to be
+repeated by a clean ``make signoff`` before a release is built from it.

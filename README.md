@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: both levels SIGNOFF PASS in a resumed run, not yet released.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest run is `seventeenth_pass` (`runs/seventeenth_pass.rst`), the layout of the repaired RTL of commit 18066ad from a clean clone, resumed as commit c5c6779 after its first sign-off of the top (the top's new `scan_hold` stage ran by hand with make's command on the routed `eco.odb`, then the top's final stage and both sign-offs with the make targets' commands). Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks, setup +9.4 ps, hold +4.4 ps), also with `signoff run --release` (29 checks). Its top `remap_engine` reads **SIGNOFF PASS** (29 checks, setup +4.0 ps at SS, hold +2.0 ps at FF, IR drop 1.676%); the top's `--release` run was started at 23:12 and had not ended when this was written. Among the own checks, flat timing, the forwarded clocks, SLVT share, outline, summed IR drop, the scan shift simulation and the four-state check pass, and the clock report fails (insertion, skew and crossing skew, in `signoff/pending`). Because the run was resumed, a clean `make signoff` of the newest commit must repeat these verdicts before a release is built from it. Figures below come from `seventeenth_pass` where the row names it, else from `fifteenth_pass`.
+**Status: both levels SIGNOFF PASS, also with `--release`, in a resumed run; not yet released.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest run is `seventeenth_pass` (`runs/seventeenth_pass.rst`), the layout of the repaired RTL of commit 18066ad from a clean clone, resumed as commit c5c6779 after its first sign-off of the top (the top's new `scan_hold` stage ran by hand with make's command on the routed `eco.odb`, then the top's final stage and both sign-offs with the make targets' commands). Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks, setup +9.4 ps, hold +4.4 ps), also with `signoff run --release` (29 checks). Its top `remap_engine` reads **SIGNOFF PASS** (29 checks, setup +4.0 ps at SS, hold +2.0 ps at FF, IR drop 1.676%); `signoff run --release` on the top reads **SIGNOFF PASS** as well (30 checks). Among the own checks, flat timing, the forwarded clocks, SLVT share, outline, summed IR drop, the scan shift simulation and the four-state check pass, and the clock report fails (insertion, skew and crossing skew, in `signoff/pending`). Because the run was resumed, a clean `make signoff` of the newest commit must repeat these verdicts before a release is built from it. Figures below come from `seventeenth_pass` where the row names it, else from `fifteenth_pass`.
 
 ## Targets and results
 
