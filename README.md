@@ -66,7 +66,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 
 ## Next pass
 
-1. Record the end of `seventeenth_pass` (the top's `drc`, `ir` and own checks, `/var/cache/pass20*.log`). Then run a clean `make signoff` of the newest commit, and where both levels pass, `signoff run --release` on each and `make views`. Run `sixteenth_pass` (commit 2c6b1f9) was lost with its machine before its top's sign-off ended, and is recorded only by the figures above.
+1. Run a clean `make signoff` of the newest commit (which redoes the top's ECO round, since `scan_hold.tcl` changed in a comment), and where both levels pass, `signoff run --release` on each and `make views`, as release 2.0. Run `sixteenth_pass` (commit 2c6b1f9) was lost with its machine before its top's sign-off ended, and is recorded only by the figures above.
 2. Give the surviving mutants better tests, and give the partition's ECO round the same scan input hold session as the top.
 3. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
 4. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
