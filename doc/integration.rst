@@ -173,7 +173,7 @@ Balance your ``clk_core`` tree against the block's insertion delay, which the Li
 
 The divider registers are left out of these figures, because they take ``clk_core`` ahead of the partitions' trees by design. The specification's limits of 595 ps of insertion and 100 ps of skew are not met in that run, so expect the block's registers to spread over the range above. The Liberty views give the clock tree path of the ``clk_core`` pin as the timer writes it from the routed databases.
 
-The forwarded clocks of each channel leave with their data, as a source-synchronous interface. Route ``mN_dfi_clk`` and ``mN_ca_clk`` to the media PHY matched to their data and command. The shared rising edges of the two clocks must leave the block within 100 ps of each other, and within 200 ps in the ``shift`` mode, where both carry ``scan_clk``. The timer does not check this, because OpenSTA times no data path into a port on which a generated clock is defined, so the output delays on the forwarded clock ports in the SDC only keep ``check_setup`` clean. The own check ``make forwarded-clocks`` measures the rising arrivals at both forwarded clock ports of each channel, at the partition pins and at the top's ports, at WC and BC in ``func`` and ``shift``, against 100 ps in ``func`` and 200 ps in ``shift``. No layout run has measured it yet.
+The forwarded clocks of each channel leave with their data, as a source-synchronous interface. Route ``mN_dfi_clk`` and ``mN_ca_clk`` to the media PHY matched to their data and command. The shared rising edges of the two clocks must leave the block within 100 ps of each other, and within 200 ps in the ``shift`` mode, where both carry ``scan_clk``. The timer does not check this, because OpenSTA times no data path into a port on which a generated clock is defined, so the output delays on the forwarded clock ports in the SDC only keep ``check_setup`` clean. The own check ``make forwarded-clocks`` measures the rising arrivals at both forwarded clock ports of each channel, at the partition pins and at the top's ports, at WC and BC in ``func`` and ``shift``, against 100 ps in ``func`` and 200 ps in ``shift``. The README gives its figures for the layout whose views are handed off.
 
 Reset
 -----

@@ -29,8 +29,8 @@ clock is defined, so these delays only keep ``check_setup`` clean. The
 alignment is measured by the own check ``make forwarded-clocks``, which takes
 the rising arrivals at both forwarded clock ports of each channel, at the
 partition pins and at the top's ports, at WC and BC in func and shift, and
-holds their difference to 100 ps in func and 200 ps in shift. No run has
-measured it yet.
+holds their difference to 100 ps in func and 200 ps in shift. Run
+``seventeenth_pass`` measured it first (``seventeenth_pass.rst``).
 
 Media inputs and the divided branches
 -------------------------------------
