@@ -78,6 +78,60 @@ puts "Clock tree: [llength $register_muxes] divider register clock muxes held of
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+
+# Hold the far registers of each divided clock off its tree
+# The tree builder spreads its H-tree over the bounding box of a clock's sinks. The clk_dfi
+# registers stand in the media rows along the south edge, but a few of them (valid flags, a scan
+# lockup) sit beside their logic up to 130 um north, and with them the tree's branch points stood
+# 35 to 45 um above the rows and each leaf buffer drove about 40 um of wire, which made the
+# clk_dfi registers about 40 ps later at WC than a tree over the rows alone. A sink that lies
+# more than a cluster diameter outside the box of the middle 90% of its clock's sinks is held off
+# the tree, if such sinks are fewer than a tenth of them, and hangs on a chain of buffers from the
+# divided root after the tree.
+proc far_divided_sinks {mux diameter} {
+  set sinks {}
+  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 20} {
+    return {}
+  }
+  set xs [lsort -integer [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]]
+  set low [expr {int(0.05 * [llength $sinks])}]
+  set high [expr {[llength $sinks] - 1 - $low}]
+  set margin [expr {round($diameter * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x_min [expr {[lindex $xs $low] - $margin}]
+  set x_max [expr {[lindex $xs $high] + $margin}]
+  set y_min [expr {[lindex $ys $low] - $margin}]
+  set y_max [expr {[lindex $ys $high] + $margin}]
+  set far {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
+      lappend far $iterm
+    }
+  }
+  if {10 * [llength $far] >= [llength $sinks]} {
+    return {}
+  }
+  return $far
+}
+set held_divided_sinks {}
+foreach inst [$block getInsts] {
+  if {![is_divided_clock_mux $inst]} continue
+  set far [far_divided_sinks $inst $clock_cluster_diameter]
+  if {![llength $far]} continue
+  foreach iterm $far {
+    $iterm disconnect
+  }
+  lappend held_divided_sinks [list $inst $far]
+  puts "Clock tree: [llength $far] far sinks of [$inst getName] held off the tree:\
+    [join [lmap iterm $far {[$iterm getInst] getName}] {, }]"
+}
+
 # Dummy loads are left out, because the tree builder stops when it looks for their layout (CTS-0118).
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
@@ -138,6 +192,8 @@ dict set sram_roots [$port_net getName] 1
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
+  # A divided sink held off the tree has no clock net until it is hung again below
+  if {$net eq "NULL"} continue
   while {![dict exists $sram_roots [$net getName]]} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -191,9 +247,11 @@ foreach entry $forward_clocks {
 # registers take clk_core from a buffer ahead of the tree. The buffer sits beside them, because
 # the port net already runs to the core tree's root at mid-height, and from the port it drove
 # 114 um of wire. The divider registers, the inverters after them and the clock muxes are sized
-# up or made SLVT, because their delay adds to every divided clock's latency. The divider
-# registers' own clock mux moves beside them: where the placer had left it, it drove 19 fF at
-# 42 ps of slew, and the ECO round put a 47 ps buffer after it.
+# up or made SLVT, because their delay adds to every divided clock's latency. The tree builder
+# sets each clock mux beside the root of its tree, up to 130 um from the divider, so the
+# inverters drive that wire at x8. The divider registers' own clock mux moves beside them:
+# where the placer had left it, it drove 19 fF at 42 ps of slew, and the ECO round put a 47 ps
+# buffer after it.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -203,6 +261,7 @@ proc driver_of {net} {
   return ""
 }
 set db [ord::get_db]
+
 set clock_bterm [$block findBTerm $clock_port]
 set clock_entry [$clock_bterm getNet]
 set entry_buffer ""
@@ -239,7 +298,7 @@ foreach inst [$block getInsts] {
     }
     $divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
     foreach inverter $inverters {
-      regsub {x[0-9p]+_ASAP7_75t_\w+$} [[$inverter getMaster] getName] {x4_ASAP7_75t_SL} stronger
+      regsub {x[0-9p]+_ASAP7_75t_\w+$} [[$inverter getMaster] getName] {x8_ASAP7_75t_SL} stronger
       $inverter swapMaster [$db findMaster $stronger]
     }
     puts "Clock tree: [$divider getName] on [$divider_clock getName] through [$register_mux getName], ahead of the tree"
@@ -287,6 +346,40 @@ if {[llength $clock_muxes]} {
   set test_register [buffer_loads $test_entry {} test_clock_register [$entry_buffer getLocation]]
   buffer_loads $test_register $test_inputs test_clock [$entry_buffer getLocation]
   puts "Clock tree: [llength $test_inputs] mux test inputs on test_clock"
+
+  # Hang the far sinks of each divided clock on a chain of buffers from its root
+  # The tree builder sets the divided root beside its tree, so the far sinks lie up to 130 um
+  # away. One buffer at the root drove that wire at 112 ps of wire delay on global route
+  # estimates, and they reached their registers 75 ps after the tree's leaves. The chain has a
+  # first buffer beside the root, the last at the far sinks' centre, and one more for each 50 um
+  # of the line between them, evenly spaced; three at most, the depth of the divided trees, so
+  # that the levelling below pads none of the trees' own registers.
+  foreach entry $held_divided_sinks {
+    lassign $entry inst far
+    set root [[$inst findITerm Y] getNet]
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_far
+    lassign [$inst getLocation] x0 y0
+    set x1 0
+    set y1 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      set x1 [expr {$x1 + double($x) / [llength $far]}]
+      set y1 [expr {$y1 + double($y) / [llength $far]}]
+    }
+    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+    set count [expr {min(3, max(2, int(ceil($span / 50.0)) + 1))}]
+    set net $root
+    for {set i 1} {$i <= $count} {incr i} {
+      set step [expr {($i - 1.0) / ($count - 1)}]
+      set location [list [expr {round($x0 + $step * ($x1 - $x0))}] [expr {round($y0 + $step * ($y1 - $y0))}]]
+      set net [buffer_loads $net {} ${name}_$i $location]
+    }
+    foreach iterm $far {
+      $iterm connect $net
+    }
+    puts [format "Clock tree: %d far sinks of %s on a chain of %d buffers over %.0f um" [llength $far] \
+      [$inst getName] $count $span]
+  }
 
   # Clock the divider registers from a clk_core leaf in shift
   # They are plain scan flops then, and would lead the other registers by the tree's latency.
@@ -397,6 +490,110 @@ proc balance_gated_branches {step} {
 
 set_propagated_clock [all_clocks]
 balance_gated_branches 19.4
+
+# Bring the crossing registers of the divided clocks within reach of each other
+# The registers on paths between clk_core, clk_dfi and clk_ca must meet within 80 ps. The divided
+# trees start at the divider registers, so their leaves reach the media rows after the clk_core
+# leaves there: on placement estimates at WC the crossing registers spread over 98 ps, the
+# clk_core ones earliest. Each crossing register more than the goal before the latest
+# one gets delay buffers ahead of its clock pin, as many as make up the difference, shared by the
+# crossing registers of one leaf net that need the same number. The registers are those that the
+# timer finds at either end of a path between two of the clocks, without scan inputs and the
+# divider registers, which lead by design.
+proc crossing_clock_pins {} {
+  set clocks {clk_core clk_dfi clk_ca}
+  set pins [dict create]
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from eq $to} continue
+      set endpoints {}
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[string match */SI [get_full_name $endpoint]]} continue
+        lappend endpoints $endpoint
+      }
+      if {![llength $endpoints]} continue
+      foreach pin [concat $endpoints [get_fanin -to $endpoints -flat -startpoints_only]] {
+        set sta_inst [$pin instance]
+        if {$sta_inst eq "NULL"} continue
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {[string match *u_divider.* [$inst getName]]} continue
+        set sta_pin [$sta_inst find_pin CLK]
+        set pin_clocks [lmap clock [get_property $sta_pin clocks] {get_name $clock}]
+        if {[llength $pin_clocks] != 1 || [lindex $pin_clocks 0] ni [list $from $to]} continue
+        dict set pins [$inst getName] [list $sta_pin [$inst findITerm CLK]]
+      }
+    }
+  }
+  return $pins
+}
+proc crossing_spread {pins} {
+  set arrivals [dict create]
+  dict for {name entry} $pins {
+    dict set arrivals $name [get_property [lindex $entry 0] arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  return [list $arrivals [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+proc balance_crossings {goal step} {
+  estimate_parasitics -placement
+  set pins [crossing_clock_pins]
+  if {![dict size $pins]} {
+    error "no register on a path between the divided clocks and clk_core"
+  }
+  lassign [crossing_spread $pins] arrivals earliest latest
+  puts [format "Clock tree: %d crossing registers from %.1f to %.1f ps, spread %.1f ps against a goal of %s ps" \
+    [dict size $pins] $earliest $latest [expr {$latest - $earliest}] $goal]
+  set groups [dict create]
+  dict for {name entry} $pins {
+    set clock_pin [lindex $entry 1]
+    set count [expr {int(round(($latest - $goal - [dict get $arrivals $name]) / $step))}]
+    if {$count < 1} continue
+    dict lappend groups [list [[$clock_pin getNet] getName] $count] $clock_pin
+  }
+  set buffers 0
+  dict for {key members} $groups {
+    lassign $key net_name count
+    set x 0
+    set y 0
+    foreach clock_pin $members {
+      lassign [[$clock_pin getInst] getLocation] px py
+      set x [expr {$x + double($px) / [llength $members]}]
+      set y [expr {$y + double($py) / [llength $members]}]
+    }
+    set net [$::block findNet $net_name]
+    foreach clock_pin $members {
+      $clock_pin disconnect
+    }
+    set label [regsub -all {[^A-Za-z0-9_]} $net_name _]
+    for {set i 1} {$i <= $count} {incr i} {
+      set name crossing_delay_${label}_${count}_$i
+      set buffer [odb::dbInst_create $::block [$::db findMaster BUFx4_ASAP7_75t_SL] $name]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $::block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set net $output
+      incr buffers
+    }
+    foreach clock_pin $members {
+      $clock_pin connect $net
+    }
+  }
+  puts "Clock tree: $buffers delay buffers ahead of [dict size $groups] groups of early crossing registers"
+  estimate_parasitics -placement
+  lassign [crossing_spread $pins] arrivals earliest latest
+  puts [format "Clock tree: crossing registers now from %.1f to %.1f ps, spread %.1f ps" $earliest $latest \
+    [expr {$latest - $earliest}]]
+}
+# The goal of 50 ps on placement estimates leaves 30 ps of the limit to routing and the ECO round.
+if {[llength $clock_muxes]} {
+  balance_crossings 50 19.4
+}
 
 # Rebuild a clock input's buffers as a chain of clock buffers on the line to its mux
 # Every net from the port to the mux must have one load. The chain's buffers and nets are
