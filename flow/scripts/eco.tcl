@@ -1237,6 +1237,9 @@ if {$step eq "touch_setup"} {
   write_reports touch_before
   set before [layout_state]
   start_incremental_route
+  # Split the routed wires' slow loads at BC too: in run eighteenth_pass a routed wire of 30 loads
+  # reached three of them at 320.9 ps at FF, against 320, and passed at SS.
+  split_slow_wires
   mend_shift_hold [read_setup_slack [touch_slack_file]] $::eco_hold_buffer $::eco_hold_buffer_slow_delay 2 4 "Routed hold"
   legalize_changed $before touch
   set changed [end_incremental_route [changed_nets $before] touch]
