@@ -314,3 +314,21 @@ while the sign-off of run ``seventeenth_pass`` shared the machine::
     ci: early sign-off passed
     7 passed, 0 failed
     real    19m0.783s
+
+Nineteenth run
+--------------
+
+Commit 09831a5 (the partition's tree and ECO changes of run
+``eighteenth_pass``, which CI does not reach, and run records), cloned into an
+empty folder and run as ``env -i HOME=<empty folder> PATH=$PATH .ci/run``
+while the top's sign-off of run ``eighteenth_pass`` shared the machine::
+
+    ci: reference model tests passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    7 passed, 0 failed
+    real    19m28.747s

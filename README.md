@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: both levels SIGNOFF PASS, also with `--release`, in a resumed run; not yet released.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`), a whole `make signoff` from a clean clone of commit 681351e with an empty build folder and the lock beside it. The newest run is `seventeenth_pass` (`runs/seventeenth_pass.rst`), the layout of the repaired RTL of commit 18066ad from a clean clone, resumed as commit c5c6779 after its first sign-off of the top (the top's new `scan_hold` stage ran by hand with make's command on the routed `eco.odb`, then the top's final stage and both sign-offs with the make targets' commands). Its partition `remap_channel` reads **SIGNOFF PASS** (28 checks, setup +9.4 ps, hold +4.4 ps), also with `signoff run --release` (29 checks). Its top `remap_engine` reads **SIGNOFF PASS** (29 checks, setup +4.0 ps at SS, hold +2.0 ps at FF, IR drop 1.676%); `signoff run --release` on the top reads **SIGNOFF PASS** as well (30 checks). Among the own checks, flat timing, the forwarded clocks, SLVT share, outline, summed IR drop, the scan shift simulation and the four-state check pass, and the clock report fails (insertion, skew and crossing skew, in `signoff/pending`). Because the run was resumed, a clean `make signoff` of the newest commit must repeat these verdicts before a release is built from it. Figures below come from `seventeenth_pass` where the row names it, else from `fifteenth_pass`.
+**Status: not signed off; the newest clean run fails at both levels on near misses.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `eighteenth_pass` (`runs/eighteenth_pass.rst`), a whole `make signoff` from a clean clone of commit c5fb1bd with an empty build folder and the lock beside it. It meets the partitions' crossing skew again (74.3 ps at WC, 58.8 ps at BC, against 80 ps; `seventeenth_pass` 107.5 ps). Its partition `remap_channel` reads SIGNOFF FAIL: setup -0.4 ps at SS on one path and slew 320.9 ps against 320 ps at FF on three pins, both mended in commit f523b79 and shown by trial `channel_eco_touch` on this run's partition (sign-off `slack`, `electrical` and `clocks` pass there, setup +7.9 ps, hold +2.1 ps), not yet by a clean run. Its top `remap_engine` fails `slack`: hold in shift at FF, -4.5 ps from `host_wdata[113]` (7 endpoints, the narrow host window below). The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `eighteenth_pass` where the row names it, else from `seventeenth_pass` or `fifteenth_pass` as named.
 
 ## Targets and results
 
@@ -20,20 +20,20 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
-| setup at SS, partition | WNS 0 | met, +9.4 ps (`seventeenth_pass`) | signoff `slack` |
-| hold, partition | 0 at SS, TT and FF | met, +4.4 ps (`seventeenth_pass`) | signoff `slack` |
+| setup at SS, partition | WNS 0 | **missed** by 0.4 ps, `u_queue.copy_select_low` into `u_media.wdata_stage[35]` (`eighteenth_pass`); +7.9 ps in trial `channel_eco_touch` (commit f523b79); `seventeenth_pass` +9.4 ps | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | met, +2.0 ps at FF (`eighteenth_pass`) | signoff `slack` |
 | setup at SS, top | WNS 0 | met, +4.0 ps, `host_wdata[100]` into `u_host_port.write_beat[100]` (`seventeenth_pass`) | signoff `slack` |
-| hold, top | 0 at SS, TT and FF | met, +2.0 ps at FF in shift (`host_wdata[72]`), +2.1 ps in func (`synth_value_q[5]` into `a_write_data_q[5]`), after the `scan_hold` stage mended `scan_in[18]` (-0.3 ps before it) (`seventeenth_pass`) | signoff `slack`, `runs/seventeenth_pass.rst` |
-| slew | 320 ps | both levels pass (also in `eleventh_pass`) | signoff `electrical` |
+| hold, top | 0 at SS, TT and FF | **missed** at FF in shift, -4.5 ps from `host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints (`eighteenth_pass`); `seventeenth_pass` +2.0 ps after its `scan_hold` stage | signoff `slack`, `runs/eighteenth_pass.rst` |
+| slew | 320 ps | top passes; partition **missed** on three loads of one routed wire, 320.9 ps at FF (`eighteenth_pass`), passes in trial `channel_eco_touch` | signoff `electrical` |
 | clock-pin slew at TT | 60 ps | both pass: partition 53.5 ps, top 52.8 ps | signoff `clocks` |
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
-| IR drop, partition | 1% of the supply | 0.566% (`seventeenth_pass`) | signoff `ir`, `make ir-total` |
+| IR drop, partition | 1% of the supply | 0.552% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
 | IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.676%, summed 2.242% (`seventeenth_pass`) | signoff `ir`, `make ir-total` |
 | SLVT share | at most 35% of cells | 9.0% (partition), 13.7% (top) (`seventeenth_pass`) | `make slvt-share` |
-| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 597.9 ps (missed), `clk_dfi` 616.4 ps, `clk_ca` 570.8 ps (`seventeenth_pass`) | `make clock-report` |
-| clock skew, flat | 100 ps for each clock over the block | `clk_core` and `scan_clk` 119.7 ps at WC and BC (missed), from the top's earliest leaves to channel 2's `u_entries.gen_entry[0].beat1_q[63]`; `clk_dfi` 50.8 ps and `clk_ca` 29.9 ps met (`seventeenth_pass`) | `make clock-report` |
-| crossing skew in each partition | 80 ps | missed at WC, 107.5 ps in each partition from `u_media.quarter[124]` to `u_media.media_wdata[103]`, met at BC (`seventeenth_pass`; `fifteenth_pass` 63.3 ps) | `make clock-report` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 626.0 ps (**missed**; the partition's delayed crossing registers, `u_channel2/u_media.quarter[4]`), `clk_dfi` 642.7 ps, `clk_ca` 595.2 ps (`eighteenth_pass`; `seventeenth_pass` `clk_core` 597.9 ps) | `make clock-report` |
+| clock skew, flat | 100 ps for each clock over the block | `clk_core` 136.6 ps at WC and 127.0 ps at BC (**missed**), from `u_channel0/u_media.beat_low[66]` (WC) or the top's `u_return_buffer.tag_q[57][0]` (BC) to `u_channel2/u_media.quarter[4]`; `clk_dfi` 58.5 ps and `clk_ca` 42.0 ps met (`eighteenth_pass`, func; `seventeenth_pass` `clk_core` 119.7 ps) | `make clock-report` |
+| crossing skew in each partition | 80 ps | met: 74.3 ps at WC and 58.8 ps at BC in each partition, from `u_clocks.reset_in_n` to `u_media.media_wdata_valid` (`eighteenth_pass`; `seventeenth_pass` 107.5 ps, `runs/channel_crossing_skew.rst`) | `make clock-report` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
 | partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
 | flat timing | passes in func and shift at WC and BC | passes in all four sessions: func WC setup +4.0 ps, func BC hold +0.9 ps, shift BC hold +2.0 ps (`seventeenth_pass`) | `make flat-timing` |
@@ -50,27 +50,28 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the partition's sign-off (SIGNOFF PASS in `seventeenth_pass`, also with `--release`), the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, hold, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing in func and shift at WC and BC with the media ports, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing in func and shift at WC and BC with the media ports, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Run `seventeenth_pass` was resumed (see Status), so it is no release; a clean `make signoff` of the newest commit is the next release candidate.
+- Sign-off of both levels in a clean run. `eighteenth_pass` (commit c5fb1bd) fails the partition's `slack` (setup -0.4 ps at SS) and `electrical` (320.9 ps at FF on three loads of `net7607`); commit f523b79 mends both (setup repair on the routed partition, `eco_touch_setup` and `eco_late_setup`, and the slow loads of routed wires split at BC), shown by trial `channel_eco_touch` on that run's partition but by no clean run yet, so they have no row in `signoff/pending` (sign-off fails a row under which nothing fails). The top fails `slack` (hold in shift, below). `seventeenth_pass` passed at both levels but was resumed, so no release has been built since 1.0.
 - Covered media read latency at the shipped queue depth of 12: about 60 to 65 ns for mixed traffic at random addresses against the 75 ns that the requirement scales to (0.475 lines a cycle at 75 ns). The figures and the cause are in the targets table and `doc/interface.rst`.
 - Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
-- The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
-- The own clock report in `seventeenth_pass`: `clk_core` insertion 597.9 ps against 595 ps at WC, `clk_core` and `scan_clk` skew 119.7 ps against 100, and crossing skew 107.5 ps against 80 ps at WC in each partition (`u_media.quarter[124]` to `u_media.media_wdata[103]`), listed in `signoff/pending`.
+- The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF) and `seventeenth_pass` with +2.0 ps; `eighteenth_pass` misses it by 4.5 ps at FF in shift (`host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
+- The own clock report in `eighteenth_pass`: `clk_core` insertion 626.0 ps against 595 ps at WC and `clk_core` skew 136.6 ps (WC) and 127.0 ps (BC) against 100, listed in `signoff/pending`. Both grew against `seventeenth_pass` (597.9 ps, 119.7 ps) because the tree stage's crossing step, which met the crossing skew, delays some crossing registers past the latest undelayed `clk_core` register: it rounds each shortfall to whole buffers and sets no ceiling (`u_channel2/u_media.quarter[4]` is now the latest `clk_core` register).
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The comment of `flow/scripts/scan_hold.tcl` was corrected after `seventeenth_pass` ran it, which changes the top's `eco` stamp, so `make` on the newest commit redoes the top's ECO round.
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The partition's ECO round ran no setup repair on the routed database before commit f523b79, so a path that its route step left 0.4 ps short reached sign-off (`eighteenth_pass`). The tree stage judges the crossing registers on placement estimates, which in `eighteenth_pass` read 58.6 ps where the routed partition read 73.8 ps.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. The `swap_state` test catches a stale chunk number that is visible for one cycle only because a waiting status read happens to start in that cycle in every seed tried (1 to 5), which nothing in the bench forces. At read periods of 1 and 2 cycles the swap test under status reads offers about the same read density, because at most four requests wait at the host port. The status-write fence test resolves order to one clock cycle, with 24 cycles of margin on the repaired RTL.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 
 ## Next pass
 
-1. Run a clean `make signoff` of the newest commit (which redoes the top's ECO round, since `scan_hold.tcl` changed in a comment), and where both levels pass, `signoff run --release` on each and `make views`, as release 2.0. Run `sixteenth_pass` (commit 2c6b1f9) was lost with its machine before its top's sign-off ended, and is recorded only by the figures above.
-2. Give the surviving mutants better tests, and give the partition's ECO round the same scan input hold session as the top.
-3. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
-4. Widen the host window itself: a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
-5. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
+1. Run a clean `make signoff` of the newest commit, which carries the partition's ECO mend (commit f523b79), and where both levels pass, `signoff run --release` on each and `make views`, as release 2.0.
+2. Give the tree stage's crossing step a ceiling at the latest undelayed `clk_core` register and round down, so that the crossing registers stop setting the `clk_core` insertion and skew.
+3. Widen the host window (the top's hold in shift at FF on `host_wdata`): a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
+4. Give the surviving mutants better tests, and give the partition's ECO round the same scan input hold session as the top.
+5. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
+6. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
 
 ## Release 1.0
 
