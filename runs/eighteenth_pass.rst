@@ -38,8 +38,7 @@ Crossing skew
 -------------
 
 ``make clock-report`` in func on this build's sign-off netlists and
-parasitics (run by hand into a folder of its own while the top's sign-off
-ran; the same target of the run's own checks follows it):
+parasitics:
 
 ===========  ======  ======  ======  ========  ========  ========  =====
 partition    core    dfi     ca      min ps    max ps    skew ps   limit
@@ -51,7 +50,7 @@ u_channel3   299     258     32      560.5     634.8     74.3      80
 ===========  ======  ======  ======  ========  ========  ========  =====
 
 at WC, from ``u_clocks.reset_in_n`` to ``u_media.media_wdata_valid`` in each
-partition (``seventeenth_pass``: 107.5 ps). BC_LINE
+partition (``seventeenth_pass``: 107.5 ps), and 58.8 ps at BC.
 
 The delayed crossing registers now stand above the rest of the partition's
 ``clk_core`` registers, so the report's other two figures grew: ``clk_core``
@@ -75,3 +74,31 @@ slow loads of ``net7607`` onto ``eco_slew_buffer_11526``. Sign-off's
 ``slack`` and ``electrical`` on that build (``--only``, so no sign-off) both
 pass (setup +7.9 ps at SS, hold +2.1 ps at FF), and so does ``clocks``. Its crossing skew, by the partition's own measure on its
 extraction, is 73.9 ps at WC (this run: 73.8 ps).
+
+Own checks
+----------
+
+``make own-checks`` ran by hand on this build's sign-off outputs, into a
+folder of its own (``CHECK_BUILD``), while the top's sign-off was in its
+``drc`` check, so that its figures were in hand before the run's own pass of
+the same targets, which follows the top's sign-off:
+
+- Flat timing fails in two of four sessions: func WC setup -6.1 ps from
+  ``scan_head_q[15]`` into ``u_channel3/write_data[239]`` (the scan input that
+  the partition's view reads optimistic, README), then the partition's path
+  into ``u_media.wdata_stage[35]``; shift BC hold -4.5 ps (the top's host inputs,
+  as in its sign-off). func BC hold +2.0 ps and shift WC pass. The media
+  ports pass in all four sessions (worst setup 566.0 ps at func WC, worst hold
+  3.3 ps at func BC).
+- Clock report: crossing skew met (above); ``clk_core`` insertion 626.0 ps at
+  WC, ``clk_core`` skew 136.6 ps (WC) and 127.0 ps (BC), ``scan_clk`` skew
+  136.6 ps (WC) and 134.2 ps (BC), all against the limits and listed.
+- Forwarded clocks pass at the partition pins (12.5 ps func WC, 8.8 ps func
+  BC, 10.8 ps shift WC, 5.3 ps shift BC) and at the top's ports (11.9 to
+  12.2 ps func WC, 8.6 to 8.7 ps func BC, 5.4 to 5.5 ps shift BC, 11.1 to
+  11.5 ps shift WC).
+- SLVT share 9.2% (partition) and 13.6% (top) of cells, outline, and the
+  summed IR drop (0.552% + 1.674% = 2.226%) pass.
+
+The scan shift simulation and the four-state check run after the own checks
+in ``make signoff`` and had not run when this record was written.

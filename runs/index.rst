@@ -562,6 +562,39 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - both pass on the sampled windows
      - not read
+   * - ``eighteenth_pass.rst``
+     - 2026-12-25
+     - c5fb1bd
+     - both
+     - clean ``make signoff``; partition SIGNOFF FAIL (slack, electrical), top SIGNOFF FAIL (slack: hold in shift at FF)
+     - partition -0.4 ps; top TOP_SETUP (SS, func)
+     - not read
+     - partition +2.0 ps; top -4.5 ps (FF, shift, 7 endpoints)
+     - not read
+     - partition passes on the sampled windows; top TOP_DRC
+     - partition 55.4%
+   * - ``eighteenth_pass.rst``, trial ``channel_eco_touch``
+     - 2026-12-25
+     - f523b79's changes on c5fb1bd
+     - ``remap_channel``, on the eighteenth pass's detailed route
+     - ECO round and final stage; sign-off ``slack``, ``electrical`` and ``clocks`` only, all pass
+     - +7.9 ps (SS)
+     - not read
+     - +2.1 ps (FF)
+     - not read
+     - not run
+     - not read
+   * - ``channel_crossing_skew.rst``
+     - 2026-12-25
+     - 18066ad, then uncommitted tree stages up to c5fb1bd
+     - ``remap_channel``, on the seventeenth pass's detailed placement
+     - tree, hold and global route stages; crossing skew 154.9 to 58.2 ps at WC on global route estimates
+     - +2.4 ps (WC, route estimate)
+     - not read
+     - not read
+     - not read
+     - no route
+     - not read
    * - ``seventeenth_pass.rst``
      - 2026-12-24
      - c5c6779 (resumed in the build of a clean clone of 18066ad)

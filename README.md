@@ -29,16 +29,16 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.552% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.676%, summed 2.242% (`seventeenth_pass`) | signoff `ir`, `make ir-total` |
-| SLVT share | at most 35% of cells | 9.0% (partition), 13.7% (top) (`seventeenth_pass`) | `make slvt-share` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.674%, summed 2.226% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 9.2% (partition), 13.6% (top) (`eighteenth_pass`) | `make slvt-share` |
 | clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 626.0 ps (**missed**; the partition's delayed crossing registers, `u_channel2/u_media.quarter[4]`), `clk_dfi` 642.7 ps, `clk_ca` 595.2 ps (`eighteenth_pass`; `seventeenth_pass` `clk_core` 597.9 ps) | `make clock-report` |
-| clock skew, flat | 100 ps for each clock over the block | `clk_core` 136.6 ps at WC and 127.0 ps at BC (**missed**), from `u_channel0/u_media.beat_low[66]` (WC) or the top's `u_return_buffer.tag_q[57][0]` (BC) to `u_channel2/u_media.quarter[4]`; `clk_dfi` 58.5 ps and `clk_ca` 42.0 ps met (`eighteenth_pass`, func; `seventeenth_pass` `clk_core` 119.7 ps) | `make clock-report` |
+| clock skew, flat | 100 ps for each clock over the block | `clk_core` 136.6 ps at WC and 127.0 ps at BC (**missed**), from `u_channel0/u_media.beat_low[66]` (WC) or the top's `u_return_buffer.tag_q[57][0]` (BC) to `u_channel2/u_media.quarter[4]`; `scan_clk` in shift 136.6 ps (WC) and 134.2 ps (BC); `clk_dfi` 58.5 ps and `clk_ca` 42.0 ps met (`eighteenth_pass`; `seventeenth_pass` `clk_core` 119.7 ps) | `make clock-report` |
 | crossing skew in each partition | 80 ps | met: 74.3 ps at WC and 58.8 ps at BC in each partition, from `u_clocks.reset_in_n` to `u_media.media_wdata_valid` (`eighteenth_pass`; `seventeenth_pass` 107.5 ps, `runs/channel_crossing_skew.rst`) | `make clock-report` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
 | partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
-| flat timing | passes in func and shift at WC and BC | passes in all four sessions: func WC setup +4.0 ps, func BC hold +0.9 ps, shift BC hold +2.0 ps (`seventeenth_pass`) | `make flat-timing` |
-| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 527.5 ps (func WC), worst hold 0.9 ps (func BC) (`seventeenth_pass`) | `make flat-timing` |
-| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 18.8 ps (func WC), 13.7 ps (func BC), 10.4 ps (shift WC), 11.6 ps (shift BC); top ports 18.1 to 18.5 ps (func WC), 13.5 to 13.6 ps (func BC), 9.6 to 10.0 ps (shift WC), 11.4 to 11.5 ps (shift BC) (`seventeenth_pass`) | `make forwarded-clocks` |
+| flat timing | passes in func and shift at WC and BC | **fails** in two sessions: func WC setup -6.1 ps (`scan_head_q[15]` into `u_channel3/write_data[239]`, the scan input that the partition's view reads optimistic), shift BC hold -4.5 ps (the host inputs); func BC hold +2.0 ps and shift WC pass (`eighteenth_pass`; `seventeenth_pass` passed all four) | `make flat-timing` |
+| media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 566.0 ps (func WC), worst hold 3.3 ps (func BC) (`eighteenth_pass`) | `make flat-timing` |
+| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`) | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`seventeenth_pass`; survivors in `runs/seventeenth_pass.rst`) | signoff `mutants` |
@@ -50,7 +50,7 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, flat timing in func and shift at WC and BC with the media ports, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, the media ports in flat timing, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
@@ -59,6 +59,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF) and `seventeenth_pass` with +2.0 ps; `eighteenth_pass` misses it by 4.5 ps at FF in shift (`host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
 - The own clock report in `eighteenth_pass`: `clk_core` insertion 626.0 ps against 595 ps at WC and `clk_core` skew 136.6 ps (WC) and 127.0 ps (BC) against 100, listed in `signoff/pending`. Both grew against `seventeenth_pass` (597.9 ps, 119.7 ps) because the tree stage's crossing step, which met the crossing skew, delays some crossing registers past the latest undelayed `clk_core` register: it rounds each shortfall to whole buffers and sets no ceiling (`u_channel2/u_media.quarter[4]` is now the latest `clk_core` register).
+- Flat timing in `eighteenth_pass`: func WC setup -6.1 ps from `scan_head_q[15]` into `u_channel3/write_data[239]`, a scan input that the partition's view times on its fast edge (Next pass, item 5), and shift BC hold -4.5 ps on the host inputs (the host window above).
 - The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
 - Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The partition's ECO round ran no setup repair on the routed database before commit f523b79, so a path that its route step left 0.4 ps short reached sign-off (`eighteenth_pass`). The tree stage judges the crossing registers on placement estimates, which in `eighteenth_pass` read 58.6 ps where the routed partition read 73.8 ps.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. The `swap_state` test catches a stale chunk number that is visible for one cycle only because a waiting status read happens to start in that cycle in every seed tried (1 to 5), which nothing in the bench forces. At read periods of 1 and 2 cycles the swap test under status reads offers about the same read density, because at most four requests wait at the host port. The status-write fence test resolves order to one clock cycle, with 24 cycles of margin on the repaired RTL.
