@@ -30,7 +30,15 @@ Verdicts
   in control logic, with the survivors of ``seventeenth_pass``
   (``read_return.sv:140``, ``clock_mux.sv:13``, ``swap_copy.sv:55``,
   ``swap_sequencer.sv:201``).
-- ``remap_engine``: TOP_VERDICT
+- ``remap_engine``: SIGNOFF FAIL, 27 checks passed, ``slack`` and ``levels``
+  failed. Hold in shift at FF -4.5 ps from ``host_wdata[113]`` into
+  ``u_host_port.write_beat[113]`` (7 endpoints, 24.8 ps in all), the narrow
+  host window of the README; ``levels`` reads the partition's FAIL. Setup
+  +5.6 ps at SS, hold +2.2 ps at FF in func, ``clocks`` (port-register skew
+  33.6 ps, clock-pin slew 52.6 ps at TT), ``electrical``, ``grid``, ``ir``
+  (1.674%) and ``drc`` (385 of 1,924 windows) pass, coverage 99.9% of lines
+  and branches, mutants 29 of 30 and 19 of 20 with the survivors of
+  ``seventeenth_pass`` (``swap_sequencer.sv:220``, ``media_queue.sv:374``).
 
 Trial ``channel_eco_touch`` (below) shows the mend of both partition misses.
 

@@ -567,11 +567,11 @@ it includes the four channels, and the top has no utilization target.
      - c5fb1bd
      - both
      - clean ``make signoff``; partition SIGNOFF FAIL (slack, electrical), top SIGNOFF FAIL (slack: hold in shift at FF)
-     - partition -0.4 ps; top TOP_SETUP (SS, func)
+     - partition -0.4 ps; top +5.6 ps (SS, func)
      - not read
      - partition +2.0 ps; top -4.5 ps (FF, shift, 7 endpoints)
      - not read
-     - partition passes on the sampled windows; top TOP_DRC
+     - both pass on the sampled windows
      - partition 55.4%
    * - ``eighteenth_pass.rst``, trial ``channel_eco_touch``
      - 2026-12-25

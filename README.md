@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off; the newest clean run fails at both levels on near misses.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `eighteenth_pass` (`runs/eighteenth_pass.rst`), a whole `make signoff` from a clean clone of commit c5fb1bd with an empty build folder and the lock beside it. It meets the partitions' crossing skew again (74.3 ps at WC, 58.8 ps at BC, against 80 ps; `seventeenth_pass` 107.5 ps). Its partition `remap_channel` reads SIGNOFF FAIL: setup -0.4 ps at SS on one path and slew 320.9 ps against 320 ps at FF on three pins, both mended in commit f523b79 and shown by trial `channel_eco_touch` on this run's partition (sign-off `slack`, `electrical` and `clocks` pass there, setup +7.9 ps, hold +2.1 ps), not yet by a clean run. Its top `remap_engine` fails `slack`: hold in shift at FF, -4.5 ps from `host_wdata[113]` (7 endpoints, the narrow host window below). The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `eighteenth_pass` where the row names it, else from `seventeenth_pass` or `fifteenth_pass` as named.
+**Status: not signed off; the newest clean run fails at both levels on near misses.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `eighteenth_pass` (`runs/eighteenth_pass.rst`), a whole `make signoff` from a clean clone of commit c5fb1bd with an empty build folder and the lock beside it. It meets the partitions' crossing skew again (74.3 ps at WC, 58.8 ps at BC, against 80 ps; `seventeenth_pass` 107.5 ps). Its partition `remap_channel` reads SIGNOFF FAIL: setup -0.4 ps at SS on one path and slew 320.9 ps against 320 ps at FF on three pins, both mended in commit f523b79 and shown by trial `channel_eco_touch` on this run's partition (sign-off `slack`, `electrical` and `clocks` pass there, setup +7.9 ps, hold +2.1 ps), not yet by a clean run. Its top `remap_engine` reads SIGNOFF FAIL (27 checks passed): `slack`, hold in shift at FF -4.5 ps from `host_wdata[113]` (7 endpoints, the narrow host window below), and `levels`, which reads the partition's verdict; setup +5.6 ps at SS, IR drop 1.674%, DRC clean on the sampled windows. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `eighteenth_pass` where the row names it, else from `seventeenth_pass` or `fifteenth_pass` as named.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
 | setup at SS, partition | WNS 0 | **missed** by 0.4 ps, `u_queue.copy_select_low` into `u_media.wdata_stage[35]` (`eighteenth_pass`); +7.9 ps in trial `channel_eco_touch` (commit f523b79); `seventeenth_pass` +9.4 ps | signoff `slack` |
 | hold, partition | 0 at SS, TT and FF | met, +2.0 ps at FF (`eighteenth_pass`) | signoff `slack` |
-| setup at SS, top | WNS 0 | met, +4.0 ps, `host_wdata[100]` into `u_host_port.write_beat[100]` (`seventeenth_pass`) | signoff `slack` |
+| setup at SS, top | WNS 0 | met, +5.6 ps (`eighteenth_pass`; `seventeenth_pass` +4.0 ps) | signoff `slack` |
 | hold, top | 0 at SS, TT and FF | **missed** at FF in shift, -4.5 ps from `host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints (`eighteenth_pass`); `seventeenth_pass` +2.0 ps after its `scan_hold` stage | signoff `slack`, `runs/eighteenth_pass.rst` |
 | slew | 320 ps | top passes; partition **missed** on three loads of one routed wire, 320.9 ps at FF (`eighteenth_pass`), passes in trial `channel_eco_touch` | signoff `electrical` |
 | clock-pin slew at TT | 60 ps | both pass: partition 53.5 ps, top 52.8 ps | signoff `clocks` |
@@ -41,8 +41,8 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`) | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
-| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`seventeenth_pass`; survivors in `runs/seventeenth_pass.rst`) | signoff `mutants` |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`seventeenth_pass`; survivors in `runs/seventeenth_pass.rst`) | signoff `mutants` |
+| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels) | `make scan-shift` |
 | hand-off views | both levels, checked against their layouts | from `seventeenth_pass`'s final databases (`make views` on that build): LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode; `scripts/check_views.py` finds both levels' views in agreement with their layouts | `make views`, `scripts/check_views.py` |
 
@@ -54,7 +54,7 @@ Closed: the interface specification and the plan in `doc/`, the reference model 
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Sign-off of both levels in a clean run. `eighteenth_pass` (commit c5fb1bd) fails the partition's `slack` (setup -0.4 ps at SS) and `electrical` (320.9 ps at FF on three loads of `net7607`); commit f523b79 mends both (setup repair on the routed partition, `eco_touch_setup` and `eco_late_setup`, and the slow loads of routed wires split at BC), shown by trial `channel_eco_touch` on that run's partition but by no clean run yet, so they have no row in `signoff/pending` (sign-off fails a row under which nothing fails). The top fails `slack` (hold in shift, below). `seventeenth_pass` passed at both levels but was resumed, so no release has been built since 1.0.
+- Sign-off of both levels in a clean run. `eighteenth_pass` (commit c5fb1bd) fails the partition's `slack` (setup -0.4 ps at SS) and `electrical` (320.9 ps at FF on three loads of `net7607`); commit f523b79 mends both (setup repair on the routed partition, `eco_touch_setup` and `eco_late_setup`, and the slow loads of routed wires split at BC), shown by trial `channel_eco_touch` on that run's partition but by no clean run yet, so they have no row in `signoff/pending` (sign-off fails a row under which nothing fails). The top fails `slack` (hold in shift, below) and `levels`. `seventeenth_pass` passed at both levels but was resumed, so no release has been built since 1.0.
 - Covered media read latency at the shipped queue depth of 12: about 60 to 65 ns for mixed traffic at random addresses against the 75 ns that the requirement scales to (0.475 lines a cycle at 75 ns). The figures and the cause are in the targets table and `doc/interface.rst`.
 - Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
 - The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF) and `seventeenth_pass` with +2.0 ps; `eighteenth_pass` misses it by 4.5 ps at FF in shift (`host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
