@@ -108,5 +108,9 @@ the same targets, which follows the top's sign-off:
 - SLVT share 9.2% (partition) and 13.6% (top) of cells, outline, and the
   summed IR drop (0.552% + 1.674% = 2.226%) pass.
 
-The scan shift simulation and the four-state check run after the own checks
-in ``make signoff`` and had not run when this record was written.
+The run's own pass of ``make own-checks`` read the same figures, and
+``make signoff`` ended ``signoff: failed: own_checks`` (flat timing and the
+clock report). The scan shift simulation passes at both levels (every chain
+of 65,287 scan flops at the top shifts, two power-up seeds) and so does the
+four-state check (control outputs known from cycle 46). ``make views`` and
+``make own-check-cases`` were not run on this build.

@@ -16,7 +16,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | a table or counter write cancels a pending renormalization | always | holds, also when the sweep ends while the write is in flight (fixed in commit 0849f63) | bench runs `test=renormalization`, `test=renormalization_table` |
 | divider phase after reset | identical in all four partitions | identical after every reset | bench run `test=reset` |
-| no unknown control output after reset | none | none | `make four-state` |
+| no unknown control output after reset | none | none (`eighteenth_pass`: known from cycle 46) | `make four-state` |
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
@@ -43,7 +43,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
-| scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels) | `make scan-shift` |
+| scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels, `eighteenth_pass`) | `make scan-shift` |
 | hand-off views | both levels, checked against their layouts | from `seventeenth_pass`'s final databases (`make views` on that build): LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode; `scripts/check_views.py` finds both levels' views in agreement with their layouts | `make views`, `scripts/check_views.py` |
 
 The clock figures follow one rule. The divider registers of each partition are the roots of `clk_dfi` and `clk_ca` in func and lead the `clk_core` registers by design, so the `clk_core` insertion and skew are taken over every other register that `clk_core` clocks at both levels, and the divider registers' arrival and lead are printed on a line of their own. In shift no divided clock exists, so every register, the divider registers included, counts in the `scan_clk` figures. Crossing paths are the functional ones, so paths into scan inputs are left out, and the flat port budgets count from the register that the top's own sign-off takes as its reference.
