@@ -38,7 +38,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
 | flat timing | passes in func and shift at WC and BC | **fails** in two sessions: func WC setup -6.1 ps (`scan_head_q[15]` into `u_channel3/write_data[239]`, the scan input that the partition's view reads optimistic), shift BC hold -4.5 ps (the host inputs); func BC hold +2.0 ps and shift WC pass (`eighteenth_pass`; `seventeenth_pass` passed all four) | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 566.0 ps (func WC), worst hold 3.3 ps (func BC) (`eighteenth_pass`) | `make flat-timing` |
-| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`) | `make forwarded-clocks` |
+| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`); in `seventeenth_pass`, whose views are handed off, partition pins 10.4 to 18.8 ps and top ports 9.6 to 18.5 ps over the four sessions | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
