@@ -71,8 +71,6 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 set block_lefs {}
 set block_libs {WC {} BC {}}
 
-# Setup repair on the routed database ahead of the touch steps, and again once they are routed
-# (see flow/scripts/eco.tcl). Without them, run eighteenth_pass's partition kept a path 0.4 ps
-# short of setup at SS from the route step to sign-off.
+# Setup repair on the routed database
 set eco_touch_setup 1
 set eco_late_setup 1

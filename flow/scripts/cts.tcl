@@ -495,11 +495,12 @@ balance_gated_branches 19.4
 # The registers on paths between clk_core, clk_dfi and clk_ca must meet within 80 ps. The divided
 # trees start at the divider registers, so their leaves reach the media rows after the clk_core
 # leaves there: on placement estimates at WC the crossing registers spread over 98 ps, the
-# clk_core ones earliest. Each crossing register more than the goal before the latest
-# one gets delay buffers ahead of its clock pin, as many as make up the difference, shared by the
-# crossing registers of one leaf net that need the same number. The registers are those that the
-# timer finds at either end of a path between two of the clocks, without scan inputs and the
-# divider registers, which lead by design.
+# clk_core ones earliest. Each crossing register more than the goal before the latest one gets a
+# chain of delay buffers ahead of its clock pin, shared by the crossing registers of one leaf net
+# that take the same chain. No chain may end after the latest other clk_core register, which sets
+# the clock's insertion delay and skew. The registers are those that the timer finds at either end
+# of a path between two of the clocks, without scan inputs and the divider registers, which lead
+# by design.
 proc crossing_clock_pins {} {
   set clocks {clk_core clk_dfi clk_ca}
   set pins [dict create]
@@ -537,25 +538,166 @@ proc crossing_spread {pins} {
   set values [dict values $arrivals]
   return [list $arrivals [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-proc balance_crossings {goal step} {
+
+# Latest clk_core register outside the crossings
+proc latest_core_register {pins} {
+  set latest 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $pins [$inst getName]] || [string match *u_divider.* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} continue
+    set sta_pin [sta::find_pin [$inst getName]/CLK]
+    set pin_clocks [lmap clock [get_property $sta_pin clocks] {get_name $clock}]
+    if {$pin_clocks ne "clk_core"} continue
+    set latest [expr {max($latest, [get_property $sta_pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Delay chains of crossing registers
+# A chain is a list of buffers from the leaf net to its registers, shared by the registers of one
+# leaf net that fall short of the aim by the same 5 ps. Its buffers step along a ladder of drive
+# strengths and threshold voltages, about 5 ps a rung at WC, since one buffer type alone would
+# step a chain by 24 ps. Each step is read back from the timer.
+set ::crossing_ladder {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+proc add_chain_buffer {chain master} {
+  set name crossing_delay_[incr ::crossing_buffers]
+  set buffers [dict get $chain buffers]
+  set net [$::block findNet [dict get $chain root]]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $buffer setLocation {*}[dict get $chain location]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  if {[llength $buffers]} {
+    set loads [list [[lindex $buffers 0] findITerm A]]
+  } else {
+    set loads [dict get $chain members]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  dict set chain buffers [linsert $buffers 0 $buffer]
+  return $chain
+}
+
+proc remove_chain_buffer {chain} {
+  set buffers [dict get $chain buffers]
+  set buffer [lindex $buffers 0]
+  set output [[$buffer findITerm Y] getNet]
+  set net [[$buffer findITerm A] getNet]
+  if {[llength $buffers] > 1} {
+    set loads [list [[lindex $buffers 1] findITerm A]]
+  } else {
+    set loads [dict get $chain members]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict set chain buffers [lrange $buffers 1 end]
+  return $chain
+}
+
+# Try every rung on each buffer of a chain, the first buffer first
+# A swapped cell's nets lose their estimated wires until the next estimate, which takes seconds,
+# so each try is read against the chain's current buffers read the same way, and the difference
+# added to the arrivals of the last estimate.
+proc choose_chain_masters {chain upper} {
+  set values [chain_arrivals $chain]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  foreach buffer [dict get $chain buffers] {
+    set current [[$buffer getMaster] getName]
+    set tries [dict create]
+    foreach master [concat [lsearch -all -inline -not -exact $::crossing_ladder $current] $current] {
+      $buffer swapMaster [$::db findMaster $master]
+      set values [chain_arrivals $chain]
+      dict set tries $master [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    lassign [dict get $tries $current] base_earliest base_latest
+    set best $current
+    set best_earliest $earliest
+    set best_latest $latest
+    if {$latest > $upper} {
+      set best_earliest -1e9
+    }
+    dict for {master try} $tries {
+      lassign $try try_earliest try_latest
+      set try_earliest [expr {$earliest + $try_earliest - $base_earliest}]
+      set try_latest [expr {$latest + $try_latest - $base_latest}]
+      if {$try_latest <= $upper && $try_earliest > $best_earliest || \
+          $best_latest > $upper && $try_latest < $best_latest} {
+        set best $master
+        set best_earliest $try_earliest
+        set best_latest $try_latest
+      }
+    }
+    $buffer swapMaster [$::db findMaster $best]
+    set earliest $best_earliest
+    set latest $best_latest
+  }
+  return $chain
+}
+
+proc chain_arrivals {chain} {
+  return [lmap iterm [dict get $chain members] {
+    get_property [sta::find_pin [[$iterm getInst] getName]/CLK] arrival_max_rise
+  }]
+}
+
+proc balance_crossings {goal} {
   estimate_parasitics -placement
   set pins [crossing_clock_pins]
   if {![dict size $pins]} {
     error "no register on a path between the divided clocks and clk_core"
   }
   lassign [crossing_spread $pins] arrivals earliest latest
+  set ceiling [latest_core_register $pins]
+  set aim [expr {min($latest - $goal, $ceiling)}]
   puts [format "Clock tree: %d crossing registers from %.1f to %.1f ps, spread %.1f ps against a goal of %s ps" \
     [dict size $pins] $earliest $latest [expr {$latest - $earliest}] $goal]
+  puts [format "Clock tree: latest other clk_core register %.1f ps, chains aim at %.1f ps" $ceiling $aim]
+
+  # Group the early registers by leaf net and by 5 ps of shortfall
   set groups [dict create]
   dict for {name entry} $pins {
+    set shortfall [expr {$aim - [dict get $arrivals $name]}]
+    if {$shortfall < 10} continue
     set clock_pin [lindex $entry 1]
-    set count [expr {int(round(($latest - $goal - [dict get $arrivals $name]) / $step))}]
-    if {$count < 1} continue
-    dict lappend groups [list [[$clock_pin getNet] getName] $count] $clock_pin
+    dict lappend groups [list [[$clock_pin getNet] getName] [expr {int($shortfall / 5)}]] $clock_pin
   }
-  set buffers 0
+
+  # Split each group into runs of at most 8 registers along x
+  # One buffer ahead of a whole leaf of 24 registers adds over 20 ps, more than the room under
+  # the ceiling for the latest of them.
+  set runs {}
   dict for {key members} $groups {
-    lassign $key net_name count
+    set members [lsort -integer -index 0 [lmap clock_pin $members {
+      list [lindex [[$clock_pin getInst] getLocation] 0] $clock_pin
+    }]]
+    set count [expr {int(ceil([llength $members] / 8.0))}]
+    set size [expr {int(ceil([llength $members] / double($count)))}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      lappend runs [list $key [lmap member [lrange $members $first [expr {$first + $size - 1}]] {lindex $member 1}]]
+    }
+  }
+
+  # Start each run on a chain of buffers
+  set ::crossing_buffers 0
+  set chains {}
+  foreach run $runs {
+    lassign $run key members
+    set net_name [lindex $key 0]
     set x 0
     set y 0
     foreach clock_pin $members {
@@ -563,36 +705,91 @@ proc balance_crossings {goal step} {
       set x [expr {$x + double($px) / [llength $members]}]
       set y [expr {$y + double($py) / [llength $members]}]
     }
-    set net [$::block findNet $net_name]
-    foreach clock_pin $members {
-      $clock_pin disconnect
+    set chain [dict create root $net_name members $members buffers {} \
+      location [list [expr {round($x)}] [expr {round($y)}]]]
+    set count [expr {max(1, int(($aim - [dict get $arrivals [[[lindex $members 0] getInst] getName]]) / 25))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set chain [add_chain_buffer $chain BUFx6f_ASAP7_75t_SL]
     }
-    set label [regsub -all {[^A-Za-z0-9_]} $net_name _]
-    for {set i 1} {$i <= $count} {incr i} {
-      set name crossing_delay_${label}_${count}_$i
-      set buffer [odb::dbInst_create $::block [$::db findMaster BUFx4_ASAP7_75t_SL] $name]
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $::block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      set net $output
-      incr buffers
-    }
-    foreach clock_pin $members {
-      $clock_pin connect $net
-    }
+    lappend chains $chain
   }
-  puts "Clock tree: $buffers delay buffers ahead of [dict size $groups] groups of early crossing registers"
+
+  # Choose each chain's buffers on the timer's delays
+  # A chain outside the band from 8 ps short of the aim to its bound tries new buffers, keeping
+  # those that bring its earliest register latest while its latest register stays under the
+  # bound. One that is still short by more than 10 ps takes a buffer more, and one that passes
+  # the bound with its fastest buffers gives one up. Chains inside the band are left alone. The
+  # tries miss the new wires, so a chain that lands past its bound has the bound lowered by the
+  # overshoot.
+  set upper [expr {min($ceiling - 2, $aim + 5)}]
+  set chains [lmap chain $chains {dict set chain bound $upper}]
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set next {}
+    foreach chain $chains {
+      set values [chain_arrivals $chain]
+      set earliest_member [tcl::mathfunc::min {*}$values]
+      set latest_member [tcl::mathfunc::max {*}$values]
+      set bound [dict get $chain bound]
+      set masters [lsort -unique [lmap buffer [dict get $chain buffers] {[$buffer getMaster] getName}]]
+      if {$round > 1 && $latest_member > $upper} {
+        set bound [expr {$bound - ($latest_member - $upper) - 1}]
+        dict set chain bound $bound
+      }
+      if {$latest_member > $upper && $masters eq [lindex $::crossing_ladder 0]} {
+        set chain [remove_chain_buffer $chain]
+        incr changed
+      } elseif {$round > 1 && $earliest_member < $aim - 10 && $latest_member < $upper - 10} {
+        set chain [add_chain_buffer $chain [lindex $::crossing_ladder 0]]
+        incr changed
+      } elseif {[llength [dict get $chain buffers]] && ($latest_member > $upper || $earliest_member < $aim - 8)} {
+        set chain [choose_chain_masters $chain $bound]
+        incr changed
+      }
+      lappend next $chain
+    }
+    set chains $next
+    puts "Clock tree: crossing round $round, $changed chains changed"
+    if {!$changed} break
+  }
+
+  # Take the chains that still pass the ceiling off their registers
+  estimate_parasitics -placement
+  set next {}
+  set removed 0
+  foreach chain $chains {
+    while {[llength [dict get $chain buffers]] && [tcl::mathfunc::max {*}[chain_arrivals $chain]] > $ceiling} {
+      set chain [remove_chain_buffer $chain]
+      estimate_parasitics -placement
+      incr removed
+    }
+    lappend next $chain
+  }
+  set chains $next
+  puts "Clock tree: $removed buffers taken off chains past the ceiling"
+  set buffers [tcl::mathop::+ 0 {*}[lmap chain $chains {llength [dict get $chain buffers]}]]
+  puts "Clock tree: $buffers delay buffers ahead of [llength $chains] groups of early crossing registers"
+
+  # Report the spread and the registers past the ceiling
   estimate_parasitics -placement
   lassign [crossing_spread $pins] arrivals earliest latest
-  puts [format "Clock tree: crossing registers now from %.1f to %.1f ps, spread %.1f ps" $earliest $latest \
-    [expr {$latest - $earliest}]]
+  puts [format "Clock tree: crossing registers now from %.1f to %.1f ps, spread %.1f ps; latest other clk_core register %.1f ps" \
+    $earliest $latest [expr {$latest - $earliest}] [latest_core_register $pins]]
+  set late 0
+  foreach chain $chains {
+    foreach value [chain_arrivals $chain] {
+      if {$value > $ceiling} {
+        incr late
+      }
+    }
+  }
+  puts "Clock tree: $late delayed crossing registers after the latest other clk_core register"
 }
+
 # The goal of 50 ps on placement estimates leaves 30 ps of the limit to routing and the ECO round.
 if {[llength $clock_muxes]} {
-  balance_crossings 50 19.4
+  balance_crossings 50
 }
 
 # Rebuild a clock input's buffers as a chain of clock buffers on the line to its mux

@@ -463,6 +463,7 @@ proc forwarded_clock {clock} {
 # delay and a margin in hand; the others are listed.
 proc mend_shift_hold {setup_slack cell slow_delay margin passes {label "Shift hold"}} {
   set added [dict create]
+  set used_delay [dict create]
   set skipped [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
@@ -472,14 +473,24 @@ proc mend_shift_hold {setup_slack cell slow_delay margin passes {label "Shift ho
       if {[$pin is_top_level_port] || [forwarded_clock [get_property $path startpoint_clock]]} continue
       set name [get_full_name $pin]
       set used [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+      set delay [expr {[dict exists $used_delay $name] ? [dict get $used_delay $name] : 0}]
       set slack [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : -1e6}]
-      if {$slack - ($used + 1) * $slow_delay < $margin} {
+
+      # Fall back to the level's small hold buffer where the usual one costs too much setup
+      set chosen $cell
+      set chosen_delay $slow_delay
+      if {$slack - $delay - $slow_delay < $margin && $::eco_small_hold_buffer ne ""} {
+        set chosen $::eco_small_hold_buffer
+        set chosen_delay $::eco_small_hold_buffer_slow_delay
+      }
+      if {$slack - $delay - $chosen_delay < $margin} {
         dict set skipped $name [format "%.1f ps hold in shift, func setup %.1f ps with %d buffers" \
           [get_property $path slack] $slack $used]
         continue
       }
-      delay_pin $pin $cell
+      delay_pin $pin $chosen
       dict set added $name [expr {$used + 1}]
+      dict set used_delay $name [expr {$delay + $chosen_delay}]
       incr count
     }
     puts "$label pass $pass: $count hold buffers"
@@ -633,11 +644,24 @@ proc rebalance_top_delay {step} {
     lassign [top_register_range] low high
     puts [format "Top registers now %.1f to %.1f ps" $low $high]
   }
-  rebalance_scan_heads $step scan_head_delay_eco
+  rebalance_scan_heads $step scan_head_delay_eco $::eco_scan_head_setup_margin
+}
+
+# Worst setup slack of the paths into the partitions' scan_in pins
+proc scan_in_setup_slack {} {
+  set worst 1e6
+  foreach path [find_timing_paths -to [get_pins -quiet -hierarchical */scan_in*] -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
 }
 
 # Extend the scan heads' delay chain until their mean meets the mean of the top's registers
-proc rebalance_scan_heads {step name} {
+# Add the buffers one at a time, and only while the heads' paths into the partitions' scan_in
+# pins keep the level's margin of setup slack, since the partition's view times those pins from an
+# ideal edge and its scalar check misses the slow edge that the heads' long wires bring.
+proc rebalance_scan_heads {step name margin} {
   if {[[ord::get_db_block] findInst scan_head_delay_1] eq "NULL"} {
     return
   }
@@ -646,9 +670,26 @@ proc rebalance_scan_heads {step name} {
   set head_count [expr {round(($mean - $head) / $step)}]
   puts [format "Scan heads at %.1f ps against the top registers' mean of %.1f ps: %d more delay buffers" \
     $head $mean [expr {max(0, $head_count)}]]
-  if {$head_count > 0} {
-    extend_chain scan_head_delay $head_count $name
-    puts [format "Scan heads now at %.1f ps" [scan_head_mean]]
+  # Take at least a chain buffer's own delay as the step
+  set step [expr {max($step, [get_property [get_pins scan_head_delay_1/Y] arrival_max_rise] \
+    - [get_property [get_pins scan_head_delay_1/A] arrival_max_rise])}]
+  set slack [scan_in_setup_slack]
+  set added 0
+  while {$added < $head_count} {
+    if {$slack - $step < $margin} {
+      puts [format "Scan heads: %.1f ps of setup into the scan_in pins, %.1f ps a buffer, stopped at %d of %d buffers" \
+        $slack $step $added $head_count]
+      break
+    }
+    set before $head
+    extend_chain scan_head_delay 1 $name
+    set head [scan_head_mean]
+    set step [expr {max($step, $head - $before)}]
+    set slack [scan_in_setup_slack]
+    incr added
+  }
+  if {$added} {
+    puts [format "Scan heads now at %.1f ps, %.1f ps of setup into the scan_in pins" $head $slack]
   }
 }
 
@@ -1205,7 +1246,7 @@ if {$step eq "touch_setup"} {
     # strip can route faster than estimated (554.3 ps estimated, 523.2 ps routed in fourteenth_pass),
     # which left them up to 46 ps ahead of the port registers' mean in sign-off. Balance them again
     # on the routed wires.
-    rebalance_scan_heads 19.4 scan_head_delay_touch
+    rebalance_scan_heads 19.4 scan_head_delay_touch $::eco_scan_head_setup_margin
     split_slow_wires
     delay_gates_for_setup 19.4 5 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
@@ -1237,8 +1278,8 @@ if {$step eq "touch_setup"} {
   write_reports touch_before
   set before [layout_state]
   start_incremental_route
-  # Split the routed wires' slow loads at BC too: in run eighteenth_pass a routed wire of 30 loads
-  # reached three of them at 320.9 ps at FF, against 320, and passed at SS.
+  # Split the routed wires' slow loads at BC too
+  # A wire with many loads can pass the slew limit at FF while it meets it at SS.
   split_slow_wires
   mend_shift_hold [read_setup_slack [touch_slack_file]] $::eco_hold_buffer $::eco_hold_buffer_slow_delay 2 4 "Routed hold"
   legalize_changed $before touch
