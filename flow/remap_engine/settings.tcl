@@ -166,6 +166,6 @@ set eco_scan_head_setup_margin 45
 
 # Small hold buffer for hold in shift where the usual one costs too much func setup
 # The host inputs' capture registers need a few ps of hold in shift at FF and have about 25 ps of
-# setup at SS, less than the 40 ps of an HB1xp67. A BUFx2 SLVT gives about 9 ps at FF for 18 at SS.
+# setup at SS, less than the 40 ps of an HB1xp67. A BUFx2 SLVT gives about 9 ps at FF for 16 at SS.
 set eco_small_hold_buffer BUFx2_ASAP7_75t_SL
-set eco_small_hold_buffer_slow_delay 18
+set eco_small_hold_buffer_slow_delay 16
