@@ -159,11 +159,6 @@ set eco_late_setup 1
 # under sign-off's 320 ps, halfway along each of its branches (see flow/scripts/eco.tcl)
 set eco_trunk_slew_limit 288
 
-# Keep 45 ps of setup at WC into the channels' scan_in pins when the ECO round delays the scan heads
-# The channel's view times those pins from an ideal edge, and flat timing reads the worst of them
-# about 44 ps later than the view does. Hold in shift there keeps 100 ps or more at FF.
-set eco_scan_head_setup_margin 45
-
 # Small hold buffer for hold in shift where the usual one costs too much func setup
 # The host inputs' capture registers need a few ps of hold in shift at FF and have about 25 ps of
 # setup at SS, less than the 40 ps of an HB1xp67. A BUFx2 SLVT gives about 9 ps at FF for 16 at SS.

@@ -644,52 +644,28 @@ proc rebalance_top_delay {step} {
     lassign [top_register_range] low high
     puts [format "Top registers now %.1f to %.1f ps" $low $high]
   }
-  rebalance_scan_heads $step scan_head_delay_eco $::eco_scan_head_setup_margin
-}
-
-# Worst setup slack of the paths into the partitions' scan_in pins
-proc scan_in_setup_slack {} {
-  set worst 1e6
-  foreach path [find_timing_paths -to [get_pins -quiet -hierarchical */scan_in*] -path_delay max \
-    -group_path_count 100 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
+  rebalance_scan_heads $step scan_head_delay_eco
 }
 
 # Extend the scan heads' delay chain until their mean meets the mean of the top's registers
-# Add the buffers one at a time, and only while the heads' paths into the partitions' scan_in
-# pins keep the level's margin of setup slack, since the partition's view times those pins from an
-# ideal edge and its scalar check misses the slow edge that the heads' long wires bring.
-proc rebalance_scan_heads {step name margin} {
+# The count rounds down on the delay of one of the chain's buffers, so that the heads never pass
+# the mean. The chain's buffers take about 23 ps at WC, so a count rounded on 19.4 ps put the
+# heads 23 ps after the mean, and the partition's view, which times the scan_in pins from an
+# ideal edge, hid that the heads' paths into them then missed setup in flat timing.
+proc rebalance_scan_heads {step name} {
   if {[[ord::get_db_block] findInst scan_head_delay_1] eq "NULL"} {
     return
   }
   lassign [top_register_range] low high mean
   set head [scan_head_mean]
-  set head_count [expr {round(($mean - $head) / $step)}]
-  puts [format "Scan heads at %.1f ps against the top registers' mean of %.1f ps: %d more delay buffers" \
-    $head $mean [expr {max(0, $head_count)}]]
-  # Take at least a chain buffer's own delay as the step
   set step [expr {max($step, [get_property [get_pins scan_head_delay_1/Y] arrival_max_rise] \
     - [get_property [get_pins scan_head_delay_1/A] arrival_max_rise])}]
-  set slack [scan_in_setup_slack]
-  set added 0
-  while {$added < $head_count} {
-    if {$slack - $step < $margin} {
-      puts [format "Scan heads: %.1f ps of setup into the scan_in pins, %.1f ps a buffer, stopped at %d of %d buffers" \
-        $slack $step $added $head_count]
-      break
-    }
-    set before $head
-    extend_chain scan_head_delay 1 $name
-    set head [scan_head_mean]
-    set step [expr {max($step, $head - $before)}]
-    set slack [scan_in_setup_slack]
-    incr added
-  }
-  if {$added} {
-    puts [format "Scan heads now at %.1f ps, %.1f ps of setup into the scan_in pins" $head $slack]
+  set head_count [expr {int(floor(($mean - $head) / $step))}]
+  puts [format "Scan heads at %.1f ps against the top registers' mean of %.1f ps, %.1f ps a buffer: %d more delay buffers" \
+    $head $mean $step [expr {max(0, $head_count)}]]
+  if {$head_count > 0} {
+    extend_chain scan_head_delay $head_count $name
+    puts [format "Scan heads now at %.1f ps" [scan_head_mean]]
   }
 }
 
@@ -1246,7 +1222,7 @@ if {$step eq "touch_setup"} {
     # strip can route faster than estimated (554.3 ps estimated, 523.2 ps routed in fourteenth_pass),
     # which left them up to 46 ps ahead of the port registers' mean in sign-off. Balance them again
     # on the routed wires.
-    rebalance_scan_heads 19.4 scan_head_delay_touch $::eco_scan_head_setup_margin
+    rebalance_scan_heads 19.4 scan_head_delay_touch
     split_slow_wires
     delay_gates_for_setup 19.4 5 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
