@@ -180,12 +180,12 @@ if {$sdc_mode eq "flow"} {
 # Bound the scan_en tree by half the scan_clk period in the flow, as shift mode bounds every
 # data port. scan_en changes only between shift and capture, and both sign-off modes hold it
 # constant, so a clk_core cycle would overconstrain its tree of thousands of loads.
-# The channels' views carry no scan_en arc, so the wire to their scan_en pins had no bound but
-# slew: the fifth pass's top reached channel 3 through 3.9 ns of chained buffers, and flat timing
-# in shift, which times scan_en into the channels' clock gates, missed by 153.1 ps. Bound the wire
-# to 1 ns. A max delay from a port counts the port's input delay and, at the far end, the capture
-# clock's latency: with a bare 1,000 ps the sixth pass's flow read -397.9 ps on a 463 ps wire. The
-# bound adds the input delay back and leaves the clock latency out.
+# The channels' views carry no scan_en arc, so the wire to their scan_en pins has no bound but
+# slew. Unbounded, it can reach channel 3 through 3.9 ns of chained buffers, and flat timing in
+# shift, which times scan_en into the channels' clock gates, then misses by 153.1 ps. Bound the
+# wire to 1 ns. A max delay from a port counts the port's input delay and, at the far end, the
+# capture clock's latency, so a bare 1,000 ps reads -397.9 ps on a 463 ps wire. The bound adds the
+# input delay back and leaves the clock latency out.
 if {$sdc_mode eq "flow"} {
   set_max_delay [expr {$scan_period / 2}] -from [get_ports scan_en]
   set_max_delay [expr {$half + 1000}] -ignore_clock_latency -from [get_ports scan_en] \

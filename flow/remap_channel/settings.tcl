@@ -1,7 +1,7 @@
 # Channel partition settings
 
 # Outline
-# The outline was fixed at RTL freeze from the third pass's placed area at 54% utilization:
+# The outline is sized from the placed area at RTL freeze, at 54% utilization:
 #   standard cells                     8,379.8 um2
 #   taps                                  97.5 um2
 #   macros, 6 x 702 + 1 x 1,556        5,769.5 um2

@@ -106,14 +106,13 @@ set far_leaf_margin 20
 # Hold and the host port window
 # A host input's hold in shift at FF and its setup in func at SS share one window, because both
 # count from a reference register's clock pin with the corner's derate on both clock latencies and
-# no reconvergence credit. The flow's own hold repairs keep the resizer's choice of buffer: barred
-# from RVT and LVT, it strung up to 15 BUFx6f SLVT on a host input, where the setup repair had
-# already made the critical paths' buffers SLVT, and setup missed by 64.5 ps (run
-# engine_hold_slvt). The ECO round's hold buffers are SLVT: HB1xp67 SLVT takes 18.4 ps at WC
-# (Liberty, mid load), 19.4 with the 5% derate, counted as 20, against 40 for the LVT cell. Counted
-# as 25, the touch steps left 21 host inputs for want of setup slack in trial engine_far_leaves,
-# where sign-off then found the worst request bits 33.5 to 39.9 ps clear of setup at SS and 17 to
-# 21 ps short of hold in shift at FF, two buffers' worth.
+# no reconvergence credit. The flow's own hold repairs keep the resizer's choice of buffer, because
+# barred from RVT and LVT it strings up to 15 BUFx6f SLVT on a host input, where the setup repair
+# has already made the critical paths' buffers SLVT, and setup then misses by 64.5 ps. The ECO
+# round's hold buffers are SLVT. HB1xp67 SLVT takes 18.4 ps at WC (Liberty, mid load), 19.4 with
+# the 5% derate, counted as 20, against 40 for the LVT cell. Counted as 25, the touch steps leave
+# host inputs 17 to 21 ps short of hold in shift at FF, two buffers' worth, for want of setup
+# slack, while their setup at SS still has 33.5 to 39.9 ps clear.
 set hold_buffer_slvt 0
 set eco_hold_buffer HB1xp67_ASAP7_75t_SL
 set eco_hold_buffer_slow_delay 20
@@ -121,8 +120,8 @@ set eco_mend_buffers {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB4xp67_ASAP7_75
 
 # The ECO round makes every buffer between a host input and its registers SLVT, in the setup step
 # and again after the hold step's repair, so that the shift step's SLVT hold buffers find the func
-# setup slack that they need (310 host endpoints left for want of it in the eighth pass's round,
-# 257 missing hold in shift at FF in trial engine_eco_trial).
+# setup slack that they need. Without the swap, 250 to 310 host endpoints go without their hold
+# buffers and miss hold in shift at FF.
 set eco_fast_port_inputs {host_*}
 
 # On leaves whose earliest host port register lies more than 30 ps before the mean arrival of the
@@ -131,21 +130,21 @@ set eco_fast_port_inputs {host_*}
 set eco_port_skew_ports {host_*}
 set eco_port_skew_bound 30
 
-# The last shift hold repair keeps 6 ps in hand: in trial engine_port_leaves it left hold in shift
-# at -4.5 ps at BC in the flow's timer, and sign-off read -9.5 ps at FF once its nets were routed
+# The last shift hold repair keeps 6 ps in hand, because once its nets are routed sign-off reads
+# hold in shift at FF about 5 ps below the flow's timer at BC
 set eco_touch_shift_margin 6
 
 # Clock gates whose enable has less than 30 ps of setup slack in the ECO round take the SLVT cell
 # host_rdata_ready enables the read pin groups' gates, whose clock pins sit 146 ps ahead of the
 # port reference register at SS, and the RVT gate's setup time is 60 to 68 ps there against 34 to
-# 49 ps for the SLVT one (Liberty, SS). With a margin of 10 ps, six gates that lost 15 to 20 ps
-# after the setup step kept the RVT cell and missed by up to 7.7 ps (run engine_hold_slvt).
+# 49 ps for the SLVT one (Liberty, SS). A margin of 10 ps is too small, because a gate can lose 15
+# to 20 ps after the setup step and then miss by up to 7.7 ps with the RVT cell.
 set eco_fast_clock_gates 1
 set eco_fast_clock_gate_margin 30
 
 # Slew margin of the ECO round's repair
-# Two inverters that drive the staging SRAMs' write data pins read 320.2 ps in sign-off's
-# extraction after the eighth pass's round had repaired with a margin of 10%.
+# With a margin of 10%, two inverters that drive the staging SRAMs' write data pins read 320.2 ps
+# in sign-off's extraction, over the 320 ps limit.
 set eco_slew_margin 20
 
 # Setup repair on the routed database ahead of the touch steps (see flow/scripts/eco.tcl)

@@ -856,7 +856,7 @@ proc rebuild_scan_clock_path {port mux count master} {
   $target connect $net
 
   # Tie the chain's supplies before it is held
-  # global_connect skips a dont_touch cell, and run twelfth_pass left these four on no supply net.
+  # global_connect skips a dont_touch cell, so connect the buffers before marking them.
   global_connect
   foreach {buffer net} $chain {
     $buffer setDoNotTouch 1
@@ -943,13 +943,13 @@ if {[llength $partition_clocks]} {
 
   # Carry scan_clk from its pin to the test clock mux on clock buffers
   # The pin stands on the west edge, about 260 um west and 100 um south of the mux. The port's
-  # buffer and the resizer's wire buffers (one BUFx2 LVT, three BUFx12f and BUFx16f RVT) brought
-  # scan_clk to the mux's output at 252.7 ps at FF in run eleventh_pass's routed top, so every
-  # register's latency in shift stood about 250 ps above func, and the 5% derates on it cost each
-  # host input's hold in shift about 12 ps more than in func. They are replaced by four SLVT
-  # BUFx16f on the line from the pin to the mux, whose nets are clock nets and, with the
-  # buffers, kept from repair: 180 to 206 ps at the mux output at FF on placement estimates
-  # against 285 to 326 ps for the old buffers, in a session on that run's tree stage.
+  # buffer and the resizer's wire buffers (one BUFx2 LVT, three BUFx12f and BUFx16f RVT) bring
+  # scan_clk to the mux's output at about 250 ps at FF on the routed top, so every register's
+  # latency in shift stands about 250 ps above func, and the 5% derates on it cost each host
+  # input's hold in shift about 12 ps more than in func. Replace them with four SLVT BUFx16f on
+  # the line from the pin to the mux, and keep the buffers and their clock nets from repair. They
+  # reach the mux output at 180 to 206 ps at FF on placement estimates, against 285 to 326 ps for
+  # the resizer's buffers.
   rebuild_scan_clock_path scan_clk $mux 4 BUFx16f_ASAP7_75t_SL
 
   # Give the scan head flops a branch of their own
@@ -1123,12 +1123,11 @@ if {[llength $partition_clocks]} {
 
   # Feed the late leaves from higher up the tree
   # The tree builder hangs a few far clusters of the top's registers on a branch point in the
-  # middle of the strip: the ninth pass's leaf of the rst_n register, 140 um west of its branch
-  # buffer, reached its registers 62 ps after the mean of the top's registers on placement
-  # estimates, and three more far leaves 43 to 68 ps after it. A leaf more than the margin after
-  # the mean takes a buffer of its own beside the buffer that feeds it, on that buffer's input
-  # net, which skips one stage and takes the long wire off the other leaves' net. A leaf still
-  # late climbs one stage further, up to three.
+  # middle of the strip. A leaf up to 140 um from its branch buffer, such as that of the rst_n
+  # register, reaches its registers 43 to 68 ps after the mean of the top's registers on placement
+  # estimates. A leaf more than the margin after the mean takes a buffer of its own beside the
+  # buffer that feeds it, on that buffer's input net, which skips one stage and takes the long
+  # wire off the other leaves' net. A leaf still late climbs one stage further, up to three.
   if {[info exists ::far_leaf_margin] && $::far_leaf_margin ne ""} {
     feed_far_leaves $::far_leaf_margin 3
   }

@@ -27,9 +27,9 @@ proc extract_routed {odb name} {
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -exit -no_init -no_splash -threads 1 -log $::build_dir/logs/${name}_extract.log \
     $::project_root/flow/scripts/extract.tcl >@ stdout 2>@ stderr
-  # Estimate clock nets as the tree stages do. With the platform's clock wire, the fifth pass's
-  # hold step timed a split partition leaf from placement at 65.8 ps (FF) that routed at 47.1 ps,
-  # and sign-off found the hold paths that it launches 8.3 ps short.
+  # Estimate clock nets as the tree stages do. The platform's clock wire puts a split partition
+  # leaf at 65.8 ps (FF) on placement against 47.1 ps routed, which hides hold misses of about
+  # 8 ps on the paths that it launches.
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   read_spef $spef
@@ -174,9 +174,9 @@ proc write_net_list {file nets} {
 # estimator with stale nets, and the next repair then stops (EST-0104). Where the leaf's driver is
 # a buffer, the new one then takes that driver's input net, so that the split pins keep the
 # leaf's depth: a buffer after the leaf put them 47 to 63 ps later than the rest of the tree.
-# One buffer at the centroid of a leaf's slow pins left 21 of them at up to 134.5 ps (TT) in the
-# fifth pass's top, 64 um from the farthest. The pins are grouped so that each group's bounding
-# box stays within 30 um on each side, each group onto a buffer of its own.
+# One buffer at the centroid of a leaf's slow pins can stand 64 um from the farthest and leave
+# them at up to 134.5 ps (TT). The pins are grouped so that each group's bounding box stays within
+# 30 um on each side, each group onto a buffer of its own.
 proc split_slow_clock_nets {limit} {
   set span [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach pins [dict values [slow_clock_pins $limit]] {
@@ -268,10 +268,10 @@ proc split_slow_wires {} {
 
 # Split the trunk's long branches whose routed wires leave their far end over a slew limit
 # The tree stage sizes the trunk on estimated wires, and no repair edits a clock net of the
-# trunk. Routed, the branch from trunk_centre to trunk_left in trial engine_eco_tenth reached
-# trunk_left/A at 327.6 ps at SS against sign-off's 320 ps, and at every corner, so the wire, not the
-# driver, sets it. On each trunk net with a load over the limit, every buffer that it drives gets
-# a buffer of its own halfway along the wire from the driver, so that the branches stay equal.
+# trunk. Routed, the branch from trunk_centre to trunk_left can reach trunk_left/A at 327.6 ps at
+# SS against sign-off's 320 ps, and misses at every corner, so the wire, not the driver, sets it.
+# On each trunk net with a load over the limit, every buffer that it drives gets a buffer of its
+# own halfway along the wire from the driver, so that the branches stay equal.
 proc split_slow_trunk {limit} {
   set block [ord::get_db_block]
   set split 0
@@ -330,10 +330,10 @@ proc speed_up_clock_gates {margin} {
 # Make the buffers behind the level's data inputs SLVT
 # A host input's hold in shift at FF and its setup in func at SS share one window (see the top's
 # settings). Per picosecond of hold delay at FF, an SLVT buffer costs about 1.7 ps at SS, an LVT
-# one 1.8 and an RVT one 2.0 (Liberty, without slew), and an RVT BUFx2 on a long wire took 64 ps at
-# SS for 23 at FF in trial engine_eco_trial. The buffers between each matching input port and its
-# registers are swapped for the SLVT cell of the same footprint, so that the hold buffers that
-# follow buy their delay at the lowest cost in setup.
+# one 1.8 and an RVT one 2.0 (Liberty, without slew), and an RVT BUFx2 on a long wire takes 64 ps
+# at SS for 23 at FF. The buffers between each matching input port and its registers are swapped
+# for the SLVT cell of the same footprint, so that the hold buffers that follow buy their delay at
+# the lowest cost in setup.
 proc speed_up_port_inputs {patterns} {
   set swapped 0
   foreach port [get_ports -quiet $patterns] {
@@ -457,10 +457,10 @@ proc forwarded_clock {clock} {
 # clocks, where the divided clocks' muxes pass scan_clk. Paths to ports and paths launched by a
 # forwarded clock are left out: the forwarded clocks leave the partition through a clock gate with
 # its enable tied high, and this timer passes no edge through such a gate (their latency reads 0),
-# while sign-off times them through it. The fifth pass left every port path out, and the top's
-# host inputs then missed hold in shift by up to 27.3 ps at FF. Each register endpoint that misses hold here gets
-# a hold buffer on its pin, pass by pass, while its func setup slack at WC keeps the buffers' slow
-# delay and a margin in hand; the others are listed.
+# while sign-off times them through it. Paths from input ports stay in, because without them the
+# top's host inputs miss hold in shift by up to 27.3 ps at FF. Each register endpoint that misses
+# hold here gets a hold buffer on its pin, pass by pass, while its func setup slack at WC keeps
+# the buffers' slow delay and a margin in hand; the others are listed.
 proc mend_shift_hold {setup_slack cell slow_delay margin passes {label "Shift hold"}} {
   set added [dict create]
   set used_delay [dict create]
@@ -627,12 +627,12 @@ proc extend_chain {prefix count name} {
 }
 
 # The scan heads' own delay chain then grows until their mean meets the mean of the top's
-# registers, measured on the routed wires. Left as they were, the fifth pass's heads came 175 ps
-# ahead of the port reference register and their scan_in inputs missed setup by 30 ps. Given the
-# same count as the top's chain, as before, the heads of trial engine_eco_tenth stood 69.0 ps after
-# the mean at SS (port skew) and their paths into channel 3's scan_in pins missed setup by 19.7 ps:
-# their branch, two long wires across the strip, routed slower than the tree stage had estimated
-# it, so they need fewer buffers than the top's registers.
+# registers, measured on the routed wires. Left as they are, the heads come about 175 ps ahead of
+# the port reference register and their scan_in inputs miss setup by 30 ps. Given the same count
+# as the top's chain, they stand about 69 ps after the mean at SS (port skew) and their paths into
+# channel 3's scan_in pins miss setup by about 20 ps. Their branch, two long wires across the
+# strip, can route slower than the tree stage estimates it, so they need fewer buffers than the
+# top's registers.
 proc rebalance_top_delay {step} {
   set target [partition_target]
   lassign [top_register_range] low high
@@ -707,11 +707,11 @@ proc pad_early_gates {step passes} {
 }
 
 # Delay the gated branches whose registers miss setup on the routed wires
-# Runs ninth_pass and eleventh_pass missed setup at SS by 13.6 and 9.6 ps into the return buffer's
-# write data registers (u_return_buffer.b_write_data_q), which capture on the b_data gated branch
-# about 100 ps before the far leaf that launches the landing head pointer copies (eleventh_pass:
-# launch 610.5 ps late, capture 510.5 ps early). The touch setup step sized those paths to its
-# margin on placement estimates of the nets that it changed, and their routing took it back.
+# The return buffer's write data registers (u_return_buffer.b_write_data_q) capture on the b_data
+# gated branch about 100 ps before the far leaf that launches the landing head pointer copies, and
+# the paths between them can miss setup at SS by 9.6 to 13.6 ps once routed. The touch setup step
+# sizes those paths to its margin on placement estimates of the nets that it changes, and their
+# routing takes the margin back.
 # Each gate whose registers capture a path under the target slack gets delay buffers ahead of its
 # clock pin, as many as the worst such path needs at the given step, but only where every path that
 # the branch's cells launch (registers and macros) keeps that delay and the margin. Hold into the
@@ -806,16 +806,15 @@ proc delay_gates_for_setup {step target margin {hold_factor 0}} {
 }
 
 # Delay the port registers that arrive early
-# Sign-off holds each port register's clock within 5% of the period (41.7 ps) of the mean arrival
-# of the clock's registers. Trial engine_far_leaves put the leaves of the host write data registers
-# along the north edge 38 to 49 ps before that mean at SS (64 of 616 port registers over), since
-# most of the top's registers lie further south and later. On each leaf whose earliest port
-# register is more than the bound before the mean (midway between early and late arrival, as
-# sign-off takes it), the port registers move onto a buffer of their own on the leaf's net, pass
-# by pass. The leaf's other registers stay. The new nets take the placement estimate that the
-# resizer gives them: estimating every net again between passes threw away the extracted wires,
-# and the setup step's hold repair then read the landing registers up to 125.7 ps short at WC and
-# stopped at its buffer limit (RSZ-0060, trial engine_eco_tenth).
+# Sign-off holds each port register's clock within 5% of the period (41.7 ps) of the mean arrival of
+# the clock's registers. The tree builder can put the leaves of the host write data registers along
+# the north edge 38 to 49 ps before that mean at SS, since most of the top's registers lie further
+# south and later. On each leaf whose earliest port register is more than the bound before the mean
+# (midway between early and late arrival, as sign-off takes it), the port registers move onto a
+# buffer of their own on the leaf's net, pass by pass. The leaf's other registers stay. The new nets
+# take the placement estimate that the resizer gives them, because estimating every net again
+# between passes throws away the extracted wires, and the setup step's hold repair then reads the
+# landing registers up to 125.7 ps short at WC and stops at its buffer limit (RSZ-0060).
 proc port_registers {patterns} {
   set registers [dict create]
   foreach port [get_ports -quiet $patterns] {
@@ -936,11 +935,11 @@ proc end_incremental_route {nets stage} {
 }
 
 # Unroute the scan nets of every flip-flop and the data nets of those beside the changed cells
-# One flip-flop pin an attempt lost its access points (DRT-1231), mostly SE and SI pins and some
-# far from any change, and the release run's top stopped after four attempts of 13 minutes.
-# A pin whose net was unrouted was always reached on the next attempt, so every routed SE and SI
-# net is unrouted ahead of the first attempt, and so are the D nets of the flip-flops within a
-# 2 um bucket of a cell that the round's steps changed.
+# Each attempt can lose the access points of one flip-flop pin (DRT-1231), mostly SE and SI pins
+# and some far from any change, and the top's route can give up after four attempts of 13 minutes
+# each. A pin whose net is unrouted is reached on the next attempt, so every routed SE and SI net
+# is unrouted ahead of the first attempt, and so are the D nets of the flip-flops within a 2 um
+# bucket of a cell that the round's steps changed.
 proc unroute_flip_flop_inputs {} {
   set block [ord::get_db_block]
   set file $::build_dir/eco_changed.cells
@@ -1072,11 +1071,11 @@ if {$step eq "setup"} {
 
   # Repair slew, capacitance and fanout with margin, then setup and hold
   # Hold at WC keeps less in hand than the fast corner, because only crossings into the divided
-  # clocks come near it here. Wider margins (20 ps setup, 15 ps hold) nearly doubled the partition's
-  # hold buffers and left setup 24 ps worse after routing, so the margins stay small. Setup keeps
-  # 10 ps, because the hold step, which cannot see WC setup, took 5.6 ps of the 5 ps that it kept
-  # on the fifth pass's partition.
-  # Keep every buffer: removing one under incremental global route stopped the top with GRT-0703.
+  # clocks come near it here. Wider margins (20 ps setup, 15 ps hold) nearly double the partition's
+  # hold buffers and leave setup 24 ps worse after routing, so the margins stay small. Setup keeps
+  # 10 ps, because the hold step, which cannot see WC setup, can spend up to 5.6 ps of it on the
+  # partition.
+  # Keep every buffer, because removing one under incremental global route stops it with GRT-0703.
   repair_design -slew_margin $::eco_slew_margin -cap_margin 10 -verbose
   split_slow_wires
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
@@ -1105,10 +1104,9 @@ if {$step eq "setup"} {
   write_reports hold_before
 
   # Repair slew at the fast corner too, then hold with the margin of the earlier hold stages
-  # Sign-off judges slew at every corner, and the fifth pass's partition met it at SS (319.4 ps)
-  # and missed it at FF (327.3 ps on one net of 81 loads) after a round that repaired at WC alone.
-  # On that pass's database repair_design left the net's nine slow pins as they were, so the
-  # routed wire's slow loads are split off as in the setup step.
+  # Sign-off judges slew at every corner, and a round that repairs at WC alone can meet it at SS
+  # and miss it at FF (319.4 and 327.3 ps on one net of 81 loads). repair_design leaves such a
+  # net's slow pins as they are, so the routed wire's slow loads are split off as in the setup step.
   set before [layout_state]
   start_incremental_route
   repair_design -slew_margin $::eco_slew_margin -cap_margin 10 -verbose
@@ -1174,28 +1172,27 @@ if {$step eq "setup"} {
 
 # Mend the hold misses that the round's own routing leaves
 # The route step routes every flip-flop's SE and SI nets again (unroute_flip_flop_inputs), and
-# the round's new clock nets get their wires only there, so the hold and shift steps timed those
-# nets from their old wires or from placement. The sixth pass's partition passed both steps with
-# 10 ps of hold in hand and sign-off found three scan inputs 1.7 ps short at FF, in func and in
+# the round's new clock nets get their wires only there, so the hold and shift steps time those
+# nets from their old wires or from placement. A partition that passes both steps with 10 ps of
+# hold in hand can still leave scan inputs about 2 ps short at FF in sign-off, in func and in
 # shift. The touch steps time the routed database from its own extraction at BC, first with the
 # flow's constraints, then with shift's, and give each register endpoint under 2 ps of hold a hold
 # buffer where its func setup slack at WC, from the slack step, keeps the buffer's slow delay and a
 # margin in hand. Only the nets that they change are routed again, and only when there are any.
 #
 # A session of its own at WC, which the touch step starts, first splits the clock nets that the
-# round's routing left over their slew limit: the route step of run thirteenth_pass left 8 clock
-# pins of one partition leaf at up to 69.4 ps at WC, and sign-off read them at up to 65.8 ps at TT
-# against 60. Where the level asks for it, a setup repair on the routed database follows there.
-# The eighth pass's top met setup on the setup step's placement estimates, and the routing of
-# the nets that the step changed left the landing head pointer copies' paths into the return
-# SRAMs' registers at -21.5 ps. This repair sizes and buffers
-# on the extracted wires with a margin of 5 ps, and the touch steps time its nets from placement.
-# It first splits the clock nets and the wires that the round's routing left over their slew
-# limits: trial engine_far_leaves left two clock pins at 60.1 ps (TT), and trial
-# engine_port_leaves 130 data pins at up to 492 ps (SS) once the round had routed them. The repair
-# then only sizes up, swaps threshold voltages and swaps pins: its buffering stopped the tenth
-# pass (RSZ-0074, no global route to a pin that the repair had just added), and sizing down is
-# left out so that no driver becomes weaker than its routed wire needs.
+# round's routing leaves over their slew limit. The route step can leave the clock pins of a
+# partition leaf at up to 69.4 ps at WC, which sign-off reads at up to 65.8 ps at TT against 60.
+# Where the level asks for it, a setup repair on the routed database follows there. The top can
+# meet setup on the setup step's placement estimates and still miss it by up to 21.5 ps once the
+# nets that the step changed are routed, on the landing head pointer copies' paths into the
+# return SRAMs' registers. This repair sizes and buffers on the extracted wires with a margin of
+# 5 ps, and the touch steps time its nets from placement. It first splits the clock nets and the
+# wires that the round's routing leaves over their slew limits, such as clock pins just over
+# 60 ps at TT and data pins at up to 492 ps at SS. The repair then only sizes up, swaps threshold
+# voltages and swaps pins. Its own buffering stops the step with RSZ-0074 (no global route to a
+# pin that the repair has just added), and sizing down is left out so that no driver becomes
+# weaker than its routed wire needs.
 # The touch steps take func setup slack from the routed setup repair when it ran, since the shift
 # step's buffers have spent some of what the slack step measured; from the slack step otherwise.
 proc touch_slack_file {} {
@@ -1219,8 +1216,8 @@ if {$step eq "touch_setup"} {
   split_slow_clock_nets $clock_slew_limit
   if {$::eco_touch_setup} {
     # The setup step balanced the scan heads on estimated wires; their two long wires across the
-    # strip can route faster than estimated (554.3 ps estimated, 523.2 ps routed in fourteenth_pass),
-    # which left them up to 46 ps ahead of the port registers' mean in sign-off. Balance them again
+    # strip can route faster than estimated (554.3 ps estimated, 523.2 ps routed), which leaves
+    # them up to 46 ps ahead of the port registers' mean in sign-off. Balance them again
     # on the routed wires.
     rebalance_scan_heads 19.4 scan_head_delay_touch
     split_slow_wires
@@ -1305,31 +1302,26 @@ if {$step eq "touch_setup"} {
 }
 
 # Delay the gated branches that still miss setup once the touch steps are routed
-# Run twelfth_pass missed setup at SS by 18.5 ps from g_landing[3]'s head pointer copies into the
-# return buffer's write data registers on the routed database, where the flow's timer read the
-# same figure. The touch setup step splits the slow pins off the clock leaf that launches those
-# copies, and the touch steps then time that leaf from placement until it is routed again: in run
-# thirteenth_pass it launched them at 471.5 ps at WC there and at 568.0 ps once routed, so the
-# path read +97.2 ps on the touch setup step's database and -13.7 ps on the routed one, and
-# neither the setup repair nor the hold mending saw the miss. Where the level asks for it, this
-# step times the routed database at WC from its own extraction. It delays each clock gate whose
-# registers capture a path under 5 ps by whole buffers, as the touch setup repair does, keeping
-# the delay and a margin of hold slack at WC on the branch's inputs (on the top's detailed route
-# of run thirteenth_pass, before the round, the write data branches read 39.0 and 40.1 ps), then
-# sizes the cells of the paths still short as the touch setup repair does, and routes the changed
-# nets in detail again. On thirteenth_pass's routed top, the two write data gates took one buffer
-# each and the repair resized 9 cells, which took the clk_core paths from -13.7 ps to clear on
-# their estimates (trial engine_late_setup).
+# The touch setup step splits the slow pins off the clock leaf that launches g_landing[3]'s head
+# pointer copies, and the touch steps then time that leaf from placement until it is routed again.
+# Routing makes it about 100 ps later (471.5 ps at WC on placement, 568.0 ps routed), so a path from
+# those copies into the return buffer's write data registers that reads +97.2 ps on the touch setup
+# step's database can miss setup by 13.7 ps at WC and 18.5 ps at SS once routed, unseen by both the
+# setup repair and the hold mending. Where the level asks for it, this step times the routed
+# database at WC from its own extraction. It delays each clock gate whose registers capture a path
+# under 5 ps by whole buffers, as the touch setup repair does, keeping the delay and a margin of
+# hold slack at WC on the branch's inputs (the write data branches keep about 40 ps), then sizes the
+# cells of the paths still short as the touch setup repair does, and routes the changed nets in
+# detail again. One buffer on each write data gate and about nine resized cells clear the clk_core
+# paths on their estimates.
 #
 # The hold check on a delayed branch's inputs is taken at WC, where those paths keep more slack
-# than at FF. In run fifteenth_pass the delay of u_a_data_gate met setup at SS (+1.8 ps) and left
-# the paths from synth_value_q into a_write_data_q 11.0 ps short of hold at FF (40 endpoints),
-# paths that share their endpoints with the setup paths that the delay mended. The step therefore
-# runs in three sessions: the setup session at WC writes its database unrouted with each input
-# pin's func setup slack, a session at BC mends hold near the start of each short path
-# (mend_hold_upstream), and this session routes the changes of both. On fifteenth_pass's routed
-# top the BC session placed 71 hold buffers, and sign-off read setup +5.9 ps at SS and hold
-# +2.4 ps at FF, with the port registers' skew passing (trial engine_late_hold).
+# than at FF. A delay that mends setup at SS, such as that of u_a_data_gate, can leave the paths
+# from synth_value_q into a_write_data_q 11.0 ps short of hold at FF, paths that share their
+# endpoints with the setup paths that the delay mends. The step therefore runs in three sessions.
+# The setup session at WC writes its database unrouted with each input pin's func setup slack, a
+# session at BC mends hold near the start of each short path (mend_hold_upstream), and this
+# session routes the changes of both.
 if {$step eq "late"} {
   if {![info exists ::eco_late_setup] || !$::eco_late_setup} {
     puts "The level asks for no late setup step; eco.odb stands"

@@ -42,10 +42,9 @@ write_reports scan_hold_before
 
 # Delay each scan input short of hold in shift
 # Only the scan inputs of gated registers are new to this session, and with SE held at 1 a gated
-# register has no other shift path. In run seventeenth_pass sign-off read scan_in[18] into
-# u_return_buffer.g_landing[0].arrive_q[46] 0.3 ps short at FF, behind a gate that the round's
-# setup step had padded as an early branch. A scan input has no func path, so its buffer costs no setup. The margin
-# is that of the touch shift step.
+# register has no other shift path. Behind a gate that the round's setup step pads as an early
+# branch, such an input can fall 0.3 ps short of hold at FF in sign-off. A scan input has no func
+# path, so its buffer costs no setup. The margin is that of the touch shift step.
 set margin $::eco_touch_shift_margin
 set before [layout_state]
 start_incremental_route
