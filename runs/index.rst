@@ -584,6 +584,17 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - not run
      - not read
+   * - ``nineteenth_pass.rst``
+     - 2026-12-25
+     - ef3d99a
+     - both
+     - clean ``make signoff``; partition SIGNOFF PASS, top SIGNOFF FAIL (slack: the host window)
+     - partition +5.2 ps; top -10.2 ps (SS, func, 12 endpoints)
+     - not read
+     - partition +2.3 ps; top -2.8 ps (FF, shift, 2 endpoints)
+     - not read
+     - partition passes on the sampled windows; top still running
+     - partition 55.4%
    * - ``channel_crossing_skew.rst``
      - 2026-12-25
      - 18066ad, then uncommitted tree stages up to c5fb1bd

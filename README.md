@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions](runs/remap_engine_final.png)
 
-**Status: not signed off; the newest clean run fails at both levels on near misses.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `eighteenth_pass` (`runs/eighteenth_pass.rst`), a whole `make signoff` from a clean clone of commit c5fb1bd with an empty build folder and the lock beside it. It meets the partitions' crossing skew again (74.3 ps at WC, 58.8 ps at BC, against 80 ps; `seventeenth_pass` 107.5 ps). Its partition `remap_channel` reads SIGNOFF FAIL: setup -0.4 ps at SS on one path and slew 320.9 ps against 320 ps at FF on three pins, both mended in commit f523b79 and shown by trial `channel_eco_touch` on this run's partition (sign-off `slack`, `electrical` and `clocks` pass there, setup +7.9 ps, hold +2.1 ps), not yet by a clean run. Its top `remap_engine` reads SIGNOFF FAIL (27 checks passed): `slack`, hold in shift at FF -4.5 ps from `host_wdata[113]` (7 endpoints, the narrow host window below), and `levels`, which reads the partition's verdict; setup +5.6 ps at SS, IR drop 1.674%, DRC clean on the sampled windows. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `eighteenth_pass` where the row names it, else from `seventeenth_pass` or `fifteenth_pass` as named.
+**Status: not signed off; in the newest clean run the partition signs off and the top fails on its host window.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `nineteenth_pass` (`runs/nineteenth_pass.rst`), a whole `make signoff` from a clean clone of commit ef3d99a with an empty build folder and the lock beside it. Its partition `remap_channel` reads SIGNOFF PASS (28 checks): setup +5.2 ps at SS, hold +2.3 ps at FF, worst slew 305.9 ps, IR drop 0.557%. Its top `remap_engine` reads SIGNOFF FAIL on `slack`: setup -10.2 ps at SS on `host_wdata[96]` (12 endpoints) and hold in shift -2.8 ps at FF on `host_wdata_valid` (2 endpoints), both sides of the narrow host window below. The own clock report misses the `clk_core` insertion (627.2 ps), the `clk_core` skew (113.7 ps at WC, 115.5 ps at BC) and the crossing skew (96.3 ps at WC, 80.6 ps at BC). Commits after ef3d99a change comments and documents only. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `nineteenth_pass` where the row names it, else from the run named.
 
 ## Targets and results
 
@@ -20,23 +20,23 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
-| setup at SS, partition | WNS 0 | **missed** by 0.4 ps, `u_queue.copy_select_low` into `u_media.wdata_stage[35]` (`eighteenth_pass`); +7.9 ps in trial `channel_eco_touch` (commit f523b79); `seventeenth_pass` +9.4 ps | signoff `slack` |
-| hold, partition | 0 at SS, TT and FF | met, +2.0 ps at FF (`eighteenth_pass`) | signoff `slack` |
-| setup at SS, top | WNS 0 | met, +5.6 ps (`eighteenth_pass`; `seventeenth_pass` +4.0 ps) | signoff `slack` |
-| hold, top | 0 at SS, TT and FF | **missed** at FF in shift, -4.5 ps from `host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints (`eighteenth_pass`); `seventeenth_pass` +2.0 ps after its `scan_hold` stage | signoff `slack`, `runs/eighteenth_pass.rst` |
-| slew | 320 ps | top passes; partition **missed** on three loads of one routed wire, 320.9 ps at FF (`eighteenth_pass`), passes in trial `channel_eco_touch` | signoff `electrical` |
+| setup at SS, partition | WNS 0 | met, +5.2 ps (`nineteenth_pass`; `eighteenth_pass` -0.4 ps) | signoff `slack` |
+| hold, partition | 0 at SS, TT and FF | met, +2.3 ps at FF (`nineteenth_pass`) | signoff `slack` |
+| setup at SS, top | WNS 0 | **missed** by 10.2 ps on the host inputs, `host_wdata[96]` into `u_host_port.write_beat[96]`, 12 endpoints (`nineteenth_pass`; `eighteenth_pass` +5.6 ps) | signoff `slack`, `runs/nineteenth_pass.rst` |
+| hold, top | 0 at SS, TT and FF | **missed** at FF in shift, -2.8 ps from `host_wdata_valid` into `u_host_port.wdata_valid_pin_q`, 2 endpoints (`nineteenth_pass`; `eighteenth_pass` -4.5 ps, `seventeenth_pass` +2.0 ps) | signoff `slack`, `runs/nineteenth_pass.rst` |
+| slew | 320 ps | both pass, partition worst 305.9 ps at SS (`nineteenth_pass`) | signoff `electrical` |
 | clock-pin slew at TT | 60 ps | both pass: partition 53.5 ps, top 52.8 ps | signoff `clocks` |
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
-| IR drop, partition | 1% of the supply | 0.552% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
+| IR drop, partition | 1% of the supply | 0.557% (`nineteenth_pass`) | signoff `ir`, `make ir-total` |
 | IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.674%, summed 2.226% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
 | SLVT share | at most 35% of cells | 9.2% (partition), 13.6% (top) (`eighteenth_pass`) | `make slvt-share` |
-| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 626.0 ps (**missed**; the partition's delayed crossing registers, `u_channel2/u_media.quarter[4]`), `clk_dfi` 642.7 ps, `clk_ca` 595.2 ps (`eighteenth_pass`; `seventeenth_pass` `clk_core` 597.9 ps) | `make clock-report` |
-| clock skew, flat | 100 ps for each clock over the block | `clk_core` 136.6 ps at WC and 127.0 ps at BC (**missed**), from `u_channel0/u_media.beat_low[66]` (WC) or the top's `u_return_buffer.tag_q[57][0]` (BC) to `u_channel2/u_media.quarter[4]`; `scan_clk` in shift 136.6 ps (WC) and 134.2 ps (BC); `clk_dfi` 58.5 ps and `clk_ca` 42.0 ps met (`eighteenth_pass`; `seventeenth_pass` `clk_core` 119.7 ps) | `make clock-report` |
-| crossing skew in each partition | 80 ps | met: 74.3 ps at WC and 58.8 ps at BC in each partition, from `u_clocks.reset_in_n` to `u_media.media_wdata_valid` (`eighteenth_pass`; `seventeenth_pass` 107.5 ps, `runs/channel_crossing_skew.rst`) | `make clock-report` |
-| top trunk | at most 230 ps at SS, pins within 15 ps | 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); 280.2 ps on average at WC, routed, in `fifth_pass`; not measured on the routed top since | `runs/fifth_pass.rst` |
-| partition register latency | at most 330 ps at SS | 243.3 to 333.3 ps at WC (166.9 to 235.4 ps at BC), over by 3.3 ps; `twelfth_pass` 343.3 ps | the partition's `remap_channel_WC.latency` view file |
-| flat timing | passes in func and shift at WC and BC | **fails** in two sessions: func WC setup -6.1 ps (`scan_head_q[15]` into `u_channel3/write_data[239]`, the scan input that the partition's view reads optimistic), shift BC hold -4.5 ps (the host inputs); func BC hold +2.0 ps and shift WC pass (`eighteenth_pass`; `seventeenth_pass` passed all four) | `make flat-timing` |
+| clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 627.2 ps (**missed**; `u_channel1/u_media.wdata_stage[102]`, a crossing register on a delay chain, behind a trunk that reaches the partition pins 18 to 46 ps later than in `eighteenth_pass`), `clk_dfi` 677.7 ps, `clk_ca` 603.0 ps (`nineteenth_pass`; `eighteenth_pass` `clk_core` 626.0 ps, `seventeenth_pass` 597.9 ps) | `make clock-report` |
+| clock skew, flat | 100 ps for each clock over the block | `clk_core` 113.7 ps at WC and 115.5 ps at BC (**missed**), to `u_channel1/u_media.wdata_stage[102]`; `scan_clk` in shift 134.7 ps at WC (**missed**); `clk_dfi` 56.1 ps and `clk_ca` 30.8 ps met (`nineteenth_pass`; `eighteenth_pass` `clk_core` 136.6 ps, `seventeenth_pass` 119.7 ps) | `make clock-report` |
+| crossing skew in each partition | 80 ps | **missed**: 96.3 ps at WC and 80.6 ps at BC in each partition, from `u_clocks.reset_history[4]` to `u_media.media_wdata_valid` (`nineteenth_pass`; `eighteenth_pass` met it with 74.3 ps and 58.8 ps, `seventeenth_pass` 107.5 ps) | `make clock-report` |
+| top trunk | at most 230 ps at SS, pins within 15 ps | **missed**: 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); on the routed top before the ECO round, arrival from the `clk_core` port at the partition pins 288.9 to 308.0 ps at WC (`nineteenth_pass`; `eighteenth_pass` 260.6 to 279.5 ps), from an extraction of each run's `detail_route.odb` | `runs/nineteenth_pass.rst` |
+| partition register latency | at most 330 ps at SS | met: 228.5 to 322.9 ps at WC (154.6 to 229.0 ps at BC) (`nineteenth_pass`; `eighteenth_pass` 347.7 ps) | the partition's `remap_channel_WC.latency` view file |
+| flat timing | passes in func and shift at WC and BC | **fails** in two sessions: func WC setup -10.2 ps (nine host inputs, and `u_write_staging.wr_data[16]` into `u_channel0/write_data[16]` at -8.6 ps), shift BC hold -2.8 ps (the host inputs); func BC (hold +2.3 ps) and shift WC pass (`nineteenth_pass`) | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 566.0 ps (func WC), worst hold 3.3 ps (func BC) (`eighteenth_pass`) | `make flat-timing` |
 | forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`); in `seventeenth_pass`, whose views are handed off, partition pins 10.4 to 18.8 ps and top ports 9.6 to 18.5 ps over the four sessions | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
@@ -50,29 +50,29 @@ The clock figures follow one rule. The divider registers of each partition are t
 
 ## Closed and open
 
-Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the partitions' crossing skew, the hand-off views and their check, the four-state check, the scan shift simulation, the media ports in flat timing, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
+Closed: the interface specification and the plan in `doc/`, the reference model and the two Murphi models (`make model`), the RTL of both levels at full size, the testbench, constraints by mode, scan stitching, both levels through routing and GDS on the locked outline from one `make signoff`, the ECO round at both levels with hold repair in shift and on the routed database, the four RTL repairs of commit 18066ad with their bench tests and fault cases, the top's setup, clocks (clock-pin slew and port-register skew) and electrical checks, DRC, LVS, routing rules, supply connections, IR drop, equivalence, RTL comparison and gate-level simulation, the hand-off views and their check, the four-state check, the scan shift simulation, the media ports in flat timing, the forwarded clocks' alignment at both levels, SLVT share, outline, summed IR drop, and coverage and mutants at both levels.
 
 Open, each listed in `signoff/pending` or among the own checks with its figure and cause:
 
-- Sign-off of both levels in a clean run. `eighteenth_pass` (commit c5fb1bd) fails the partition's `slack` (setup -0.4 ps at SS) and `electrical` (320.9 ps at FF on three loads of `net7607`); commit f523b79 mends both (setup repair on the routed partition, `eco_touch_setup` and `eco_late_setup`, and the slow loads of routed wires split at BC), shown by trial `channel_eco_touch` on that run's partition but by no clean run yet, so they have no row in `signoff/pending` (sign-off fails a row under which nothing fails). The top fails `slack` (hold in shift, below) and `levels`. `seventeenth_pass` passed at both levels but was resumed, so no release has been built since 1.0.
+- Sign-off of the top in a clean run. `nineteenth_pass` (commit ef3d99a) signs off the partition and fails the top's `slack` on both sides of the host window, listed in `signoff/pending`. `seventeenth_pass` passed at both levels but was resumed, so no release has been built since 1.0.
 - Covered media read latency at the shipped queue depth of 12: about 60 to 65 ns for mixed traffic at random addresses against the 75 ns that the requirement scales to (0.475 lines a cycle at 75 ns). The figures and the cause are in the targets table and `doc/interface.rst`.
 - Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
-- The host window stays narrow: a host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies, and on the routed top of trial `engine_port_window` the request registers sat 32 ps before that mean at WC and 36 ps after it (beyond the derates) in shift at FF. `fifteenth_pass` met it with +1.9 ps (shift, FF) and `seventeenth_pass` with +2.0 ps; `eighteenth_pass` misses it by 4.5 ps at FF in shift (`host_wdata[113]` into `u_host_port.write_beat[113]`, 7 endpoints); trial `engine_port_window` (SLVT registers and threshold-voltage swaps on the hold tails) did not widen it and is not taken.
-- The own clock report in `eighteenth_pass`: `clk_core` insertion 626.0 ps against 595 ps at WC and `clk_core` skew 136.6 ps (WC) and 127.0 ps (BC) against 100, listed in `signoff/pending`. Both grew against `seventeenth_pass` (597.9 ps, 119.7 ps) because the tree stage's crossing step, which met the crossing skew, delays some crossing registers past the latest undelayed `clk_core` register: it rounds each shortfall to whole buffers and sets no ceiling (`u_channel2/u_media.quarter[4]` is now the latest `clk_core` register).
-- Flat timing in `eighteenth_pass`: func WC setup -6.1 ps from `scan_head_q[15]` into `u_channel3/write_data[239]`, a scan input that the partition's view times on its fast edge (Next pass, item 5), and shift BC hold -4.5 ps on the host inputs (the host window above).
-- The partition's register latency, 333.3 ps at WC against 330 ps, and the top's trunk (239.2 to 240.8 ps at WC on placement estimates, 280.2 ps routed in `fifth_pass`, against 230 ps).
-- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The partition's ECO round ran no setup repair on the routed database before commit f523b79, so a path that its route step left 0.4 ps short reached sign-off (`eighteenth_pass`). The tree stage judges the crossing registers on placement estimates, which in `eighteenth_pass` read 58.6 ps where the routed partition read 73.8 ps.
+- The host window. A host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies. In `nineteenth_pass` that register is `u_write_staging.wr_data[204]`, behind the write staging gate, and the `write_beat` capture registers are clocked about 95 ps before it at SS, so the inputs carry about 160 ps of hold buffers at SS and miss setup by up to 10.2 ps, while two of them still miss hold in shift at FF by 2.8 ps. The touch shift step's small hold buffer (a `BUFx2` SLVT, commit dd55200) left 147 endpoints with too little setup even for it. `seventeenth_pass` met the window with +2.0 ps, `eighteenth_pass` missed hold by 4.5 ps.
+- The own clock report (three attempts, listed in `signoff/pending`). `seventeenth_pass` met the `clk_core` figures best (insertion 597.9 ps, skew 119.7 ps) but missed the crossing skew (107.5 ps). `eighteenth_pass` met the crossing skew (74.3 ps WC, 58.8 ps BC) by delaying the early crossing registers, which then set the insertion (626.0 ps) and skew (136.6 ps). `nineteenth_pass` caps those delays at the latest other `clk_core` register on placement estimates (commit dd55200). The skew came back to 113.7 ps (WC) and 115.5 ps (BC), but the crossing skew grew to 96.3 ps (WC) and 80.6 ps (BC), because the chains that read 58.6 ps of spread on placement estimates routed further apart. The insertion is 627.2 ps, set by a delayed `wdata_stage` register behind a top trunk that routed 18 to 46 ps slower than in `eighteenth_pass` (`trunk_right_net` about four times as long). `scan_clk` skew in shift is 134.7 ps.
+- Flat timing in `nineteenth_pass`: func WC setup -10.2 ps and shift BC hold -2.8 ps on the host inputs (the host window above), and `u_write_staging.wr_data[16]` into `u_channel0/write_data[16]` at -8.6 ps in func WC, a partition input that the top's sign-off reads through the view. The scan head path into `u_channel3` that missed by 6.1 ps in `eighteenth_pass` no longer fails, since the ECO round now rounds the scan heads' delay down (commit ef3d99a). The partition's view times its `scan_in` pins from an ideal edge, which flat timing read 44 ps worse on that path.
+- The top's trunk, 239.2 to 240.8 ps at WC on placement estimates and 288.9 to 308.0 ps at the partition pins once routed (`nineteenth_pass`), against 230 ps.
+- Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The tree stage judges the crossing registers on placement estimates, which read 58.6 ps where the routed partitions read 74.3 ps (`eighteenth_pass`) and 96.3 ps (`nineteenth_pass`). The top's clock trunk is routed with the signal nets and no non-default rule, so its delay to the partition pins moves with the rest of the routing.
 - Bench weaknesses. The assertions rest while `test_mode` or `scan_en` is high and until `rst_n` has been low for 6 edges. The `swap_state` test catches a stale chunk number that is visible for one cycle only because a waiting status read happens to start in that cycle in every seed tried (1 to 5), which nothing in the bench forces. At read periods of 1 and 2 cycles the swap test under status reads offers about the same read density, because at most four requests wait at the host port. The status-write fence test resolves order to one clock cycle, with 24 cycles of margin on the repaired RTL.
 - The partition is about twice the planned 22,000 cells, and the top about twice its planned 14,000: the queue entries, the read return path and the landing and skid buffers are flip-flops.
 
 ## Next pass
 
-1. Run a clean `make signoff` of the newest commit, which carries the partition's ECO mend (commit f523b79), and where both levels pass, `signoff run --release` on each and `make views`, as release 2.0.
-2. Give the tree stage's crossing step a ceiling at the latest undelayed `clk_core` register and round down, so that the crossing registers stop setting the `clk_core` insertion and skew.
-3. Widen the host window (the top's hold in shift at FF on `host_wdata`): a port register clocked from its own leaf at the reference register's latency, delay that does not scale with the corner (wire), or a register with a shorter setup time at the ports.
+1. Route the top's clock trunk ahead of the signal nets, on the clock layers with a non-default rule, so that its delay to the partition pins stops moving between runs. Then balance the top's registers against the routed trunk.
+2. Judge the partition's crossing chains on the routed wires as well, by balancing them again in the ECO round under the same ceiling at the latest other `clk_core` register.
+3. Widen the host window: clock the host port registers from a leaf at the reference register's latency, or give the port budget a reference outside the gated write staging branch.
 4. Give the surviving mutants better tests, and give the partition's ECO round the same scan input hold session as the top.
-5. Give the partition's view the scan inputs' slow edge (or buffer those inputs at the partition's edge) so that the top's sign-off and flat timing agree on `scan_in`.
-6. Shorten the top's trunk and the partition's deepest leaves (register latency 333.3 ps), which also sets the clock report's insertion and skew.
+5. Give the partition's view the inputs' real edges (`scan_in`, `write_data`) so that the top's sign-off and flat timing agree.
+6. Shorten the partition's deepest leaves (register latency), which also sets the clock report's insertion.
 
 ## Release 1.0
 
