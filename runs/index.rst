@@ -666,6 +666,6 @@ The runs without a record of their own are described in the record of the run
 that followed them. ``remap_channel_place.png`` and ``remap_engine_place.png``
 show the detailed placements of ``third_pass`` (``make channel-picture``,
 ``make engine-picture``), and ``remap_channel_final.png`` and
-``remap_engine_final.png`` the routed levels of ``seventeenth_pass`` (``PICTURE_STAGE=final``): macros
+``remap_engine_final.png`` the routed levels of ``nineteenth_pass`` (``PICTURE_STAGE=final``, drawn by ``flow/scripts/picture.tcl`` and ``picture.py`` from its ``final.odb``): macros
 in red, flops in blue, other logic, fill and decap in grey, buffers in green
 and clock cells in orange.

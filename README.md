@@ -2,7 +2,7 @@
 
 The remap engine is the wear-leveling stage of a DDR5-attached storage-class memory DIMM controller. It takes 64-byte line reads and writes from the host side, spreads them over four media channels by a fixed address interleave, and remaps each channel's 2,048 regions through an indirection table. Each channel counts the writes that every physical region receives and exchanges its most written region with its least written one, line by line, while traffic continues. The design is in SystemVerilog for ASAP7 at 1.2 GHz: one top (`remap_engine`) and one channel partition (`remap_channel`) that is hardened once and placed four times, with 32 SRAM macros in all.
 
-![Routed top with its four partitions](runs/remap_engine_final.png)
+![Routed top with its four partitions (run nineteenth_pass)](runs/remap_engine_final.png)
 
 **Status: not signed off; in the newest clean run the partition signs off and the top fails on its host window.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `nineteenth_pass` (`runs/nineteenth_pass.rst`), a whole `make signoff` from a clean clone of commit ef3d99a with an empty build folder and the lock beside it. Its partition `remap_channel` reads SIGNOFF PASS (28 checks): setup +5.2 ps at SS, hold +2.3 ps at FF, worst slew 305.9 ps, IR drop 0.557%. Its top `remap_engine` reads SIGNOFF FAIL on `slack`: setup -10.2 ps at SS on `host_wdata[96]` (12 endpoints) and hold in shift -2.8 ps at FF on `host_wdata_valid` (2 endpoints), both sides of the narrow host window below. The own clock report misses the `clk_core` insertion (627.2 ps), the `clk_core` skew (113.7 ps at WC, 115.5 ps at BC) and the crossing skew (96.3 ps at WC, 80.6 ps at BC). Commits after ef3d99a change comments and documents only. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `nineteenth_pass` where the row names it, else from the run named.
 
