@@ -105,6 +105,28 @@ long (1,090 against 258 units of the database's wire length) and the branch
 from ``trunk_centre`` to ``trunk_left`` takes 144 ps against 90 ps. The
 trunk nets carry no non-default rule and are routed with the signal nets.
 
+Crossing chains routed
+----------------------
+
+A session on the routed partition (``final.odb`` with sign-off's SS
+extraction, WC libraries, the partition alone) read the crossing registers
+against the tree stage's placement estimates:
+
+=============================================  ==========  ======
+figure                                         placement   routed
+=============================================  ==========  ======
+earliest crossing register                     320.5 ps    310.3 ps
+latest crossing register                       379.2 ps    409.6 ps
+latest other ``clk_core`` register (ceiling)   333.1 ps    357.7 ps
+spread                                         58.6 ps     99.4 ps
+=============================================  ==========  ======
+
+The routed wires made the divided trees' far registers 30 ps later and the
+other ``clk_core`` registers 25 ps later, while the 57 chains, on short local
+nets, stayed between 310.3 and 359.7 ps. Balancing the chains a second time on
+the routed wires, in the ECO round, would take them back up under the routed
+ceiling.
+
 Own checks
 ----------
 
