@@ -41,7 +41,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`); in `seventeenth_pass`, whose views are handed off, partition pins 10.4 to 18.8 ps and top ports 9.6 to 18.5 ps over the four sessions | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
-| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
+| mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`nineteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels, `eighteenth_pass`) | `make scan-shift` |
 | hand-off views | both levels, checked against their layouts | from `seventeenth_pass`'s final databases (`make views` on that build): LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode; `scripts/check_views.py` finds both levels' views in agreement with their layouts | `make views`, `scripts/check_views.py` |
