@@ -593,7 +593,7 @@ it includes the four channels, and the top has no utilization target.
      - not read
      - partition +2.3 ps; top -2.8 ps (FF, shift, 2 endpoints)
      - not read
-     - partition passes on the sampled windows; top still running
+     - both pass on the sampled windows
      - partition 55.4%
    * - ``channel_crossing_skew.rst``
      - 2026-12-25

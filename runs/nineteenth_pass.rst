@@ -59,10 +59,11 @@ Verdicts
       fail hold/shift/FF: -0.002755 ns (at least 0), host_wdata_valid to
         u_host_port.wdata_valid_pin_q$_DFF_P_/D; 2 of 22882 endpoints miss, by 0.002995 ns in all
 
-  The checks that had ended when this was written (12:45) other than
-  ``slack`` passed: ``size``, ``structure``, ``placement``, ``crossings``,
-  ``design``, ``grid``, ``equiv``, ``electrical``, ``parasitics``, ``corners``,
-  ``rtl`` and ``bench``. The top's sign-off was still running.
+  SIGNOFF FAIL, 28 checks passed, ``slack`` alone failed. ``levels`` passes,
+  since the partition signs off. ``clocks`` (port-register skew 33.0 ps,
+  clock-pin slew 54.0 ps at TT), ``electrical``, ``grid``, ``ir`` (1.712%),
+  ``lvs``, ``equiv`` and ``drc`` on the sampled windows pass, coverage 99.9%
+  of lines and branches, mutants 29 of 30 and 19 of 20 in control logic.
 
 Host window
 -----------

@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions (run nineteenth_pass)](runs/remap_engine_final.png)
 
-**Status: not signed off; in the newest clean run the partition signs off and the top fails on its host window.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `nineteenth_pass` (`runs/nineteenth_pass.rst`), a whole `make signoff` from a clean clone of commit ef3d99a with an empty build folder and the lock beside it. Its partition `remap_channel` reads SIGNOFF PASS (28 checks): setup +5.2 ps at SS, hold +2.3 ps at FF, worst slew 305.9 ps, IR drop 0.557%. Its top `remap_engine` reads SIGNOFF FAIL on `slack`: setup -10.2 ps at SS on `host_wdata[96]` (12 endpoints) and hold in shift -2.8 ps at FF on `host_wdata_valid` (2 endpoints), both sides of the narrow host window below. The own clock report misses the `clk_core` insertion (627.2 ps), the `clk_core` skew (113.7 ps at WC, 115.5 ps at BC) and the crossing skew (96.3 ps at WC, 80.6 ps at BC). Commits after ef3d99a change comments and documents only. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `nineteenth_pass` where the row names it, else from the run named.
+**Status: not signed off; in the newest clean run the partition signs off and the top fails on its host window.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `nineteenth_pass` (`runs/nineteenth_pass.rst`), a whole `make signoff` from a clean clone of commit ef3d99a with an empty build folder and the lock beside it. Its partition `remap_channel` reads SIGNOFF PASS (28 checks): setup +5.2 ps at SS, hold +2.3 ps at FF, worst slew 305.9 ps, IR drop 0.557%. Its top `remap_engine` reads SIGNOFF FAIL with 28 checks passed and `slack` failed: setup -10.2 ps at SS on `host_wdata[96]` (12 endpoints) and hold in shift -2.8 ps at FF on `host_wdata_valid` (2 endpoints), both sides of the narrow host window below. The own clock report misses the `clk_core` insertion (627.2 ps), the `clk_core` skew (113.7 ps at WC, 115.5 ps at BC) and the crossing skew (96.3 ps at WC, 80.6 ps at BC). Commits after ef3d99a change comments and documents only. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `nineteenth_pass` where the row names it, else from the run named.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.557% (`nineteenth_pass`) | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.674%, summed 2.226% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.712% (`nineteenth_pass`), summed 2.226% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
 | SLVT share | at most 35% of cells | 9.2% (partition), 13.6% (top) (`eighteenth_pass`) | `make slvt-share` |
 | clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 627.2 ps (**missed**; `u_channel1/u_media.wdata_stage[102]`, a crossing register on a delay chain, behind a trunk that reaches the partition pins 18 to 46 ps later than in `eighteenth_pass`), `clk_dfi` 677.7 ps, `clk_ca` 603.0 ps (`nineteenth_pass`; `eighteenth_pass` `clk_core` 626.0 ps, `seventeenth_pass` 597.9 ps) | `make clock-report` |
 | clock skew, flat | 100 ps for each clock over the block | `clk_core` 113.7 ps at WC and 115.5 ps at BC (**missed**), to `u_channel1/u_media.wdata_stage[102]`; `scan_clk` in shift 134.7 ps at WC (**missed**); `clk_dfi` 56.1 ps and `clk_ca` 30.8 ps met (`nineteenth_pass`; `eighteenth_pass` `clk_core` 136.6 ps, `seventeenth_pass` 119.7 ps) | `make clock-report` |
@@ -42,7 +42,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`nineteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
-| mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`eighteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
+| mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`nineteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels, `eighteenth_pass`) | `make scan-shift` |
 | hand-off views | both levels, checked against their layouts | from `seventeenth_pass`'s final databases (`make views` on that build): LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode; `scripts/check_views.py` finds both levels' views in agreement with their layouts | `make views`, `scripts/check_views.py` |
 
