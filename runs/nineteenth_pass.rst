@@ -156,6 +156,15 @@ checks:
   ``eighteenth_pass`` added three, and put the heads at 594.6 ps against the
   top registers' mean of 592.0 ps on its estimate.
 
-The run's own pass of ``make own-checks``, the scan shift simulation and the
-four-state check follow the top's sign-off and had not ended when this was
-written.
+The run's own pass of ``make own-checks`` read the same clock report and
+flat timing figures, and ``scan_clk`` skew in shift 142.4 ps at BC, and
+``make signoff`` ended ``signoff: failed: own_checks``. The other own checks
+pass: the forwarded clocks at the partition pins (33.6 ps func WC, 30.2 ps
+func BC, 3.7 ps shift WC, 0.9 ps shift BC) and at the top's ports (33.0 to
+33.3 ps func WC, 30.0 to 30.1 ps func BC, 4.0 to 4.4 ps shift WC, 0.7 to
+0.8 ps shift BC), SLVT share 9.1% (partition) and 13.7% (top) of cells, the
+outline, and the summed IR drop (0.557% + 1.712% = 2.269%). The scan shift
+simulation passes at both levels and so does the four-state check (control
+outputs known from cycle 46). ``make views`` and ``make own-check-cases`` were
+not run on this build, so the handed-off views are still those of
+``seventeenth_pass``.

@@ -16,7 +16,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | counter increment | one cycle from read-data to write-data register, with forwarding | one cycle, forwarding at two points | RTL; bench run `test=ordering` |
 | a table or counter write cancels a pending renormalization | always | holds, also when the sweep ends while the write is in flight (fixed in commit 0849f63) | bench runs `test=renormalization`, `test=renormalization_table` |
 | divider phase after reset | identical in all four partitions | identical after every reset | bench run `test=reset` |
-| no unknown control output after reset | none | none (`eighteenth_pass`: known from cycle 46) | `make four-state` |
+| no unknown control output after reset | none | none (`nineteenth_pass`: known from cycle 46) | `make four-state` |
 | partition cells | about 22,000 (ceiling 44,000, synthesis bar 66,000) | 48,258 synthesized | signoff `size` |
 | top cells, own | about 14,000 (ceiling 28,000) | 32,688 synthesized | signoff `size`, `runs/signoff.csv` |
 | outline | partition at most 27,210 um2, top at most 185,024 um2 | 116.64 x 233.28 um (27,209.8 um2), 512.928 x 360.72 um (185,023.4 um2) | signoff `goals`, `make outline` |
@@ -29,21 +29,21 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 | port-register clock skew | 41.7 ps from the mean | both levels pass, top 36.3 ps at SS (`fourteenth_pass`, resumed: 45.9 ps) | signoff `clocks` |
 | gate-level simulation | every run passes | partition 24 of 24, top 24 of 24 | signoff `gatesim` |
 | IR drop, partition | 1% of the supply | 0.557% (`nineteenth_pass`) | signoff `ir`, `make ir-total` |
-| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.712% (`nineteenth_pass`), summed 2.226% (`eighteenth_pass`) | signoff `ir`, `make ir-total` |
-| SLVT share | at most 35% of cells | 9.2% (partition), 13.6% (top) (`eighteenth_pass`) | `make slvt-share` |
+| IR drop, top and summed over the levels | 2% at the top, 3% summed | top 1.712%, summed 2.269% (`nineteenth_pass`) | signoff `ir`, `make ir-total` |
+| SLVT share | at most 35% of cells | 9.1% (partition), 13.7% (top) (`nineteenth_pass`) | `make slvt-share` |
 | clock insertion, flat, func | `clk_core` 595 ps, `clk_dfi` and `clk_ca` 714 ps | WC: `clk_core` 627.2 ps (**missed**; `u_channel1/u_media.wdata_stage[102]`, a crossing register on a delay chain, behind a trunk that reaches the partition pins 18 to 46 ps later than in `eighteenth_pass`), `clk_dfi` 677.7 ps, `clk_ca` 603.0 ps (`nineteenth_pass`; `eighteenth_pass` `clk_core` 626.0 ps, `seventeenth_pass` 597.9 ps) | `make clock-report` |
-| clock skew, flat | 100 ps for each clock over the block | `clk_core` 113.7 ps at WC and 115.5 ps at BC (**missed**), to `u_channel1/u_media.wdata_stage[102]`; `scan_clk` in shift 134.7 ps at WC (**missed**); `clk_dfi` 56.1 ps and `clk_ca` 30.8 ps met (`nineteenth_pass`; `eighteenth_pass` `clk_core` 136.6 ps, `seventeenth_pass` 119.7 ps) | `make clock-report` |
+| clock skew, flat | 100 ps for each clock over the block | `clk_core` 113.7 ps at WC and 115.5 ps at BC (**missed**), to `u_channel1/u_media.wdata_stage[102]`; `scan_clk` in shift 134.7 ps at WC and 142.4 ps at BC (**missed**); `clk_dfi` 56.1 ps and `clk_ca` 30.8 ps met (`nineteenth_pass`; `eighteenth_pass` `clk_core` 136.6 ps, `seventeenth_pass` 119.7 ps) | `make clock-report` |
 | crossing skew in each partition | 80 ps | **missed**: 96.3 ps at WC and 80.6 ps at BC in each partition, from `u_clocks.reset_history[4]` to `u_media.media_wdata_valid` (`nineteenth_pass`; `eighteenth_pass` met it with 74.3 ps and 58.8 ps, `seventeenth_pass` 107.5 ps) | `make clock-report` |
 | top trunk | at most 230 ps at SS, pins within 15 ps | **missed**: 239.2 to 240.8 ps at WC on the tree stage's placement estimates (the stage's `cts.trunk.rpt`); on the routed top before the ECO round, arrival from the `clk_core` port at the partition pins 288.9 to 308.0 ps at WC (`nineteenth_pass`; `eighteenth_pass` 260.6 to 279.5 ps), from an extraction of each run's `detail_route.odb` | `runs/nineteenth_pass.rst` |
 | partition register latency | at most 330 ps at SS | met: 228.5 to 322.9 ps at WC (154.6 to 229.0 ps at BC) (`nineteenth_pass`; `eighteenth_pass` 347.7 ps) | the partition's `remap_channel_WC.latency` view file |
 | flat timing | passes in func and shift at WC and BC | **fails** in two sessions: func WC setup -10.2 ps (nine host inputs, and `u_write_staging.wr_data[16]` into `u_channel0/write_data[16]` at -8.6 ps), shift BC hold -2.8 ps (the host inputs); func BC (hold +2.3 ps) and shift WC pass (`nineteenth_pass`) | `make flat-timing` |
 | media ports at the top, flat | 750 ps data, 1,330 ps command against the forwarded clocks | all 12 groups met in all four sessions: worst setup 566.0 ps (func WC), worst hold 3.3 ps (func BC) (`eighteenth_pass`) | `make flat-timing` |
-| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 12.5 ps (func WC), 8.8 ps (func BC), 10.8 ps (shift WC), 5.3 ps (shift BC); top ports 11.9 to 12.2 ps (func WC), 8.6 to 8.7 ps (func BC), 11.1 to 11.5 ps (shift WC), 5.4 to 5.5 ps (shift BC) (`eighteenth_pass`); in `seventeenth_pass`, whose views are handed off, partition pins 10.4 to 18.8 ps and top ports 9.6 to 18.5 ps over the four sessions | `make forwarded-clocks` |
+| forwarded clocks' alignment | shared rising edges within 100 ps (func), 200 ps (shift) | partition pins 33.6 ps (func WC), 30.2 ps (func BC), 3.7 ps (shift WC), 0.9 ps (shift BC); top ports 33.0 to 33.3 ps (func WC), 30.0 to 30.1 ps (func BC), 4.0 to 4.4 ps (shift WC), 0.7 to 0.8 ps (shift BC) (`nineteenth_pass`); in `seventeenth_pass`, whose views are handed off, partition pins 10.4 to 18.8 ps and top ports 9.6 to 18.5 ps over the four sessions | `make forwarded-clocks` |
 | DRC, LVS, equivalence, routing rules, supply connections | clean at both levels | clean; the top's DRC ran on the command's sample of windows, the partition's on 58 of 288 | signoff `drc`, `lvs`, `equiv`, `routing`, `rtl`, `grid` |
 | coverage, both levels | 90% of lines and branches | 99.8% and 99.8% (partition); 99.9% and 99.9% (top) | signoff `coverage` |
 | mutants, partition | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`nineteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
 | mutants, top | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (`nineteenth_pass`, the survivors of `seventeenth_pass`, in `runs/seventeenth_pass.rst`) | signoff `mutants` |
-| scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels, `eighteenth_pass`) | `make scan-shift` |
+| scan chains | 4 a partition, 4 at the top | every chain of both routed netlists shifts (pass at both levels, `nineteenth_pass`) | `make scan-shift` |
 | hand-off views | both levels, checked against their layouts | from `seventeenth_pass`'s final databases (`make views` on that build): LEF, GDS, Liberty and SPEF at WC, TC and BC, netlist, SDC by mode; `scripts/check_views.py` finds both levels' views in agreement with their layouts | `make views`, `scripts/check_views.py` |
 
 The clock figures follow one rule. The divider registers of each partition are the roots of `clk_dfi` and `clk_ca` in func and lead the `clk_core` registers by design, so the `clk_core` insertion and skew are taken over every other register that `clk_core` clocks at both levels, and the divider registers' arrival and lead are printed on a line of their own. In shift no divided clock exists, so every register, the divider registers included, counts in the `scan_clk` figures. Crossing paths are the functional ones, so paths into scan inputs are left out, and the flat port budgets count from the register that the top's own sign-off takes as its reference.
@@ -58,7 +58,7 @@ Open, each listed in `signoff/pending` or among the own checks with its figure a
 - Covered media read latency at the shipped queue depth of 12: about 60 to 65 ns for mixed traffic at random addresses against the 75 ns that the requirement scales to (0.475 lines a cycle at 75 ns). The figures and the cause are in the targets table and `doc/interface.rst`.
 - Mutants that survive the bench: at the partition `read_return.sv:140` (a counter reset stuck at 0), `clock_mux.sv:13` (the ca mux select stuck at 0 at the register clock's inverter), `swap_copy.sv:55` (`chunk_valid` stuck at 1) and `swap_sequencer.sv:201` (bit 26 of `swap_count + 1` stuck at 0); at the top `swap_sequencer.sv:220` (`state == COMPARE` inverted in the logic of `swap_physical_a`) and `media_queue.sv:374` (`track_write_ptr[4]` inverted). None has a new test yet.
 - The host window. A host input's budget counts from the register nearest the mean clock arrival, so each path loses the 5% derates of both clock latencies. In `nineteenth_pass` that register is `u_write_staging.wr_data[204]`, behind the write staging gate, and the `write_beat` capture registers are clocked about 95 ps before it at SS, so the inputs carry about 160 ps of hold buffers at SS and miss setup by up to 10.2 ps, while two of them still miss hold in shift at FF by 2.8 ps. The touch shift step's small hold buffer (a `BUFx2` SLVT, commit dd55200) left 147 endpoints with too little setup even for it. `seventeenth_pass` met the window with +2.0 ps, `eighteenth_pass` missed hold by 4.5 ps.
-- The own clock report (three attempts, listed in `signoff/pending`). `seventeenth_pass` met the `clk_core` figures best (insertion 597.9 ps, skew 119.7 ps) but missed the crossing skew (107.5 ps). `eighteenth_pass` met the crossing skew (74.3 ps WC, 58.8 ps BC) by delaying the early crossing registers, which then set the insertion (626.0 ps) and skew (136.6 ps). `nineteenth_pass` caps those delays at the latest other `clk_core` register on placement estimates (commit dd55200). The skew came back to 113.7 ps (WC) and 115.5 ps (BC), but the crossing skew grew to 96.3 ps (WC) and 80.6 ps (BC), because the chains that read 58.6 ps of spread on placement estimates routed further apart. The insertion is 627.2 ps, set by a delayed `wdata_stage` register behind a top trunk that routed 18 to 46 ps slower than in `eighteenth_pass` (`trunk_right_net` about four times as long). `scan_clk` skew in shift is 134.7 ps.
+- The own clock report (three attempts, listed in `signoff/pending`). `seventeenth_pass` met the `clk_core` figures best (insertion 597.9 ps, skew 119.7 ps) but missed the crossing skew (107.5 ps). `eighteenth_pass` met the crossing skew (74.3 ps WC, 58.8 ps BC) by delaying the early crossing registers, which then set the insertion (626.0 ps) and skew (136.6 ps). `nineteenth_pass` caps those delays at the latest other `clk_core` register on placement estimates (commit dd55200). The skew came back to 113.7 ps (WC) and 115.5 ps (BC), but the crossing skew grew to 96.3 ps (WC) and 80.6 ps (BC), because the chains that read 58.6 ps of spread on placement estimates routed further apart. The insertion is 627.2 ps, set by a delayed `wdata_stage` register behind a top trunk that routed 18 to 46 ps slower than in `eighteenth_pass` (`trunk_right_net` about four times as long). `scan_clk` skew in shift is 134.7 ps (WC) and 142.4 ps (BC).
 - Flat timing in `nineteenth_pass`: func WC setup -10.2 ps and shift BC hold -2.8 ps on the host inputs (the host window above), and `u_write_staging.wr_data[16]` into `u_channel0/write_data[16]` at -8.6 ps in func WC, a partition input that the top's sign-off reads through the view. The scan head path into `u_channel3` that missed by 6.1 ps in `eighteenth_pass` no longer fails, since the ECO round now rounds the scan heads' delay down (commit ef3d99a). The partition's view times its `scan_in` pins from an ideal edge, which flat timing read 44 ps worse on that path.
 - The top's trunk, 239.2 to 240.8 ps at WC on placement estimates and 288.9 to 308.0 ps at the partition pins once routed (`nineteenth_pass`), against 230 ps.
 - Flow weaknesses. The routed setup repair's buffering stopped the tenth pass (RSZ-0074), so it only sizes and delays clock gates. Detailed placement repeats since commit 18066ad, which leaves out `optimize_mirroring` (it ordered nets of equal wire length by heap address, so that `fifteenth_pass` and `sixteenth_pass` mirrored 13,819 and 13,821 instances of the top and their ECO rounds went two ways) and runs every stage under `setarch -R`: the detailed placement stage of both levels, run again on `seventeenth_pass`'s scan-stitched databases at the same thread count, wrote byte-identical databases. Later stages were not repeated, so a trial on an older pass's databases still does not stand for a clean pass. Make takes a stage's stamp when the level starts, so a script changed during a run leaves a stamp that does not match its output. The flow's `scan_en` bound to the partitions' pins counts the port's input delay from the reference register's clock and so leaves the wire about 440 ps, not 1 ns (flow only). The ECO round's estimates of long clock wires differ from their routing: the scan heads' chain read 554.3 ps at WC on the setup step's estimate and 523.2 ps routed in `fourteenth_pass`. Three routing jobs and a sign-off side by side ran the machine out of memory once. The ECO round's shift steps hold `scan_en` at its port, and OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so those steps time no gated register in shift; the top's `scan_hold` stage times the gated registers' scan inputs after the round, and the partition has no such stage (its sign-off hold in shift passed, +4.4 ps). The tree stage judges the crossing registers on placement estimates, which read 58.6 ps where the routed partitions read 74.3 ps (`eighteenth_pass`) and 96.3 ps (`nineteenth_pass`). The top's clock trunk is routed with the signal nets and no non-default rule, so its delay to the partition pins moves with the rest of the routing.
