@@ -5,7 +5,8 @@ BUILD := build
 THREADS := 4
 SIGNOFF := signoff
 
-.PHONY: all test function function-channel function-engine bench bench-cases early early-channel early-engine checks signoff views clean four-state four-state-cases
+.PHONY: all test function function-channel function-engine bench bench-cases early early-channel early-engine checks signoff views clean four-state four-state-cases \
+  make-order make-order-cases
 
 all: views
 
@@ -87,6 +88,15 @@ four-state:
 
 four-state-cases:
 	! FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(CURDIR)/tests/cases/four_state_unreset_skid_count.patch
+
+# Order of the build: every step's inputs are made ahead of it, by a dry run of make from an
+# empty build folder; and the spoiled flow files under tests/cases, on each of which the check must fail
+make-order:
+	python3 scripts/make_order.py
+
+make-order-cases:
+	@for case in tests/cases/make_order_*.sed; do python3 scripts/make_order.py --case $$case || exit 1; done
+	@echo "make order cases: every fault caught"
 
 # Bench runs on the fault cases under tests/cases, each of which must fail (exit 1)
 bench-cases:

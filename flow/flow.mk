@@ -169,6 +169,9 @@ $(FLOW_BUILD)/remap_engine/floorplan.odb: $(PLACE_VIEWS)
 $(FLOW_BUILD)/remap_engine/cts.odb: $(TREE_VIEWS)
 $(FLOW_BUILD)/remap_engine/eco.odb: $(CHANNEL_VIEWS)
 
+# The top's GDS stream merges the partition's GDS and reads its abstract
+$(FLOW_BUILD)/remap_engine/final.gds: $(FLOW_BUILD)/remap_channel/final.gds $(CHANNEL_DIR)/remap_channel.lef
+
 # Targets
 channel-synth: $(FLOW_BUILD)/remap_channel/synth.v
 channel-floorplan: $(FLOW_BUILD)/remap_channel/floorplan.odb
