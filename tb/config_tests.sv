@@ -152,8 +152,19 @@ module config_tests;
   endtask
 
   // Reset values, refused accesses and the error bits of status.
+  // Every channel status register reads 0 after reset. The reads are pushed as soon as the
+  // engine is ready and are answered within about 110 cycles, while a cold sweep takes
+  // SWEEP_CYCLES, so the cold result is still invalid when they are answered; a cold result that
+  // were already valid would fail them.
   task automatic registers_and_errors();
     logic [31:0] address;
+    $display("config: reset values of every channel status register, from cycle %0d", remap_engine_tb.cycle);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int index = STATUS_SWAP_COUNT; index <= STATUS_FLAGS; index++) begin
+        remap_engine_tb.config_expect_value(config_address(SPACE_STATUS, index, 0, ch), '0,
+                                            $sformatf("status register %0d of channel %0d after reset", index, ch));
+      end
+    end
     $display("config: reset values of the global registers");
     for (int index = 0; index <= GLOBAL_QUEUE_DEPTH; index++) check(SPACE_GLOBAL, index);
     for (int ch = 0; ch < CHANNELS; ch++) begin

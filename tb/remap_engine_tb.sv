@@ -326,6 +326,23 @@ module remap_engine_tb;
                             $sformatf("configuration read of space %0d index %0d channel %0d", space, index, channel));
   endfunction
 
+  // Read a register whose value the specification fixes where the reference cannot tell it, such
+  // as the cold result before the first sweep after reset has ended. Where the reference does tell
+  // the value, it must agree with the one given.
+  task automatic config_expect_value(input logic [31:0] address, input logic [31:0] value, input string label);
+    config_result_t result;
+    logic [5:0] tag;
+    int id;
+    result = model.config_read(address);
+    if (((result.value ^ value) & result.care) != '0) begin
+      fail($sformatf("%s: the reference gives %h where %h is expected", label, result.value, value));
+    end
+    tag = take_tag();
+    id = next_id++;
+    reads.expect_line(id, tag, config_line(value, result.refused), '1, 0, label);
+    host.push_request(request_word(OP_CONFIG, address), tag);
+  endtask
+
   task automatic wait_response(input int id, output line_t line);
     int waited;
     waited = 0;
