@@ -332,3 +332,28 @@ while the top's sign-off of run ``eighteenth_pass`` shared the machine::
     ci: early sign-off passed
     7 passed, 0 failed
     real    19m28.747s
+
+Twentieth run
+-------------
+
+Commit 4012748 (the order check of the build's steps with its fault case, the
+top GDS stream's new prerequisite, and the bench's reset values of every
+channel status register), cloned into an empty folder and run as ``env -i
+HOME=<empty folder> PATH=$PATH FLOW_HOME=/opt/orfs/flow .ci/run`` on an
+otherwise idle machine::
+
+    ci: reference model tests passed
+    ci: order of the build's steps passed
+    ci: order check on its fault case passed
+    ci: four-state simulation passed
+    ci: four-state check on its fault case passed
+    ci: sign-off function checks passed
+    ci: partition flow through global placement and scan stitching passed
+    ci: floorplan and scan targets passed
+    ci: early sign-off passed
+    9 passed, 0 failed
+    real    18m4.489s
+
+The top's bench passed 16 of 16 items, and its mutants kept 29 of 30 and 19 of
+20 (the survivors at ``rtl/swap_sequencer.sv:220`` and
+``rtl/media_queue.sv:374``, as in run ``nineteenth_pass``).

@@ -4,7 +4,7 @@ The remap engine is the wear-leveling stage of a DDR5-attached storage-class mem
 
 ![Routed top with its four partitions (run nineteenth_pass)](runs/remap_engine_final.png)
 
-**Status: not signed off; in the newest clean run the partition signs off and the top fails on its host window.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `nineteenth_pass` (`runs/nineteenth_pass.rst`), a whole `make signoff` from a clean clone of commit ef3d99a with an empty build folder and the lock beside it. Its partition `remap_channel` reads SIGNOFF PASS (28 checks): setup +5.2 ps at SS, hold +2.3 ps at FF, worst slew 305.9 ps, IR drop 0.557%. Its top `remap_engine` reads SIGNOFF FAIL with 28 checks passed and `slack` failed: setup -10.2 ps at SS on `host_wdata[96]` (12 endpoints) and hold in shift -2.8 ps at FF on `host_wdata_valid` (2 endpoints), both sides of the narrow host window below. The own clock report misses the `clk_core` insertion (627.2 ps), the `clk_core` skew (113.7 ps at WC, 115.5 ps at BC) and the crossing skew (96.3 ps at WC, 80.6 ps at BC). Commits after ef3d99a change comments, documents, the bench, CI and one prerequisite of the top's GDS stream in `flow/flow.mk`; no RTL, constraint, flow script or setting. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `nineteenth_pass` where the row names it, else from the run named.
+**Status: not signed off; in the newest clean run the partition signs off and the top fails on its host window.** Release 1.0 is built from run `ninth_pass` (`runs/ninth_pass.rst`). The newest run is `nineteenth_pass` (`runs/nineteenth_pass.rst`), a whole `make -k -j2 signoff` from a clean clone of commit ef3d99a with an empty build folder and the lock beside it. Its partition `remap_channel` reads SIGNOFF PASS (28 checks): setup +5.2 ps at SS, hold +2.3 ps at FF, worst slew 305.9 ps, IR drop 0.557%. Its top `remap_engine` reads SIGNOFF FAIL with 28 checks passed and `slack` failed: setup -10.2 ps at SS on `host_wdata[96]` (12 endpoints) and hold in shift -2.8 ps at FF on `host_wdata_valid` (2 endpoints), both sides of the narrow host window below. The own clock report misses the `clk_core` insertion (627.2 ps), the `clk_core` skew (113.7 ps at WC, 115.5 ps at BC) and the crossing skew (96.3 ps at WC, 80.6 ps at BC). Commits after ef3d99a change comments, documents, the bench, CI and one prerequisite of the top's GDS stream in `flow/flow.mk`; no RTL, constraint, flow script or setting. The resumed run `seventeenth_pass` (commit c5c6779) read SIGNOFF PASS at both levels, also with `--release`. Figures below come from `nineteenth_pass` where the row names it, else from the run named.
 
 ## Targets and results
 
@@ -101,9 +101,9 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command (also `make test`): model tests, the order of the build's steps and its fault case, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 to 20 minutes on a shared machine (run `ci_from_empty`, eighteenth, commit c5c6779: 7 passed in 19m01s) |
+| `.ci/run` | the test command (also `make test`): model tests, the order of the build's steps and its fault case, the four-state check and its fault case, sign-off function checks of both levels side by side with mutants and coverage, the partition's flow through global placement and scan stitching, the floorplan and scan check with its bad cases, and the early sign-off of both levels; 16 to 20 minutes (run `ci_from_empty`, twentieth, commit 4012748: 9 passed in 18m04s) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench` at both levels, and with mutants and coverage |
-| `make signoff` | both levels to GDS, then `signoff run` in full at both levels (the partition's beside the rest of the top's flow; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the own checks, the scan shift simulation and the four-state check; hours, outside CI |
+| `make signoff` | both levels to GDS, then `signoff run` in full at both levels (with `-j2`, the partition's beside the rest of the top's flow; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the own checks, the scan shift simulation and the four-state check; hours, outside CI |
 | `make channel-final`, `make engine-final` | one level to its routed, filled database and GDS (`build/LEVEL/final.odb`, `final.gds`); each stage saves a database and is redone only when its inputs' content changes. `ECO_LEVELS` names the levels that get the ECO round (repair on the extracted database, then routing of the changed nets); by default both |
 | `make views`, `make views-check-cases` | hand-off views of both levels in `build/views`: GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF at WC, TC and BC, then their check against the layout; and the bad views that the check must reject |
 | `make scan-shift`, `make scan-shift-cases` | the scan shift simulation through every chain of each level's routed netlist, and its bad cases |
